@@ -438,7 +438,7 @@ Time slots
 ----------
 
 The top writes a time slot into a channel's staging in a cycle in which no data
-slot of that channel is written:
+slot of that channel is written and staging is not full:
 
 * after the core reset and whenever the channel's enable rises,
 * when 32,768 counts or more have passed since the channel's last gap or time
@@ -461,8 +461,9 @@ its staging. The order between channels is free.
 Latency
 -------
 
-With staging empty and ``rec_ready`` high, a record leaves in a word at most 18
-``core_clk`` cycles after the elastic buffer read of the beat that completes it.
+With staging empty, ``rec_ready`` high and a packer age limit of at most 4
+(the reset value is 2), a record leaves in a word at most 18 ``core_clk``
+cycles after the elastic buffer read of the beat that completes it.
 
 Registers
 ---------
@@ -549,7 +550,8 @@ Resets
 
 Every reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. The minimum assertion is 32 ns for each reset,
-which covers the two-way synchronizer handshakes of the slowest clock. A reset
+with every clock running, which covers the two-way synchronizer handshakes of
+the slowest clock. A reset
 forces the clock gates that it must reach open.
 
 .. list-table::
