@@ -22,7 +22,9 @@ module tcx_ch_packer (
     localparam AREA_BYTES = 28;
 
     integer row;
-    integer position;
+    integer run_position;
+    integer merge_position;
+    integer area_position;
 
     wire clear = resync_apply | overflow_clear;
 
@@ -39,9 +41,9 @@ module tcx_ch_packer (
 
     always @* begin
         run_bytes = second_placed;
-        for (position = 0; position < 38; position = position + 1) begin
-            if (before_second[position])
-                run_bytes[8*position +: 8] = lead[8*position +: 8];
+        for (run_position = 0; run_position < 38; run_position = run_position + 1) begin
+            if (before_second[run_position])
+                run_bytes[8*run_position +: 8] = lead[8*run_position +: 8];
         end
     end
     wire [6:0] run_length = {1'b0, second_offset} + {2'b00, second_kept};
@@ -100,9 +102,9 @@ module tcx_ch_packer (
 
     always @* begin
         merged = appended;
-        for (position = 0; position < BUFFER_BYTES; position = position + 1) begin
-            if (below_level[position])
-                merged[8*position +: 8] = buffer[8*position +: 8];
+        for (merge_position = 0; merge_position < BUFFER_BYTES; merge_position = merge_position + 1) begin
+            if (below_level[merge_position])
+                merged[8*merge_position +: 8] = buffer[8*merge_position +: 8];
         end
     end
 
@@ -115,8 +117,8 @@ module tcx_ch_packer (
     reg [8*AREA_BYTES-1:0] area;
 
     always @* begin
-        for (position = 0; position < AREA_BYTES; position = position + 1) begin
-            area[8*position +: 8] = within_content[position] ? merged[8*position +: 8] : 8'd0;
+        for (area_position = 0; area_position < AREA_BYTES; area_position = area_position + 1) begin
+            area[8*area_position +: 8] = within_content[area_position] ? merged[8*area_position +: 8] : 8'd0;
         end
     end
 

@@ -54,8 +54,8 @@ module tcx (
     output wire [55:0]  scan_out
 );
 
-    wire core_reset;
-    wire axi_reset;
+    wire          core_reset;
+    wire          axi_reset;
 
     wire [3:0]    staging_clock;
     wire          output_clock;
@@ -81,7 +81,9 @@ module tcx (
     wire [11:0]   cut_lengths;
 
     wire [3:0]    request;
-    wire [1023:0] candidates;
+    wire [3:0]    head_valid;
+    wire [1023:0] head_slots;
+    wire [1023:0] write_slots;
     wire [3:0]    taken;
     wire [3:0]    slot_dropped;
     wire [895:0]  counters;
@@ -104,13 +106,14 @@ module tcx (
         .rst  (axi_reset)
     );
 
-    // time base input register
-    reg [63:0] time_value;
+    // time base input register, ungated because every staging region reads it
+    reg  [63:0]   time_value;
 
     always @(posedge core_clk) begin
         time_value <= ts_value;
     end
 
+    // channel partitions
     tcx_ch u_ch0 (
         .rx_clk        (rx_clk0),
         .rx_rst_n      (rx0_rst_n),
@@ -281,7 +284,9 @@ module tcx (
         .resync          (resync[0]),
         .resync_ack      (resync_ack[0]),
         .request         (request[0]),
-        .head_slot       (candidates[255:0]),
+        .head_valid      (head_valid[0]),
+        .head_slot       (head_slots[255:0]),
+        .write_slot      (write_slots[255:0]),
         .taken           (taken[0]),
         .slot_dropped    (slot_dropped[0]),
         .clock_wanted    (staging_clock_wanted[0]),
@@ -302,7 +307,9 @@ module tcx (
         .resync          (resync[1]),
         .resync_ack      (resync_ack[1]),
         .request         (request[1]),
-        .head_slot       (candidates[511:256]),
+        .head_valid      (head_valid[1]),
+        .head_slot       (head_slots[511:256]),
+        .write_slot      (write_slots[511:256]),
         .taken           (taken[1]),
         .slot_dropped    (slot_dropped[1]),
         .clock_wanted    (staging_clock_wanted[1]),
@@ -323,7 +330,9 @@ module tcx (
         .resync          (resync[2]),
         .resync_ack      (resync_ack[2]),
         .request         (request[2]),
-        .head_slot       (candidates[767:512]),
+        .head_valid      (head_valid[2]),
+        .head_slot       (head_slots[767:512]),
+        .write_slot      (write_slots[767:512]),
         .taken           (taken[2]),
         .slot_dropped    (slot_dropped[2]),
         .clock_wanted    (staging_clock_wanted[2]),
@@ -344,7 +353,9 @@ module tcx (
         .resync          (resync[3]),
         .resync_ack      (resync_ack[3]),
         .request         (request[3]),
-        .head_slot       (candidates[1023:768]),
+        .head_valid      (head_valid[3]),
+        .head_slot       (head_slots[1023:768]),
+        .write_slot      (write_slots[1023:768]),
         .taken           (taken[3]),
         .slot_dropped    (slot_dropped[3]),
         .clock_wanted    (staging_clock_wanted[3]),
@@ -358,7 +369,9 @@ module tcx (
         .clock_on    (output_clock_on),
         .ready       (arbiter_ready),
         .request     (request),
-        .candidates  (candidates),
+        .head_valid  (head_valid),
+        .head_slots  (head_slots),
+        .write_slots (write_slots),
         .taken       (taken),
         .word_loading(arbiter_word_loading),
         .word        (arbiter_word),
