@@ -28,7 +28,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/tcx_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": ["fakeregfile_128x64", "tcx_ch"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/tcx.func.sdc"]},
   "goal": {"figure": "bench_beats_per_kcycle", "claimed": null},

@@ -1,0 +1,438 @@
+Verification
+============
+
+The top-level testbench ``tcx_tb`` (``tb/tcx_tb.sv``) drives the four capture
+streams, the record port, the register block and the time base of ``tcx``,
+decodes every record word, and compares the result channel by channel with a
+transaction-level reference model. It is written from the Interface
+specification alone. The channel partition ``tcx_ch`` has no bench of its own
+and is tested where it stands, through ``dut.u_ch0`` to ``dut.u_ch3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/tcx_tb.sv``
+     - clocks, stimulus, output monitor, register master, the twelve tests
+   * - ``tb/tcx_model.sv``
+     - package ``tcx_model_pkg``: payload hash, TLP gathering, expected record
+       sequence, dictionary replay, per-channel counts
+   * - ``tb/tcx_decoder.sv``
+     - package ``tcx_decoder_pkg``: slot and record decoder with its own copy
+       of each channel's dictionary
+   * - ``tb/pending``
+     - checks that are known to fail, one ``NAME:CHECK reason`` a line (empty)
+
+The bench is built by Verilator with ``--binary --timing`` and uses no DPI,
+no file output and no reference inside ``dut``. The model and decoder files
+must come ahead of ``tb/tcx_tb.sv`` in the bench's file list.
+
+Clocks and stimulus
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Generation
+   * - ``core_clk``
+     - ``+period_ns`` (1.000 ns)
+     - free running from time 0
+   * - ``axi_clk``
+     - twice ``core_clk``
+     - toggled in the same statement as each rising ``core_clk`` edge, so the
+       two are edge-aligned in the same time step
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 0.9997 times ``core_clk``
+     - placed on absolute times rounded to 1 ps, with their own start phases
+
+Because the rx clocks run 300 ppm fast, each rx edge moves 0.3 ps a cycle
+against ``core_clk``, and any run longer than 3,334 cycles sweeps the rx phase
+through the whole core period. The workload runs for about 4,400 cycles.
+``ts_value`` counts one per ``core_clk`` cycle from a start value chosen per
+test, several of them a few thousand counts short of a 16-bit wrap.
+
+Capture traffic is built as whole TLPs (token, 3 or 4 header dwords, payload,
+LCRC) in a per-channel dword queue, cut into beats of eight dwords. A partial
+last beat is padded with dwords that carry no flag. Idle cycles carry random
+data and flags with ``rx<n>_valid`` low. The stimulus inputs change with
+nonblocking assignments at their own clock edges. The register master drives
+at the falling edge of ``axi_clk`` and samples at the rising edge, because
+tasks started from an initial block cannot use nonblocking assignments in
+Verilator. ``rec_ready`` changes at the rising ``core_clk`` edge, and in part
+of the backpressure run at the falling edge, to show that neither
+``rec_valid`` nor ``rec_data`` follows it within a cycle.
+
+Most generated headers carry a per-channel serial number in the tag field or
+in header dword 2, so TLPs of a run differ from each other, and a stale,
+repeated or spliced record matches no TLP that is still expected.
+
+Reference model
+---------------
+
+The model receives each beat at the rx edge where the pin samples it, and
+applies the gathering and framing rules of the specification dword by dword.
+A TLP is queued when its record can first be formed, and it keeps gathering
+afterwards, so one object serves every cut length that the channel may apply.
+The expected sequence of a channel is the queue of these TLPs in completion
+order, each with the beat, ``ts_value`` and simulation time of every point at
+which its record can be formed (last header dword, each of four payload dwords,
+end dword).
+
+The cut length of a TLP is the value that the bench programmed. The bench
+changes it while the channel has nothing in flight, except across a register
+reset and in one step of the ``reset_alone`` test. There the TLPs that started
+within 60 ns before the change, and all later ones until the change has
+settled, accept either length.
+
+A beat that the bench knows to be the first one written after a stop (an
+enable on a quiet channel, a core or capture reset) is treated as marked: the
+TLP in progress is dropped unless it was complete, and its dwords ahead of the
+first start flag are ignored, framing errors included.
+
+Lookups are replayed on the records in the order in which they are delivered,
+against the model's own dictionary. Two records delivered back to back from
+the same completion beat form a lookup group, and the second of a group in one
+bank must be plain. For a dictionary record the model predicts the field mask,
+the repeat flag, bank, index and whether the entry was valid, and the record
+must carry exactly those. The model clears its dictionary at each gap slot and
+at the core reset. This replay is exact without any knowledge of when a resync
+clears the hardware dictionary, because every record looked up after the clear
+is delivered after the gap slot.
+
+Decoder
+-------
+
+Each channel has its own decoder, fed with the slots of every word taken at
+the record port. It follows the Decoding section of the Interface
+specification: the record byte stream across data slots, the offset of the
+first record in each slot, zero padding, record headers, the dictionary copy
+with valid bits and the cut of the last record written into each entry, gap
+records, gap and time slots, and full time reconstruction from the last gap or
+time slot. Besides rebuilding every header and cut, it checks:
+
+* reserved bits, idle slots all zero, gap and time slots with offset 31, no
+  resync flag and zero bytes beyond their fields, a gap count above zero;
+* the first slot of a channel after the core reset is a time slot, and slot
+  times never decrease and never exceed the time of their output word;
+* a data slot after a gap slot carries the resync flag and starts a record at
+  offset 0, and a resync flag never appears without a gap slot ahead of it
+  (the first data slot after the core reset aside);
+* a continuation ends exactly at the slot's offset, an offset never points
+  into a record or at a zero byte, and no data slot is empty;
+* a dictionary record never refers to an empty entry with fields left out or
+  a repeat, never sends a field that equals the entry, never omits the repeat
+  flag when the cut hash equals the entry's, and names the entry that its
+  rebuilt key hashes to;
+* a plain record has mask 0x3F and no repeat, bank or index, and a gap record
+  is exactly 0x000003.
+
+Checks on every run
+-------------------
+
+* Every decoded TLP equals the next expected TLP of its channel. Expected TLPs
+  may be skipped only where a gap record, a gap slot or a core reset stands
+  between the previous record and this one. A record that matches no TLP still
+  expected fails the run.
+* The slot in which a record starts decodes to a time between the capture of
+  the beat that completed the TLP and the output of the word.
+* While ``rec_valid`` is high and ``rec_ready`` low, ``rec_valid`` and
+  ``rec_data`` hold. A word never starts with an idle slot, never carries two
+  slots of one channel, and ``rec_valid`` is low from the second edge of a core
+  reset.
+* AXI ready and valid outputs are low from the second edge of a register
+  reset, every response is OKAY, and read data is never unknown.
+* A watchdog ends the run after 40,000 core cycles (60,000 for
+  ``time_wrap``), and every AXI transfer and every wait for the traffic to
+  drain has its own limit.
+* At the end, each channel's undelivered TLPs must be covered by a gap, and
+  each test states how much it must have exercised (records, hits, repeats,
+  plain records, gap and resync slots, pulses of ``rec_ready``). The run
+  fails if it checked less.
+
+The last line of a passing run is ``BENCH PASS``. Any failure prints
+``BENCH FAIL`` with the channel, time, record and expected TLP, and ends the
+run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Plusargs
+     - Traffic and checks
+     - Design review findings
+     - Cases
+   * - ``+test=workload``
+     - All four channels, three directed pairs of five-dword TLPs that start
+       at dwords 0 and 5, 1 and 6, 2 and 7, then 6,000 back-to-back five-dword
+       memory reads per channel (three beats in five hold two starts), two
+       requesters in opposite banks, a beat on every rx cycle except one in
+       1,024. No loss, one gap record per channel (the first beat after the
+       enable), every counter exact. Prints ``beats_per_kcycle`` and
+       ``latency_cycles``.
+     - 3, 10, 14
+     -
+   * - ``+test=backpressure +seed=1``
+     - Random TLPs on four channels at 35% of rx cycles, cut lengths 1 to 4,
+       random ``rec_ready`` in segments (random, single-cycle low pulses,
+       alternating, single-cycle high pulses), with ``rec_ready`` driven at the
+       falling edge for the last third. No slot lost, counters exact, at least
+       50 single-cycle low pulses and 500 held cycles.
+     - 2, 10
+     -
+   * - ``+test=random +seed=2``
+     - Five phases of random TLPs with framing errors (start in a TLP, end
+       flag on the token or a header dword, end flag outside a TLP), 3- and
+       4-dword headers, payloads shorter than the cut and repeated TLPs. The
+       cut length changes between phases so that every channel meets every
+       length from 0 to 4, the value 4 written as 4 to 7. Counters exact,
+       ``FRAMING`` included.
+     - 1, 10
+     -
+   * - ``+test=dictionary``
+     - Directed: one requester with only the tag changing, two keys on one
+       entry, one entry in consecutive beats (bypass), lookup groups in one
+       bank and in opposite banks, each field changing alone and no field
+       changing, repeats with cuts of 4 and 2, payloads longer and shorter than
+       the cut, 4-dword headers. Every record coding checked against the model.
+     - 1, 10
+     -
+   * - ``+test=overflow +seed=3``
+     - Channel 0 hits the dictionary on every cycle, channel 1 sends
+       uncompressible writes, channels 2 and 3 random and repeated reads.
+       ``rec_ready`` is low for 1,200 cycles, then high one cycle in 12 for 800
+       cycles, then high. Every channel must show gap and resync slots and
+       deliver at least 50 records after its last gap slot. Then channel 3
+       overflows while ``rec_ready`` is low and its link goes quiet: its trace
+       must end with a gap slot. ``LOST_SLOTS`` equals the gap slot counts,
+       ``BEATS`` and ``TLPS`` are exact.
+     - 6, 7
+     - 3
+   * - ``+test=burst``
+     - Uncompressible writes (4-dword header, 4-dword payload, cut 4, every
+       field changed) at full rate on two channels and in bursts of 24 TLPs on
+       the other two, then the roles swap. No gap record or slot, every record
+       carries all six fields, counters exact.
+     - 4
+     -
+   * - ``+test=latency``
+     - One TLP on every channel at once, 48 times, with staging empty and
+       ``rec_ready`` high, and channel 3 disabled and enabled again so that its
+       time slot meets the data. The 16-bit time wraps during the run. The
+       largest latency must stay within 24 cycles from the rx pin. Age limit 7
+       against 1 must add 4 to 8 cycles. Prints ``latency_empty_cycles``.
+     - 5
+     -
+   * - ``+test=time_wrap``
+     - About 33,400 cycles. Channel 3 sends a TLP every 4,000 cycles, channels
+       1 and 2 nothing. Channel 0 queues about 90 slots that drain across its
+       periodic time slot and across a 16-bit wrap, and channel 2 is disabled
+       and enabled again at the wrap. Every slot time must decode correctly,
+       and every channel must write a time slot 32,768 to 32,832 counts after
+       the previous one.
+     - 5
+     - 2
+   * - ``+test=capture +seed=4``
+     - Long TLPs on four channels. Each channel is disabled and enabled twice,
+       mostly in mid-TLP, with ``STATUS`` showing its clock stopped after each
+       disable, then back-to-back enable writes. Each channel in turn gets a
+       capture reset while stopped, with 1 to 7 beats written before, and is
+       enabled again: no stale or repeated TLP. Each channel in turn is
+       disabled while backpressure keeps its staging full, half of them
+       enabled again before the backpressure ends, and must deliver all 40
+       TLPs sent afterwards, behind a gap slot. Each enable must give a time
+       slot.
+     - 8, 9
+     - 1
+   * - ``+test=reset_alone +seed=5``
+     - Each capture reset alone in mid-traffic (other channels lose nothing),
+       the register reset with a write held at the port across its release,
+       the core reset (registers keep their values, channels resume on their
+       own, counters read zero), each with a beat or an access in the first
+       cycle after the reset ends.
+     - 8
+     -
+   * - ``+test=reset_min +seed=6``
+     - Resets of 32 ns from a random state: core, register, each capture
+       reset, all together. Then a capture or core reset in each rx or core
+       cycle of a beat crossing the elastic buffer (channels in turn), a core
+       or register reset in each cycle of a register write, and in each cycle
+       of a counter read.
+     - 8
+     -
+   * - ``+test=registers``
+     - Reset values, fields and reserved bits, byte strobes, cut values above
+       4, address bits 1 and 0, read-only and unmapped addresses, held
+       responses, address and data apart, a read and a write of one register
+       accepted at one edge, ``STATUS`` against the enables, then traffic with
+       the programmed cut and exact counters.
+     - 10
+     -
+
+Findings 11, 12, 13 and 15 concern clocks, scan and the floorplan and are not
+covered by this bench. Cases 1 to 3 are the three later findings on a
+channel stopped with a resync pending, time slots around the 16-bit wrap, and
+an overflow at the end of traffic.
+
+Latency is measured from the rx edge that samples the beat completing a TLP to
+the output of the word that holds the first slot of its record. The
+specification bounds it at 18 cycles from the elastic buffer read, which the
+bench cannot see, so the bench allows 6 cycles from the pin to that read (input
+register, entry write, two synchronizer stages for the write pointer, one cycle
+of rx to core phase, read register).
+
+Results
+-------
+
+All twelve runs were run on the RTL with Verilator 5.046 (``--binary
+--timing``, ``+period_ns=1``). The times are wall times of the simulation
+alone on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Core cycles
+     - Records checked
+     - Time (s)
+     - Figures
+   * - ``workload``
+     - pass
+     - 4,390
+     - 24,024
+     - 0.16
+     - ``beats_per_kcycle`` 999, ``latency_cycles`` 22
+   * - ``backpressure``
+     - pass
+     - 6,568
+     - 7,404
+     - 0.22
+     -
+   * - ``random``
+     - pass
+     - 6,770
+     - 5,328
+     - 0.14
+     -
+   * - ``dictionary``
+     - pass
+     - 1,050
+     - 780
+     - 0.02
+     -
+   * - ``overflow``
+     - pass
+     - 4,398
+     - 2,924
+     - 0.09
+     -
+   * - ``burst``
+     - pass
+     - 3,434
+     - 4,634
+     - 0.11
+     -
+   * - ``latency``
+     - pass
+     - 4,882
+     - 204
+     - 0.07
+     - ``latency_empty_cycles`` 20
+   * - ``time_wrap``
+     - pass
+     - 33,373
+     - 1,910
+     - 0.43
+     -
+   * - ``capture``
+     - pass
+     - 5,988
+     - 2,244
+     - 0.10
+     -
+   * - ``reset_alone``
+     - pass
+     - 4,860
+     - 1,151
+     - 0.11
+     -
+   * - ``reset_min``
+     - pass
+     - 12,318
+     - 2,190
+     - 0.23
+     -
+   * - ``registers``
+     - pass
+     - 1,564
+     - 80
+     - 0.02
+     -
+
+Before the RTL was available, the bench was debugged against a behavioural
+model of the block kept outside the repository, with seventeen faults
+switched in one at a time (elastic buffer of four entries, output register
+loading while ``rec_ready`` is low, lookup groups ignored, resync that keeps
+records past the dictionary, gap slot waiting for a resync slot, capture reset
+that leaves stale entries, no periodic time slot, a miscounted counter, age
+limit ignored, an unchanged field sent, repeat never flagged, a read returning
+the value written at the same edge, cut stored above 4, ``STATUS`` stuck, no
+mark after an enable, a wrong slot time, a word sent twice). Every fault failed
+at least one run. Each test was also run with sixteen seeds on the RTL, and all
+passed.
+
+Readings of the specification
+-----------------------------
+
+The following points are not stated in the Interface specification, and the
+bench checks the reading given here.
+
+* In a marked beat the dwords ahead of the first start flag are ignored, so a
+  stray end flag among them is not a framing error.
+* The first data slot after the core reset may carry the resync flag or not,
+  and starts a record at offset 0.
+* Slot times of one channel, time and gap slots included, never decrease.
+* A data slot never carries only padding.
+* Reserved bits of ``CTRL`` and ``CUT<n>`` read as zero, and bytes of a
+  register outside its fields are ignored by the byte strobes. ``CTRL``
+  stores an age limit of 0 as written.
+* A read accepted one or more edges after a write to the same register
+  returns the new value.
+* The latency of a record is taken to the word holding its first slot.
+* A record and the records next to it form a lookup group only when both were
+  formed from the same beat, and both are delivered without a gap between
+  them.
+
+Not checked
+-----------
+
+* The drop of a data slot written 61,440 counts or more after the last gap or
+  time slot, which needs a channel emitting a slot on every cycle for over
+  28,000 cycles.
+* Counter wrapping at 2\ :sup:`32`.
+* The exact cycle at which a cut length, an enable or a reset takes effect:
+  the bench accepts either side of the change and relies on gap records for
+  the rest.
+* Scan, ``test_mode`` and the clock gates themselves beyond ``STATUS``.
+* ``FIGURE latency_cycles`` of the workload is measured under load and is not
+  held to the limit, which applies with staging empty.
+
+Running
+-------
+
+The bench runs under ``signoff run signoff/tcx.toml --only design,bench``.
+A single run can be built and started by hand from the project root, with the
+kit's clock gate cell model on the command line:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps --top-module tcx_tb -Itb \
+     ICG_MODEL.v rtl/lib/*.v rtl/ch/*.v rtl/top/*.v tb/models/fakeregfile_128x64.v \
+     tb/tcx_model.sv tb/tcx_decoder.sv tb/tcx_tb.sv -Mdir build/bench -o tcx_tb
+   build/bench/tcx_tb +test=overflow +seed=3 +period_ns=1
