@@ -15,9 +15,9 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "tcx_ch"
-lef = "build/tcx_ch/tcx_ch.lef"
+lef = "build/tcx_ch/abstract/tcx_ch.lef"
 gds = "build/tcx_ch/6_final.gds"
-lib = { slow = "build/tcx_ch/tcx_ch_slow.lib", fast = "build/tcx_ch/tcx_ch_fast.lib", typical = "build/tcx_ch/tcx_ch_typical.lib" }
+lib = { slow = "build/tcx_ch/abstract/tcx_ch_SS.lib", typical = "build/tcx_ch/abstract/tcx_ch_TT.lib", fast = "build/tcx_ch/abstract/tcx_ch_FF.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,2 @@
+set mode scan
+source constraints/tcx_ch.sdc

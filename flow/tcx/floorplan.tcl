@@ -1,0 +1,112 @@
+set db [ord::get_db]
+set units [$db getDbuPerMicron]
+set row_height 0.27
+set site_width 0.054
+set partition [$db findMaster tcx_ch]
+set partition_width [expr {double([$partition getWidth]) / $units}]
+set partition_height [expr {double([$partition getHeight]) / $units}]
+set ram [$db findMaster fakeregfile_128x64]
+set ram_width [expr {double([$ram getWidth]) / $units}]
+set ram_height [expr {double([$ram getHeight]) / $units}]
+
+# outline
+# twice as wide as tall, with the core holding cells, macros and partitions at the starting utilization
+set needed [expr {([dict get $synthesized cell_area] + [dict get $synthesized macro_area]) / $utilization}]
+set margin $die_margin
+set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $needed))) / 4}]
+set column [expr {4 * $partition_height + 3 * $partition_channel}]
+if {$height - 2 * $margin < $column + 2 * $macro_halo} {
+    puts "outline: raised to fit the partition column of $column um"
+    set height [expr {$column + 2 * $macro_halo + 2 * $margin}]
+}
+set core_height [expr {ceil(($height - 2 * $margin) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {2 * $die_height}]
+set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+
+# partitions
+# a column on the west edge, ch0 north, with a strip for the rx port buffers between die and partitions
+set partition_x [expr {$margin + $buffer_strip}]
+set column_top [expr {$margin + ($core_height + $column) / 2}]
+foreach channel {0 1 2 3} {
+    set y [expr {$column_top - ($channel + 1) * $partition_height - $channel * $partition_channel}]
+    place_macro -macro_name u_ch$channel -location [list $partition_x $y] -orientation R0
+}
+
+# staging macros
+# each channel's four macros sit in a row in its band east of the spine, pins facing west
+set gap [expr {2 * $macro_halo + $macro_channel}]
+foreach channel {0 1 2 3} {
+    set band [[$block findInst u_ch$channel] getBBox]
+    set x [expr {double([$band xMax]) / $units + $spine_width}]
+    set y [expr {(double([$band yMin]) / $units) + ($partition_height - $ram_height) / 2}]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [string match "*staging$channel.u_ram*" [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    if {[llength $names] != 4} {
+        error "staging $channel: expected 4 macros, found [llength $names]"
+    }
+    foreach name [lsort $names] {
+        place_macro -macro_name $name -location [list $x $y] -orientation R0
+        set x [expr {$x + $ram_width + $gap}]
+    }
+}
+
+# macro halos
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {int(round($macro_halo * $units))}]
+        odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# rx pins
+# each die pin sits level with the partition pin it feeds, so the capture streams run straight across the strip
+foreach channel {0 1 2 3} {
+    set inst [$block findInst u_ch$channel]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^rx_(clk|rst_n|data|flags|valid)(\[[0-9]+\])?$} $pin -> kind bit]} {
+            continue
+        }
+        set port [expr {$kind eq "clk" ? "rx_clk$channel" : "rx${channel}_$kind$bit"}]
+        set box [$iterm getBBox]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+        place_pin -pin_name $port -layer [lindex $pin_layers 0] -location [list 0.1 $y] -pin_size {0.2 0.024} -force_to_die_boundary
+    }
+}
+
+# clock trunk
+# core_clk enters from the north over the spine, each staging gate sits on the spine in its band, and the
+# output gate at the west side of the output region
+set spine_x [expr {$partition_x + $partition_width + $spine_width / 2}]
+place_pin -pin_name core_clk -layer [lindex $pin_layers 1] -location [list $spine_x [expr {$die_height - 0.1}]] \
+    -pin_size {0.024 0.2} -force_to_die_boundary
+set output_x 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set output_x [expr {max($output_x, double([[$inst getBBox] xMax]) / $units + 2 * $macro_halo)}]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp {staging([0-3])} [$inst getName] -> channel]} {
+        set band [[$block findInst u_ch$channel] getBBox]
+        place_cell_near $inst $spine_x [expr {double([$band yMin] + [$band yMax]) / 2 / $units}]
+    } elseif {[string match *output* [$inst getName]]} {
+        place_cell_near $inst $output_x [expr {$margin + $core_height / 2}]
+    }
+}
+
+place_level_pins

@@ -1,0 +1,29 @@
+set hard_blocks {tcx_ch}
+
+# floorplan
+set utilization 0.53
+set die_margin 1.08
+set macro_halo 2.16
+set macro_channel 6.48
+set partition_channel 8.1
+set buffer_strip 4.32
+set spine_width 10.8
+set pin_sides {
+    right {rec_data* rec_valid rec_ready}
+    top {s_axi_* ts_value* core_clk axi_clk core_rst_n axi_rst_n}
+    bottom {test_mode scan_en scan_in* scan_out*}
+}
+set pin_layers {M4 M5}
+set max_layer M7
+
+# power grid
+set supply_pin_layer M7
+set strap_pitch 5.4
+set top_strap_pitch 10.8
+
+# placement
+set place_density 0.62
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L

@@ -1,0 +1,31 @@
+set hard_blocks {}
+
+# floorplan
+set utilization 0.53
+set die_margin 1.08
+set macro_halo 2.16
+set macro_channel 6.48
+set dictionary_center 0.5
+set gate_offset 2.16
+set bank_macros {
+    0 {*g_bank*\[0*.u_macro}
+    1 {*g_bank*\[1*.u_macro}
+}
+set pin_sides {
+    left {rx_clk rx_rst_n rx_data* rx_flags* rx_valid}
+    right {core_clk core_rst out_data* out_valid resync resync_ack active cfg_* evt_*}
+    bottom {test_mode scan_en scan_in* scan_out*}
+}
+set pin_layers {M4 M5}
+set max_layer M6
+
+# power grid
+set supply_pin_layer M6
+set strap_pitch 5.4
+
+# placement
+set place_density 0.62
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
