@@ -415,8 +415,8 @@ entries are free.
 * A data slot that finds staging full is dropped and counted, and the channel's
   dictionary must be cleared.
 * While a clear is wanted, ``resync`` is held high until ``resync_ack`` is seen.
-  The channel applies the clear at the first edge at which ``resync`` is high and
-  ``resync_ack`` is low, and ``resync_ack`` rises at that edge. ``resync_ack``
+  ``resync_ack`` rises at the first edge at which ``resync`` is high, and the
+  channel applies the clear at the next edge. ``resync_ack``
   falls at the first edge at which ``resync`` is low. The channel's clock gate
   stays open while either is high, so a request is never lost while the channel
   is stopped.

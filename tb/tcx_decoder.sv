@@ -51,6 +51,15 @@ package tcx_decoder_pkg;
     function new(int number, channel_model channel_checker);
       channel = number;
       model = channel_checker;
+      data_slots = 0;
+      time_slots = 0;
+      resync_slots = 0;
+      long_records = 0;
+      straddled_records = 0;
+      queued_slots = 0;
+      first_data_time = 0;
+      last_data_time = 0;
+      for (int n = 0; n <= 4; n++) cut_lengths[n] = 0;
       reset();
     endfunction
 

@@ -156,6 +156,15 @@ package tcx_model_pkg;
     function new(int number);
       channel = number;
       start_options = 5'b00001;
+      mark_next = 0;
+      beat_count = 0;
+      next_serial = 0;
+      gap_pending = 0;
+      previous_valid = 0;
+      delivered = 0;
+      gaps_seen = 0;
+      matched_since_gap_slot = 0;
+      clear_counts();
       dictionary = new;
       dictionary.clear();
       latency_max_ns = 0;
@@ -339,7 +348,7 @@ package tcx_model_pkg;
       expected_tlp tlp;
       bit plain;
       bit plain_possible;
-      int shared;
+      int common;
       longint beats[$];
       bit valid;
       bit [5:0] mask;
@@ -371,10 +380,10 @@ package tcx_model_pkg;
       entry = key_hash(tlp.header[0], tlp.header[1]);
       hash = payload_hash(record.cut, record.cut_length);
       completion_beats(tlp, record, beats);
-      shared = 0;
+      common = 0;
       for (int i = 0; i < beats.size(); i++)
-        for (int j = 0; j < previous_beats.size(); j++) shared += beats[i] == previous_beats[j];
-      plain_possible = previous_valid && previous_bank == entry[7] && shared != 0;
+        for (int j = 0; j < previous_beats.size(); j++) common += beats[i] == previous_beats[j];
+      plain_possible = previous_valid && previous_bank == entry[7] && common != 0;
       plain = plain_possible && beats.size() == 1 && previous_beats.size() == 1;
       if (plain && record.kind != 2) begin
         report_error($sformatf("channel %0d: second record of a group in bank %0d must be plain: %s", channel,

@@ -15,9 +15,9 @@ module tcx_tb;
   localparam int COUNT_LOST_SLOTS = 5;
   localparam int COUNT_FRAMING = 6;
 
-  // The specification bounds latency from the elastic buffer read, which the bench cannot see. From the rx
-  // pin to that read it allows 6 core cycles: input register 1, entry write 1, write pointer through the
-  // two-flop synchronizer 2, up to 1 for the rx to core phase, read register 1.
+  // Latency is bounded from the elastic buffer read, which the bench cannot see. From the rx pin to that read
+  // 6 core cycles are allowed: input register 1, entry write 1, write pointer through the two-flop
+  // synchronizer 2, up to 1 for the rx to core phase, read register 1.
   localparam int PIN_TO_READ_CYCLES = 6;
   localparam int LATENCY_LIMIT_CYCLES = 18 + PIN_TO_READ_CYCLES;
 
@@ -437,7 +437,7 @@ module tcx_tb;
     else axi_reset_edges = 0;
   end
 
-  // helpers
+  // waits and addresses
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -1048,22 +1048,35 @@ module tcx_tb;
           push_tlp(channel, 32'h0000_0001, {requester(channel, i % 2), 16'(16'h0400 + i)}, 32'h0005_0000, 0, 0, 0);
         push_idle(channel, 7);
       end
-      default: begin
+      3: begin
         for (int i = 0; i < 60; i++) push_random(channel, 8);
+      end
+      default: begin
+        // The packer's largest input: a 35-byte record formed at dword 1 of a beat and a plain 15-byte record
+        // formed at dword 7 of the same beat, whatever the packer holds already. Both keys hash to bank k[7].
+        // The pairs come at 45% of rx cycles, because four channels at full rate would overflow staging.
+        for (int i = 0; i < 200; i++) begin
+          bit [15:0] k;
+          k = 16'(serial[channel]++);
+          push_idle(channel, 1);
+          push_tlp(channel, {8'h60, k[15:8], k ^ 16'h3C3C}, {k[7:0] ^ k[15:8], k[15:8], ~k},
+                   {k * 16'd3, k * 16'd5 + 16'd1}, test_random.next(), 4, test_random.next());
+          push_tlp(channel, 32'h0000_0001, {8'h00, k[7:0], k}, 32'h0006_0000, 0, 0, 0);
+        end
       end
     endcase
   endfunction
 
   task automatic test_dictionary();
-    int cuts[4] = '{0, 4, 2, 7};
+    int cuts[5] = '{0, 4, 2, 7, 4};
     start_bench(64'h0000_0002_0000_0000);
     set_ctrl(32'h0000_020F);
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 5; phase++) begin
       for (int c = 0; c < 4; c++) set_cut(c, cuts[phase]);
       wait_core(30);
       for (int c = 0; c < 4; c++) begin
         push_dictionary(c, phase);
-        valid_percent[c] = c == 0 ? 100 : 60 + 10 * c;
+        valid_percent[c] = phase == 4 ? 45 : c == 0 ? 100 : 60 + 10 * c;
         idle_period[c] = 0;
         traffic_on[c] = 1;
       end

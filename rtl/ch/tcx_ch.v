@@ -53,7 +53,10 @@ module tcx_ch (
         .q  (stop_seen)
     );
 
+    reg capture_enable;
+
     always @(posedge core_clk) begin
+        capture_enable <= cfg_enable;
         gate_enable <= cfg_enable | busy | core_rst | rx_reset_seen | resync | resync_ack_reg;
         flush_request <= core_rst | rx_reset_seen;
         resync_ack_reg <= resync & ~core_rst;
@@ -69,12 +72,12 @@ module tcx_ch (
     assign active = gate_enable;
     assign resync_ack = resync_ack_reg;
 
-    // a request seen while the gate was closed is applied at the first gated edge
+    // the clear follows the registered acknowledgement, which keeps the port off the packer's paths
     reg resync_taken;
-    wire resync_apply = ~core_rst & (resync | resync_ack_reg) & ~resync_taken;
+    wire resync_apply = ~core_rst & resync_ack_reg & ~resync_taken;
 
     always @(posedge gated_clk) begin
-        resync_taken <= resync & ~core_rst;
+        resync_taken <= resync_ack_reg & ~core_rst;
     end
 
     // E: elastic buffer
@@ -93,7 +96,7 @@ module tcx_ch (
         .rx_data       (rx_data),
         .rx_flags      (rx_flags),
         .rx_valid      (rx_valid),
-        .capture_enable(cfg_enable),
+        .capture_enable(capture_enable),
         .flush_request (flush_request),
         .stop_ack      (stop_ack),
         .core_clk      (gated_clk),

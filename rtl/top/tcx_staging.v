@@ -75,7 +75,8 @@ module tcx_staging #(
     wire slot_write = data_write | gap_write | time_write;
 
     // slot assembly
-    wire [31:0]  data_header = {staged_data[31:24], CHANNEL, staged_data[21:16], time_value[15:0]};
+    // kind and the top bits are built here, because the partition drives them as constants
+    wire [31:0]  data_header = {5'd0, 3'd1, CHANNEL, staged_data[21:16], time_value[15:0]};
     wire [2:0]   marker_kind = gap_pending ? KIND_GAP : KIND_TIME;
     wire [31:0]  marker_header = {5'd0, marker_kind, CHANNEL, 1'b0, NO_RECORD, time_value[15:0]};
     wire [31:0]  marker_count = gap_pending ? dropped_count : 32'd0;
