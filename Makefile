@@ -133,3 +133,22 @@ early: build/tcx_ch/5_place.odb build/tcx/5_place.odb $(ABSTRACT)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+# continuous integration
+# bench and mutants at both levels beside the partition's flow; the top is judged early on its netlist
+CI_CORES ?= 4
+.PHONY: ci ci-signoff-tcx ci-signoff-tcx_ch ci-layout
+ci:
+	$(MAKE) -j3 --output-sync=target ci-signoff-tcx ci-signoff-tcx_ch ci-layout THREADS=6
+	@echo "ci: all checks passed"
+
+ci-signoff-tcx:
+	signoff run signoff/tcx.toml --only lock,design,bench,mutants --out build/signoff/ci_tcx -j $(CI_CORES)
+
+ci-signoff-tcx_ch:
+	signoff run signoff/tcx_ch.toml --only lock,design,bench,mutants --out build/signoff/ci_tcx_ch -j $(CI_CORES)
+
+ci-layout: build/tcx/1_synth.v
+	$(MAKE) ci-flow ci-flow-bad check-floorplan-bad
+	signoff run signoff/tcx_ch.toml --early build/tcx_ch/5_place.odb
+	signoff run signoff/tcx.toml --early build/tcx/1_synth.v
