@@ -5,10 +5,14 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pins against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Findings 1 to
 15 come from that review, and findings 16 to 18 from a second review of the
-changes to resync, gap slots and time slots. Every fix below is in the Design
-plan and the Interface specification. The runs named in the last column are
-those of the top-level testbench and the physical checks, and none of them has
-run yet.
+plan, whose fixes changed the resync request, gap slots and time slots. Every
+fix below is in the Design plan and the Interface specification. The runs
+named in the last column are those of the top-level testbench and the physical
+checks. Every testbench run named here passes on the RTL (signoff's bench
+check at commit f0cde7d). The trunk report, the skew and insertion script and
+the scan shift simulation do not exist yet, because the implementation has not
+reached the clock tree and scan stitching, so findings 11 to 13 are covered
+only by the plan's arithmetic and the floorplan check for now.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +30,7 @@ run yet.
      - high
      - Every dictionary record carries its bank bit and 7-bit index.
      - ``+test=workload`` and ``+test=random`` (the decoder rebuilds every
-       header from records alone), repeated requesters in ``+test=findings``
+       header from records alone), repeated requesters in ``+test=dictionary``
    * - 2
      - With a registered ``rec_ready`` that is high up to edge 5, low at 6 and
        high at 7, the output register loads the word of edge 7 while the word
@@ -52,14 +56,14 @@ run yet.
      - Record header of 24 bits including the index, a record at most 7/8 of
        its TLP, packer buffer sized for the largest input of one cycle on top
        of a full record area.
-     - ``+test=findings`` with uncompressible write bursts, packer never
+     - ``+test=burst`` and ``+test=dictionary`` with uncompressible write bursts, packer never
        overflows
    * - 5
      - Four channels and a time slot reach the arbiter together, and the last
        slot waits two cycles, giving 19 cycles of latency against 18.
      - medium
      - Staging bypass when empty, and the budget restated as 12 + 2 + 2 = 16.
-     - ``+test=findings`` (largest latency, four channels starting together)
+     - ``+test=latency`` (largest latency, four channels starting together)
        and ``+test=time_wrap``
    * - 6
      - After one read the marked slot finds one free staging entry, needs two,
@@ -86,8 +90,8 @@ run yet.
      - The core-side synchronizers of the capture reset and the stop
        acknowledgement are ungated beside the gate, and the synchronized reset
        opens the gate.
-     - ``+test=resets`` with the pointers at several positions,
-       ``+test=capture``
+     - ``+test=reset_alone``, ``+test=reset_min``, and the capture resets
+       of ``+test=capture`` with the pointers at several positions
    * - 9
      - A channel disabled halfway through gathering a TLP is enabled again, and
        the tail of the next TLP completes the old header, recording a TLP that
@@ -149,7 +153,7 @@ run yet.
      - high
      - ``resync`` is a level held until ``resync_ack``, and both are terms of
        the partition's gate enable.
-     - ``+test=stopped_resync``
+     - ``+test=capture`` (disable while backpressure holds staging full)
    * - 17
      - One time slot common to all channels at the arbiter cannot serve a channel with queued
        slots stamped before a wrap of the 16-bit time and another whose slots
@@ -165,7 +169,7 @@ run yet.
        the gap slot waited for a marked slot that a quiet link never sends.
      - medium
      - The gap slot is written as soon as staging is not full.
-     - ``+test=end_overflow``
+     - ``+test=overflow`` (overflow at the end of traffic)
 
 One claim was not taken. The east outputs were computed 84 ps short by counting
 the full clock insertion into the 400 ps output delay. The block's port
