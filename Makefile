@@ -43,7 +43,7 @@ ABSTRACT := build/tcx_ch/abstract/tcx_ch.lef $(foreach corner,$(CORNERS),build/t
 ABSTRACT_tcx_ch :=
 ABSTRACT_tcx := $(ABSTRACT)
 
-.PHONY: all synth place clock abstract ci-flow ci-flow-bad check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth place clock abstract ci-flow ci-flow-bad check-floorplan check-floorplan-bad early pictures clean FORCE
 all: build/tcx_ch/6_clock.odb $(ABSTRACT) build/tcx/6_clock.odb
 
 synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
@@ -130,6 +130,14 @@ check-floorplan-bad: build/tcx_ch/5_place.odb
 early: build/tcx_ch/5_place.odb build/tcx/5_place.odb $(ABSTRACT)
 	signoff run signoff/tcx_ch.toml --early build/tcx_ch/5_place.odb
 	signoff run signoff/tcx.toml --early build/tcx/5_place.odb
+
+# layout pictures of the placed levels, kept in runs/ beside their run records
+# the gui renders without a display on the offscreen platform
+pictures: runs/tcx_ch_placed.png runs/tcx_placed.png
+
+runs/%_placed.png: build/%/5_place.odb scripts/layout_picture.tcl
+	DB=$< OUT=$@ CONGESTION=build/$*/reports/5_place.congestion.csv QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee build/$*/logs/picture.log | grep "^congestion"
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

@@ -148,10 +148,3 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 # Each rx reset goes straight to its partition, which synchronizes it on both sides of the EB.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}]
 set_false_path -hold -from [get_ports {rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}]
-
-# partition crossings
-# Each capture enable also reaches the rx-side synchronizer inside its partition, which bounds its own part
-# of the path the same way. The partition view gives that path a setup arc against the rx clock.
-set rx_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
-set_max_delay 1000 -ignore_clock_latency -through [get_pins u_ch*/cfg_enable] -to $rx_clocks
-set_false_path -hold -through [get_pins u_ch*/cfg_enable] -to $rx_clocks
