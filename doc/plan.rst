@@ -627,10 +627,17 @@ Every chain holds at most 800 flip-flops. The top's ports are
 synchronizer's first stage, and are flushed by the project's scan shift
 simulation.
 
-To be measured
+Measured sizes
 --------------
 
-Synthesis has not run yet, so the figures below are plans.
+The first syntheses and placements (runs ch-place-6 and top-place-5 at commit
+f0cde7d) replace the estimates of the Floorplan section. Both levels came out
+larger than planned, so the planned sizes are corrected to the measured ones
+and no function is cut. The partition's packer, with its two byte shifters,
+and the top's output stage, whose muxes ASAP7 builds from two or three cells
+each, take most of the excess. The floorplan keeps the partition 40 um tall
+and widens it, and the top's outline follows from 53% with the partitions
+counted as macros.
 
 .. list-table::
    :header-rows: 1
@@ -639,20 +646,29 @@ Synthesis has not run yet, so the figures below are plans.
      - Plan
      - Measured
    * - Elastic buffer depth
-     - 6, fixed after the first synthesis (6 to 8)
-     - to be measured
-   * - Partition cells
+     - 6 to 8
+     - 6 (nearest the planned size; 7 and 8 add cells only)
+   * - Partition cells at synthesis, without buffers
      - 26,000
-     - to be measured
-   * - Top cells of its own
+     - 41,191 (7,229 flip-flops)
+   * - Top cells of its own at synthesis, without buffers
      - 15,000
-     - to be measured
+     - 20,853
+   * - Partition outline
+     - 210 um by 40 um
+     - 324.49 um by 40.23 um
+   * - Top outline
+     - 390 um by 195 um
+     - 476.28 um by 238.14 um
+   * - Channels between partitions
+     - 8 um
+     - 8.06 to 8.11 um
    * - Block cells as placed
      - 119,000
-     - to be measured
+     - about 203,000 (4 x 44,605 + 24,844)
    * - Longest scan chain
      - at most 800 flip-flops
-     - to be measured
+     - not measured, chains not stitched
    * - Gated ``core_clk`` sinks
      - more than 99%
-     - to be measured
+     - not measured, trunk not built

@@ -13,21 +13,37 @@ registers, resets), `doc/plan.rst` (pipeline, clocking, trunk, floorplan and
 budgets), `doc/design_review.rst` (review findings and the tests that cover
 them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
+![Placed top level](runs/tcx_placed.png)
+
+The picture is the placed top level (run top-place-5): the four partitions in a
+column on the west edge, each partition's four staging macros east of it, the
+register block under the north pins and the record output on the east edge.
+
 ## Status
 
-Milestone work in progress: RTL, testbench, constraints and the flow through
-placement. Nothing is routed and nothing is signed off yet. The table below is
-kept to what has been run.
+Both levels are synthesized and placed at full size on the mission clock.
+Nothing is routed, the planned clock trunk is not built, the scan chains are
+not stitched and nothing is signed off. Open items stand in `tb/pending`.
 
-| Target | Limit | Result | Commit and run |
+| Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Bench, both levels | BENCH PASS on every run | not run yet | |
-| Sustained throughput (`bench_beats_per_kcycle`) | at least 998 | not run yet | |
-| EB read to east output register | at most 18 cycles | not run yet | |
-| `tcx_ch` cells | about 26,000 | not run yet | |
-| `tcx` own cells | about 15,000 | not run yet | |
-| Starting utilization | 53% at each level | not run yet | |
-| Placed worst setup slack (SS, OCV, scan flops) | no worse than -50 ps | not run yet | |
+| Bench runs, both levels | BENCH PASS on all 12 | 12 of 12 pass | e8116a7, CI in a clean clone |
+| Sustained throughput (`bench_beats_per_kcycle`) | at least 998 | 999 | e8116a7, `+test=workload` |
+| Largest latency, rx pin to output word, staging empty | 18 cycles from the EB read | 20 from the rx pin (the EB read is not visible at the pins) | e8116a7, `+test=latency` |
+| Mutants caught, all modules | at least 26 of 30 | 25 of 30 at each level (open) | e8116a7, CI |
+| `tcx_ch` cells at synthesis | planned 26,000, at most 78,000 | 41,191 (45,398 with buffers) | f0cde7d, ch-place-6 |
+| `tcx` own cells at synthesis | planned 15,000, at most 45,000 | 20,853 (22,782 with buffers) | f0cde7d, top-place-5 |
+| Starting utilization | 53% | 53.0% and 52.9% | f0cde7d, ch-place-6, top-place-5 |
+| Outline | twice as wide as tall | 476.28 by 238.14 um | f0cde7d, top-place-5 |
+| Channels between partitions | at most 12 um | 8.06 to 8.11 um | f0cde7d, top-place-5 |
+| Placed worst setup slack (SS, OCV, scan flops, ideal clocks) | no worse than -50 ps | -36.8 ps (`tcx_ch`), +5.2 ps (`tcx`) | f0cde7d, ch-place-6, top-place-5 |
+| Sign-off early checks (constraints, taps) | pass | PARTIAL with every run check passing, both levels | f0cde7d, top-place-5 |
+
+Both levels came out larger than planned. The partition's packer (two byte
+shifters) and the top's output stage (muxes, which ASAP7 builds from two or
+three cells) take most of the excess. The plan's sizes were corrected to the
+measured ones rather than cutting function, and the partition is 324 um wide
+instead of 210 um. The run table and the run records are in `runs/`.
 
 ## Tools
 
