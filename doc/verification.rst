@@ -202,9 +202,11 @@ Runs
    * - ``+test=overflow +seed=3``
      - Channel 0 hits the dictionary on every cycle, channel 1 sends
        uncompressible writes, channels 2 and 3 random and repeated reads.
-       Twice, ``rec_ready`` is low for 900 cycles, high one cycle in 12 for
-       600 cycles, then high for 1,200 cycles. Every channel must show gap and resync slots and
-       deliver at least 50 records after its last gap slot. Then channel 3
+       Three times, ``rec_ready`` is low for 900 cycles, high one cycle in 12
+       for 600 cycles, then high for 1,200 cycles. The third time runs with
+       age limit 7, so that each packer holds part of a slot when a clear is
+       applied. Every channel must show gap and resync slots and deliver at
+       least 50 records after its last gap slot. Then channel 3
        overflows while ``rec_ready`` is low and its link goes quiet: its trace
        must end with a gap slot. ``LOST_SLOTS`` equals the gap slot counts,
        ``BEATS`` and ``TLPS`` are exact.
@@ -239,7 +241,13 @@ Runs
        disabled while backpressure keeps its staging full, half of them
        enabled again before the backpressure ends, and must deliver all 40
        TLPs sent afterwards, behind a gap slot. Each enable must give a time
-       slot.
+       slot. Last, 90 stops on all four channels at once. Each stop sends
+       one TLP with a 3- or 4-dword header and a cut length from 0 to 4, cut
+       off at the end of the beat in which its token is dword 0 to 7, or one
+       beat later, and then disables the channel. A TLP that was not complete
+       must give exactly one gap record when the channel drains, and a
+       complete one none, besides the gap record of the marked beat after
+       the enable. Each channel meets 55 stops before completion.
      - 8, 9, 16
    * - ``+test=reset_alone +seed=5``
      - Each capture reset alone in mid-traffic (other channels lose nothing),
@@ -280,8 +288,8 @@ Results
 
 All twelve runs were run on the RTL with Verilator 5.046 (``--binary
 --timing``, ``+period_ns=1``). The times are wall times of each simulation on
-one thread. Under ``signoff run`` with ``--only design,bench,coverage,mutants``
-all runs passed in 1.9 s of simulation together.
+one thread. Under ``signoff run`` with ``--only bench`` all runs passed in
+1.8 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -296,77 +304,79 @@ all runs passed in 1.9 s of simulation together.
      - pass
      - 4,390
      - 24,024
-     - 0.20
+     - 0.11
      - ``beats_per_kcycle`` 999, ``latency_cycles`` 22
    * - ``backpressure``
      - pass
      - 6,562
      - 7,396
-     - 0.16
+     - 0.12
      - 
    * - ``random``
      - pass
      - 8,588
      - 8,147
-     - 0.19
+     - 0.14
      - 
    * - ``dictionary``
      - pass
      - 2,122
      - 2,380
-     - 0.05
+     - 0.03
      - 
    * - ``overflow``
      - pass
-     - 6,998
-     - 10,450
-     - 0.21
+     - 9,710
+     - 15,978
+     - 0.20
      - 
    * - ``burst``
      - pass
      - 4,350
      - 6,071
-     - 0.12
+     - 0.08
      - 
    * - ``latency``
      - pass
      - 4,882
      - 204
-     - 0.08
+     - 0.06
      - ``latency_empty_cycles`` 20
    * - ``time_wrap``
      - pass
      - 33,577
      - 1,720
-     - 0.50
+     - 0.42
      - 
    * - ``capture``
      - pass
-     - 11,280
-     - 2,726
-     - 0.19
+     - 22,650
+     - 2,865
+     - 0.35
      - 
    * - ``reset_alone``
      - pass
      - 4,860
-     - 4,706
-     - 0.14
+     - 4,705
+     - 0.08
      - 
    * - ``reset_min``
      - pass
      - 12,294
-     - 5,574
-     - 0.22
+     - 5,573
+     - 0.19
      - 
    * - ``registers``
      - pass
      - 1,564
      - 80
-     - 0.04
+     - 0.02
      - 
 
-The same sign-off run measured the coverage and the mutants of the RTL with
-these runs.
+The mutants were drawn by ``signoff run`` with ``--only mutants`` on the same
+runs. The coverage figures come from the bench before the stop points of the
+capture run and the third overflow round were added, and were not measured
+again.
 
 .. list-table::
    :header-rows: 1
@@ -384,26 +394,53 @@ these runs.
      - 26 of 30 caught
      - 26 (85%)
    * - mutants in control logic
-     - 19 of 20 caught
+     - 20 of 20 caught
      - 14 (70%)
 
-Five mutants survive. Three cannot be seen at the ports within the
-specification: the staging bypass turned off (latency stays within the bound),
-a clock gate enable held high, and bit 20 of a beat counter. The other two, an
-inverted bit of a gathering target in the aligner of channel 2 and a packer
-level of channel 3 that the reset and the resync no longer clear, were not
-caught either when the tests were repeated with other seeds.
+The capture run catches an inverted bit of the gathering target in the
+aligner of channel 2, which gives a gap record at the drain for a complete TLP
+or none for an incomplete one. The third overflow round catches a packer level
+of channel 3 that the resync no longer clears, because the bytes left from
+before the clear then lead the resync slot. The same fault in the core reset
+alone cannot be seen, because the partition's clock runs during the reset and
+the packer empties itself within the age limit, well inside the minimum reset
+of 32 ns.
 
-Each test was also run with ten seeds on the RTL, and all passed. Before the RTL
-was available, the bench was debugged against a behavioural model of the block
-kept outside the repository, with seventeen faults switched in one at a time
-(elastic buffer of four entries, output register loading while ``rec_ready``
-is low, lookup groups ignored, resync that keeps records past the dictionary,
-gap slot waiting for a resync slot, capture reset that leaves stale entries,
-no periodic time slot, a miscounted counter, age limit ignored, an unchanged
-field sent, repeat never flagged, a read returning the value written at the
-same edge, cut stored above 4, ``STATUS`` stuck, no mark after an enable, a
-wrong slot time, a word sent twice). Every fault failed at least one run.
+Four mutants survive, and none of them can be seen at the ports within the
+specification.
+
+* A clear that is applied at both edges at which ``resync_ack`` is high,
+  instead of the first only, discards the records of one more cycle. They lie
+  behind a gap slot, where the bench must accept missing TLPs, and the ports
+  do not show the edge at which the clear is applied, so the bench cannot tell
+  them from records that left the dictionary before it.
+* With the staging bypass of channel 0 turned off, a lone record on idle
+  channel 0 leaves 20 instead of 18 cycles after its rx pin edge, at age
+  limit 2. With age limit 4, a time slot just ahead and a round-robin turn,
+  the largest latency is 22 cycles from the pin on every channel, with or
+  without the fault. The specification bounds only the largest latency, and
+  does not ask for equal latency on every channel.
+* A clock gate enable held high at the gate cell of channel 0 keeps the
+  partition's clock running while it should be stopped. ``STATUS`` reads the
+  enable register and not the gate's pin, and a stopped partition holds no
+  state that a running clock would change.
+* Bit 20 of ``BEATS`` of channel 1 needs 2\ :sup:`20` beats, about 1,050,000
+  core cycles. At the speed of the workload run (4,390 cycles in 0.11 s) that
+  is about 26 s on the RTL, most of the 40 s that all runs may take together,
+  and the netlist and mutant checks repeat every run.
+
+Each test was also run with ten seeds on the RTL, and all passed. The capture
+and overflow runs were repeated with seeds 1 to 10 after their last change.
+Before the RTL was available, the bench was debugged against a behavioural
+model of the block kept outside the repository, with seventeen faults switched
+in one at a time (elastic buffer of four entries, output register loading
+while ``rec_ready`` is low, lookup groups ignored, resync that keeps records
+past the dictionary, gap slot waiting for a resync slot, capture reset that
+leaves stale entries, no periodic time slot, a miscounted counter, age limit
+ignored, an unchanged field sent, repeat never flagged, a read returning the
+value written at the same edge, cut stored above 4, ``STATUS`` stuck, no mark
+after an enable, a wrong slot time, a word sent twice). Every fault failed at
+least one run.
 
 Readings of the specification
 -----------------------------
@@ -426,6 +463,8 @@ bench checks the reading given here.
 * A record and the records next to it form a lookup group only when both were
   formed from the same beat, and both are delivered without a gap between
   them.
+* A TLP that is still in progress but already complete when capture stops
+  gives no gap record when the elastic buffer has drained.
 
 Not checked
 -----------
@@ -434,9 +473,9 @@ Not checked
   time slot, which needs a channel emitting a slot on every cycle for over
   28,000 cycles.
 * Counter wrapping at 2\ :sup:`32`.
-* The exact cycle at which a cut length, an enable or a reset takes effect:
-  the bench accepts either side of the change and relies on gap records for
-  the rest.
+* The exact cycle at which a cut length, an enable, a reset or a resync clear
+  takes effect: the bench accepts either side of the change and relies on gap
+  records for the rest.
 * Scan, ``test_mode`` and the clock gates themselves beyond ``STATUS``.
 * ``FIGURE latency_cycles`` of the workload is measured under load and is not
   held to the limit, which applies with staging empty.

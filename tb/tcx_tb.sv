@@ -179,6 +179,7 @@ module tcx_tb;
   bit feed_on[4];
   bit [31:0] ctrl_value;
   int enable_rises[4];
+  longint incomplete_stops[4];
 
   // observations
   longint beats_presented[4];
@@ -759,6 +760,27 @@ module tcx_tb;
     endcase
   endfunction
 
+  // A TLP cut off at a stop. Stops 0 to 7 send the token at that dword and end with the beat, stop 8 runs one
+  // beat further. The link then goes quiet, and the result tells whether the TLP was complete.
+  function automatic bit push_stop_point(int channel, bit long_header, int cut, int stop);
+    bit [15:0] k;
+    bit [31:0] dwords[$];
+    int start;
+    int sent;
+    k = 16'(serial[channel]++);
+    start = stop < 8 ? stop : 4 + channel;
+    sent = stop < 8 ? 8 - start : 16 - start;
+    dwords.push_back({8'hFB, 24'(token_count++)});
+    dwords.push_back({long_header ? 8'h60 : 8'h40, 8'h00, 16'h0010});
+    dwords.push_back({16'h4C00 + 16'(channel), k});
+    dwords.push_back(32'h000A_0000 + {k, 2'b00});
+    if (long_header) dwords.push_back(test_random.next());
+    while (dwords.size() < sent) dwords.push_back(test_random.next());
+    push_idle(channel, start);
+    for (int i = 0; i < sent; i++) streams[channel].push(dwords[i], i == 0, 0);
+    return sent > 3 + long_header + cut;
+  endfunction
+
   always @(posedge core_clk) begin
     for (int c = 0; c < 4; c++) begin
       if (feed_on[c]) while (streams[c].items.size() < 64) push_pattern(c);
@@ -1116,8 +1138,10 @@ module tcx_tb;
     set_traffic(2, PATTERN_RANDOM, 50, 0);
     set_traffic(3, PATTERN_SUSTAINED, 60, 0);
 
-    // two rounds of overflow, single-cycle releases and recovery
-    for (int round = 0; round < 2; round++) begin
+    // Three rounds of overflow, single-cycle releases and recovery. The last runs at age limit 7, so the packers
+    // still hold part of a slot when the clear is applied, and that part must not reach the resync slot.
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) set_ctrl(32'h0000_070F);
       valid_percent[1] = 100;
       ready_mode = READY_LOW;
       run_traffic(900);
@@ -1449,11 +1473,51 @@ module tcx_tb;
                       model.channels[c].matched - delivered));
     end
 
+    // Each stop ends a TLP at a different dword of its header or cut. A TLP that was not complete must
+    // give a gap record when the channel drains, and one that was complete must not.
+    for (int c = 0; c < 4; c++) begin
+      valid_percent[c] = 100;
+      idle_period[c] = 0;
+      incomplete_stops[c] = 0;
+    end
+    set_enables(4'h0);
+    for (int c = 0; c < 4; c++) wait_status(c, 0, 600);
+    set_enables(4'hF);
+    wait_core(20);
+    for (int long_header = 0; long_header < 2; long_header++) begin
+      for (int cut = 0; cut <= 4; cut++) begin
+        for (int c = 0; c < 4; c++) set_cut(c, cut);
+        for (int step = 0; step < 9; step++) begin
+          longint gaps_before[4];
+          bit complete[4];
+          for (int c = 0; c < 4; c++) begin
+            gaps_before[c] = model.channels[c].gap_records;
+            complete[c] = push_stop_point(c, long_header[0], cut, (step + 2 * c) % 9);
+          end
+          wait_sent(200);
+          wait_core(20);
+          set_enables(4'h0);
+          for (int c = 0; c < 4; c++) wait_status(c, 0, 400);
+          wait_quiet(30, 1000);
+          for (int c = 0; c < 4; c++) begin
+            check(model.channels[c].gap_records - gaps_before[c] == 2 - complete[c],
+                  $sformatf("channel %0d: %0d gap records, expected %0d, for a %0d-dword header, cut %0d, stop %0d",
+                            c, model.channels[c].gap_records - gaps_before[c], 2 - complete[c], 3 + long_header,
+                            cut, (step + 2 * c) % 9));
+            incomplete_stops[c] += !complete[c];
+          end
+          set_enables(4'hF);
+          wait_core(20);
+        end
+      end
+    end
+
     finish_channels(1);
     for (int c = 0; c < 4; c++) begin
       check(decoders[c].time_slots >= enable_rises[c] + 1,
             $sformatf("channel %0d: %0d time slots for %0d enables", c, decoders[c].time_slots, enable_rises[c]));
       check_counters(c, 0, -1);
+      require(incomplete_stops[c] == 55, $sformatf("channel %0d stops before completion (%0d)", c, incomplete_stops[c]));
     end
   endtask
 
