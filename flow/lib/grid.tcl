@@ -7,22 +7,22 @@ open_stage 3_scan
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# clock gates
-# The floorplan leaves each gate placed, not fixed, beside its clock entry, because tapcell cuts the rows
-# around fixed cells. The gate is fixed here, clear of any tap that landed on it.
+# clock gates and ungated registers
+# The floorplan leaves these cells placed, not fixed, beside their clock entry, because tapcell cuts the
+# rows around fixed cells. Each is fixed here, clear of any tap that landed on it.
 set block [ord::get_db_block]
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getPlacementStatus] ne "PLACED"} continue
-    set box [$gate getBBox]
+foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock] || [$cell getPlacementStatus] ne "PLACED"} continue
+    set box [$cell getBBox]
     foreach tap [$block getInsts] {
         if {[[$tap getMaster] getType] ne "CORE_WELLTAP"} continue
         set tap_box [$tap getBBox]
         if {[$tap_box yMin] == [$box yMin] && [$tap_box xMin] < [$box xMax] && [$box xMin] < [$tap_box xMax]} {
-            $gate setLocation [$tap_box xMax] [$box yMin]
-            set box [$gate getBBox]
+            $cell setLocation [$tap_box xMax] [$box yMin]
+            set box [$cell getBBox]
         }
     }
-    $gate setPlacementStatus FIRM
+    $cell setPlacementStatus FIRM
 }
 
 # supplies

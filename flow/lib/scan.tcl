@@ -32,8 +32,18 @@ foreach inst [$block getInsts] {
     if {[dict get $nets QN] eq "NULL"} {
         dict set nets QN [odb::dbNet_create $block ${name}_QN]
     }
+    set status [$inst getPlacementStatus]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+
+    # a flop that the floorplan placed keeps its place
+    if {$status ne "NONE"} {
+        $scan_inst setOrient $orient
+        $scan_inst setLocation $x $y
+        $scan_inst setPlacementStatus $status
+    }
     foreach pin {D CLK QN} {
         [$scan_inst findITerm $pin] connect [dict get $nets $pin]
     }

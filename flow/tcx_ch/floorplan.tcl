@@ -66,11 +66,32 @@ foreach inst [$block getInsts] {
 set clock_y [expr {$die_margin + $core_height / 2}]
 place_pin -pin_name core_clk -layer [lindex $pin_layers 0] -location [list [expr {$die_width - 0.1}] $clock_y] \
     -pin_size {0.2 0.024} -force_to_die_boundary
+set gate_x [expr {$die_margin + $core_width - $gate_offset}]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        place_cell_near $inst [expr {$die_margin + $core_width - $gate_offset}] $clock_y
+        place_cell_near $inst $gate_x $clock_y
     }
 }
+
+# ungated registers
+# Every register clocked straight from the core_clk port (the gate enable, the capture enable, the flush
+# request, the resync acknowledgement and the two core-side synchronizers) is placed in a column beside the
+# gate and fixed with it after the taps. Left to the placer, they follow the logic that they feed to the
+# west and stretch the active and resync_ack outputs and the gate enable.
+set ungated {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        lappend ungated [$inst getName]
+    }
+}
+set register_x [expr {$gate_x - 2 * $gate_offset}]
+set row [expr {int(($clock_y - $die_margin) / $row_height) - [llength $ungated] / 2}]
+foreach name [lsort $ungated] {
+    place_cell_near [$block findInst $name] $register_x [expr {$die_margin + $row * $row_height}]
+    incr row
+}
+puts "ungated registers: [llength $ungated] beside the gate"
 
 # pins
 # rx pins face the die's west pins, partition outputs face the staging to the east, scan goes south

@@ -36,7 +36,7 @@ not stitched and nothing is signed off. Open items stand in `tb/pending`.
 | Starting utilization | 53% | 53.0% and 52.9% | f0cde7d, ch-place-6, top-place-5 |
 | Outline | twice as wide as tall | 476.28 by 238.14 um | f0cde7d, top-place-5 |
 | Channels between partitions | at most 12 um | 8.06 to 8.11 um | f0cde7d, top-place-5 |
-| Placed worst setup slack (SS, OCV, scan flops, ideal clocks) | no worse than -50 ps | -36.8 ps (`tcx_ch`), +5.2 ps (`tcx`) | f0cde7d, ch-place-6, top-place-5 |
+| Placed worst setup slack (SS, OCV, scan flops, ideal clocks) | no worse than -50 ps | +8.2 ps (`tcx_ch`), +2.2 ps (`tcx`) | b94f30b+flow, ch-place-7, top-place-6 |
 | Sign-off early checks (constraints, taps) | pass | PARTIAL with every run check passing, both levels | f0cde7d, top-place-5 |
 
 Both levels came out larger than planned. The partition's packer (two byte
