@@ -429,6 +429,22 @@ specification.
   is about 26 s on the RTL, most of the 40 s that all runs may take together,
   and the netlist and mutant checks repeat every run.
 
+The partition's own draw (``signoff/tcx_ch.toml``, the same bench through
+``u_ch0``) catches 26 of 30 over all modules and 18 of 20 in control logic,
+which meets both bars. Six of its mutants survive and have no better test yet.
+They have not been analysed, so it is not known whether the ports can show
+them:
+
+* ``stop_seen`` stuck at 1 in the partition's busy term,
+* bit 2 of the packer's fill level stuck at 1 where the first record's start
+  row is computed,
+* the aligner's ``quiet`` term with the start flag of the other dword stuck
+  at 0,
+* bit 1 of a merge select of the packer stuck at 1,
+* ``first_valid`` stuck at 0 in the aligner's busy term,
+* the packer's overflow clear stuck at 0 (a packer overflow needs TLPs cut
+  short by framing errors, which no run sends at that rate).
+
 Each test was also run with ten seeds on the RTL, and all passed. The capture
 and overflow runs were repeated with seeds 1 to 10 after their last change.
 Before the RTL was available, the bench was debugged against a behavioural

@@ -6,8 +6,8 @@ the east edge, next to the ``active``, ``resync_ack``, ``resync`` and ``cfg_enab
 run on the ungated clock: the gate enable, the capture enable, the flush request, the resync
 acknowledgement and the two stages of each core-side synchronizer (``u_rx_reset_seen`` and
 ``u_stop_seen``). The plan puts all of them beside the gate. Runs ch-place-7 and top-place-6 were built
-with ``make THREADS=4`` from commit b94f30b with the uncommitted change to three flow scripts described
-below (``b94f30b+flow`` in the run table). Timing is at SS with scan flops, OCV and uncertainty, with ideal
+with ``make THREADS=4`` from commit cf7292e, which holds the change to three flow scripts described
+below (``cf7292e`` in the run table). Timing is at SS with scan flops, OCV and uncertainty, with ideal
 clocks at placement. The top's figures rest on the partition abstract and the typical-only register file
 model, so they are estimates.
 
@@ -114,7 +114,7 @@ staging 2::
 =========================== ============ ============ ============ ============
 Figure                      ch-place-6   ch-place-7   top-place-5  top-place-6
 =========================== ============ ============ ============ ============
-Commit                      f0cde7d      b94f30b+flow f0cde7d      b94f30b+flow
+Commit                      f0cde7d      cf7292e f0cde7d      cf7292e
 Cells at placement          44,605       44,565       24,844       24,756
 Utilization at placement    59.9%        59.8%        53.5%        53.5%
 Cell area (um2)             6,190.2      6,186.1      3,468.4      3,456.4

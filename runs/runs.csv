@@ -24,6 +24,6 @@ top-synth-2,tcx,1_synth,not run,not run,not run,not run,not run,2807.0,f0cde7d,2
 top-place-4,tcx,5_place,5.2,0.0,11.9,not run,not run,3468.4,f0cde7d,2026-12-22,24844,53.5,FAIL
 top-place-5,tcx,5_place,5.2,0.0,11.9,not run,not run,3468.4,f0cde7d+tcx.sdc,2026-12-22,24844,53.5,PARTIAL
 top-place-5,tcx,6_clock,-312.6,-28356.4,-469.5,not run,not run,3657.2,f0cde7d+tcx.sdc,2026-12-22,25934,53.6,not run
-ch-place-7,tcx_ch,5_place,8.2,0.0,17.2,not run,not run,6186.1,b94f30b+flow,2026-12-22,44565,59.8,PARTIAL
-ch-place-7,tcx_ch,6_clock,-61.3,-55098.6,-76.8,not run,not run,6404.5,b94f30b+flow,2026-12-22,45869,61.6,not run
-top-place-6,tcx,5_place,2.2,0.0,11.6,not run,not run,3456.4,b94f30b+flow,2026-12-22,24756,53.5,PARTIAL
+ch-place-7,tcx_ch,5_place,8.2,0.0,17.2,not run,not run,6186.1,cf7292e,2026-12-22,44565,59.8,PARTIAL
+ch-place-7,tcx_ch,6_clock,-61.3,-55098.6,-76.8,not run,not run,6404.5,cf7292e,2026-12-22,45869,61.6,not run
+top-place-6,tcx,5_place,2.2,0.0,11.6,not run,not run,3456.4,cf7292e,2026-12-22,24756,53.5,PARTIAL
