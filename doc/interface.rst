@@ -406,6 +406,13 @@ formed. It emits a slot when its record area is full, or when the oldest byte
 in it has waited ``cfg_age_limit`` cycles. A slot is emitted at most once a
 cycle.
 
+Legal traffic never fills the packer faster than it drains, because a record
+is at most 7/8 of its TLP. TLPs cut short by framing errors can, and then the
+records that do not fit are dropped, the dictionary is cleared as for a
+resync, and a gap record is sent. Records after the clear find their entries
+not valid and send every field, so a decoder that keeps its own entries stays
+consistent without clearing them.
+
 Overflow and resync
 -------------------
 
