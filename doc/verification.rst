@@ -138,6 +138,10 @@ Checks on every run
   expected fails the run.
 * The slot in which a record starts decodes to a time between the capture of
   the beat that completed the TLP and the output of the word.
+* Once ``STATUS`` has shown a channel's clock stopped, every beat taken at its
+  pin before that read has left the channel. A record of such a beat must start
+  in a slot whose time is at most 2 counts after the read, which allows for the
+  last slot reaching staging as the gate closes.
 * While ``rec_valid`` is high and ``rec_ready`` low, ``rec_valid`` and
   ``rec_data`` hold. A word never starts with an idle slot, never carries two
   slots of one channel, and ``rec_valid`` is low from the second edge of a core
@@ -188,7 +192,13 @@ Runs
        4-dword headers, payloads shorter than the cut and repeated TLPs. The
        cut length changes between phases so that every channel meets every
        length from 0 to 4, the value 4 written as 4 to 7. Counters exact,
-       ``FRAMING`` included.
+       ``FRAMING`` included. The first beat after the enable holds only end
+       flags, which the mark makes no framing error. Then TLPs cut short
+       after a cut of 4 (35 bytes every nine dwords) overflow the packer of
+       each channel at least 10 times, and every missing TLP must lie behind a
+       gap record. Last, with age limit 7, two records a beat and 40 quick
+       disables per channel pair, so that marked beats meet a partly filled
+       slot.
      - 1, 10
    * - ``+test=dictionary``
      - Directed: one requester with only the tag changing, two keys on one
@@ -215,7 +225,12 @@ Runs
      - Uncompressible writes (4-dword header, 4-dword payload, cut 4, every
        field changed) at full rate on two channels and in bursts of 24 TLPs on
        the other two, then the roles swap. No gap record or slot, every record
-       carries all six fields, counters exact.
+       carries all six fields, counters exact. Then about 24,000 cycles of
+       beats on every rx cycle on channel 0, which fill its elastic buffer six
+       times. Each beat gives 28 record bytes, so the packer holds 40 bytes at
+       the first drop and 3 more at each later one. The marked beat's gap
+       record and two records then end in the third slot, and its second
+       record is the first to start there.
      - 4
    * - ``+test=latency``
      - One TLP on every channel at once, 48 times, with staging empty and
@@ -247,7 +262,10 @@ Runs
        beat later, and then disables the channel. A TLP that was not complete
        must give exactly one gap record when the channel drains, and a
        complete one none, besides the gap record of the marked beat after
-       the enable. Each channel meets 55 stops before completion.
+       the enable. Each channel meets 55 stops before completion. Then 48
+       disables of all four channels, each with a burst of one or two beats
+       reaching every channel in a different cycle of the 24 around the
+       write, with ``STATUS`` showing every clock stopped before the enable.
      - 8, 9, 16
    * - ``+test=reset_alone +seed=5``
      - Each capture reset alone in mid-traffic (other channels lose nothing),
@@ -289,7 +307,7 @@ Results
 All twelve runs were run on the RTL with Verilator 5.046 (``--binary
 --timing``, ``+period_ns=1``). The times are wall times of each simulation on
 one thread. Under ``signoff run`` with ``--only bench`` all runs passed in
-1.8 s of simulation together.
+3.2 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +332,9 @@ one thread. Under ``signoff run`` with ``--only bench`` all runs passed in
      - 
    * - ``random``
      - pass
-     - 8,588
-     - 8,147
-     - 0.14
+     - 12,556
+     - 16,644
+     - 0.20
      - 
    * - ``dictionary``
      - pass
@@ -332,9 +350,9 @@ one thread. Under ``signoff run`` with ``--only bench`` all runs passed in
      - 
    * - ``burst``
      - pass
-     - 4,350
-     - 6,071
-     - 0.08
+     - 28,507
+     - 54,107
+     - 0.47
      - 
    * - ``latency``
      - pass
@@ -350,9 +368,9 @@ one thread. Under ``signoff run`` with ``--only bench`` all runs passed in
      - 
    * - ``capture``
      - pass
-     - 22,650
-     - 2,865
-     - 0.35
+     - 27,286
+     - 2,937
+     - 0.29
      - 
    * - ``reset_alone``
      - pass
@@ -430,23 +448,66 @@ specification.
   and the netlist and mutant checks repeat every run.
 
 The partition's own draw (``signoff/tcx_ch.toml``, the same bench through
-``u_ch0``) catches 26 of 30 over all modules and 18 of 20 in control logic,
-which meets both bars. Six of its mutants survive and have no better test yet.
-They have not been analysed, so it is not known whether the ports can show
-them:
+``u_ch0``) first caught 26 of 30 over all modules and 18 of 20 in control
+logic. Five of its six survivors are now caught by the checks added to the
+``random``, ``burst`` and ``capture`` runs, and the draw catches 30 of 30 and 19 of 20 (bars 85% and 70%). The top's
+own draw was not run again.
 
-* ``stop_seen`` stuck at 1 in the partition's busy term,
-* bit 2 of the packer's fill level stuck at 1 where the first record's start
-  row is computed,
-* the aligner's ``quiet`` term with the start flag of the other dword stuck
-  at 0,
-* bit 1 of a merge select of the packer stuck at 1,
-* ``first_valid`` stuck at 0 in the aligner's busy term,
-* the packer's overflow clear stuck at 0 (a packer overflow needs TLPs cut
-  short by framing errors, which no run sends at that rate).
+.. list-table::
+   :header-rows: 1
 
-Each test was also run with ten seeds on the RTL, and all passed. The capture
-and overflow runs were repeated with seeds 1 to 10 after their last change.
+   * - Mutant
+     - Caught by
+     - What the bench sees
+   * - ``stop_seen`` stuck at 1 in the partition's busy term
+     - ``capture``
+     - A beat that reaches the idle channel as it is disabled stays in the
+       elastic buffer while the clock is stopped, and its record leaves only
+       after the next enable, later than the ``STATUS`` read that showed the
+       clock stopped.
+   * - bit 2 of the packer's fill level stuck at 1 where the first record's
+       start row is computed
+     - ``random``, ``burst``
+     - A packer that holds 56 to 59 bytes gives an offset 4 too high for a
+       record that starts at byte 0 to 3 of the third slot.
+   * - the aligner's ``quiet`` term with the start flag of the other dword
+       stuck at 0
+     - ``random``
+     - The marked first beat of end flags alone is counted in ``FRAMING``.
+   * - bit 1 of a merge select of the packer stuck at 1
+     - ``burst``
+     - The second record of a marked beat, the first to start in the third
+       slot, gets an offset 2 higher. The fill level must lie between 38 and
+       52 bytes when the gap record arrives, which only a drop at a full
+       elastic buffer allows, because any other stop leaves a bubble in which
+       the packer emits.
+   * - ``first_valid`` stuck at 0 in the aligner's busy term
+     - not caught
+     - see below
+   * - the packer's overflow clear stuck at 0
+     - ``random``
+     - A run that does not fit in the packer is dropped without a gap record,
+       so TLPs go missing without a gap.
+
+The aligner's busy term also holds the stage ahead of ``first_valid``, and the
+gate enable is registered, so without ``first_valid`` the gate closes for one
+edge at most while the record moves into the hasher, which is busy in turn.
+The record is delayed by that one cycle and nothing is lost. A lone record
+after a stop then leaves 1 cycle later, well inside the 18 cycles allowed from
+the elastic buffer read, and the specification bounds only the largest
+latency.
+
+After a packer overflow the channel clears its dictionary, but the gap record
+that it sends, by the specification, leaves the decoder's copy as it is. The
+packer overflow phase of ``random`` therefore uses only headers that differ
+from every entry in all six fields, and does not compare ``HITS``. Whether a
+field or a cut that equals the stale entry is then sent is not checked.
+
+Each test was also run with ten seeds on the RTL, and all passed. After the
+checks for the partition's survivors were added, the random, capture, overflow
+and backpressure runs were repeated with seeds 1, 3, 5, 7, 9 and 11, and
+``burst`` with ``+period_ns`` 0.9 and 1.1, and all passed. The other tests were
+not repeated with other seeds.
 Before the RTL was available, the bench was debugged against a behavioural
 model of the block kept outside the repository, with seventeen faults switched
 in one at a time (elastic buffer of four entries, output register loading

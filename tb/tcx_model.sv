@@ -152,6 +152,7 @@ package tcx_model_pkg;
     longint matched_since_gap_slot;
     real latency_max_ns;
     real latency_min_ns;
+    longint stop_ts[$];
 
     function new(int number);
       channel = number;
@@ -335,7 +336,13 @@ package tcx_model_pkg;
       time_slots++;
     endfunction
 
+    // STATUS showed the clock stopped, so every beat taken before must have left the channel
+    function void on_stopped(longint ts);
+      stop_ts.push_back(ts);
+    endfunction
+
     function void on_core_reset();
+      stop_ts.delete();
       gap_pending = 1;
       previous_valid = 0;
       dictionary.clear();
@@ -427,6 +434,14 @@ package tcx_model_pkg;
         report_error($sformatf("channel %0d: slot time %0d is before the capture time %0d of %s", channel,
                                record.slot_time, tlp.point_ts[point], tlp.describe()));
         return;
+      end
+      // Two counts of margin cover the last slot, which reaches staging as the gate closes.
+      foreach (stop_ts[i]) begin
+        if (tlp.point_ts[point] < stop_ts[i] && record.slot_time > stop_ts[i] + 2) begin
+          report_error($sformatf("channel %0d: slot time %0d is after the stop seen at %0d, for %s captured at %0d",
+                                 channel, record.slot_time, stop_ts[i], tlp.describe(), tlp.point_ts[point]));
+          return;
+        end
       end
       latency = record.output_time - tlp.point_time[point];
       if (latency > latency_max_ns) latency_max_ns = latency;

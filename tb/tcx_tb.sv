@@ -31,6 +31,7 @@ module tcx_tb;
   localparam int PATTERN_FRAMING = 2;
   localparam int PATTERN_UNCOMPRESSIBLE = 3;
   localparam int PATTERN_LONG = 4;
+  localparam int PATTERN_STEADY = 5;
 
   class prng;
     bit [63:0] state;
@@ -626,7 +627,10 @@ module tcx_tb;
     forever begin
       axi_read(REG_STATUS, value);
       registers_checked++;
-      if (value[channel] == running) break;
+      if (value[channel] == running) begin
+        if (!running) model.channels[channel].on_stopped(longint'(ts_value));
+        break;
+      end
       wait_core(8);
       waited += 12;
       if (waited > limit_cycles)
@@ -741,6 +745,47 @@ module tcx_tb;
     endcase
   endfunction
 
+  // An uncompressible write whose next token follows its fourth payload dword. With cut 4 every record is
+  // complete, and 35 bytes every nine dwords is more than one slot a beat, so the packer overflows.
+  function automatic void push_cut_short(int channel);
+    bit [15:0] k;
+    k = 16'(serial[channel]++);
+    push_tlp(channel, {8'h60, k[15:8], k ^ 16'h5A5A}, {k[7:0] ^ k[15:8], k[15:8], ~k},
+             {k * 16'd3, k * 16'd5 + 16'd1}, test_random.next(), 4, test_random.next());
+    void'(streams[channel].items.pop_back());
+    if (test_random.chance(10)) push_idle(channel, 1);
+  endfunction
+
+  // two 3-dword reads in one beat, the second token cutting the first, so a marked beat gives a gap record
+  // and two records in one cycle
+  function automatic void push_double(int channel);
+    bit [15:0] k;
+    for (int i = 0; i < 2; i++) begin
+      k = 16'(serial[channel]++);
+      streams[channel].push({8'hFB, 24'(token_count++)}, 1, 0);
+      streams[channel].push({8'h00, k[15:8], k ^ 16'h5A5A}, 0, 0);
+      streams[channel].push({k[7:0] ^ k[15:8], k[15:8], ~k}, 0, 0);
+      streams[channel].push({k * 16'd3, k * 16'd5 + 16'd1}, 0, 0);
+    end
+  endfunction
+
+  // A beat of exactly 28 record bytes, so the packer fill level holds from beat to beat. The first read
+  // always meets the entry of the previous one and differs in five fields (13 bytes), the second read
+  // shares its bank and is sent plain (15 bytes).
+  function automatic void push_steady(int channel);
+    bit [15:0] k;
+    k = 16'(serial[channel]++);
+    streams[channel].push({8'hFB, 24'(token_count++)}, 1, 0);
+    streams[channel].push({8'h00, k[7:0], k ^ 16'h5A5A}, 0, 0);
+    streams[channel].push({k[7:0], k[7:0] ^ 8'h7E, ~k}, 0, 0);
+    streams[channel].push({k * 16'd3, 16'h1234}, 0, 0);
+    k = 16'(serial[channel]++);
+    streams[channel].push({8'hFB, 24'(token_count++)}, 1, 0);
+    streams[channel].push({8'h00, k[15:8], k ^ 16'hA5A5}, 0, 0);
+    streams[channel].push({k[7:0], k[7:0] ^ 8'h11, ~k}, 0, 0);
+    streams[channel].push({k * 16'd7, k * 16'd5 + 16'd1}, 0, 0);
+  endfunction
+
   function automatic void push_long(int channel);
     bit [15:0] k;
     int length;
@@ -756,6 +801,7 @@ module tcx_tb;
       PATTERN_RANDOM: push_random(channel, 12);
       PATTERN_FRAMING: push_framing(channel);
       PATTERN_UNCOMPRESSIBLE: push_uncompressible(channel);
+      PATTERN_STEADY: push_steady(channel);
       default: push_long(channel);
     endcase
   endfunction
@@ -962,6 +1008,14 @@ module tcx_tb;
     int lengths_seen;
     start_bench(64'h0000_0001_0000_0000 - 64'd5000);
     set_ctrl(32'h0000_020F);
+
+    // marked first beat of end flags alone, which is no framing error
+    for (int c = 0; c < 4; c++) begin
+      repeat (8) streams[c].push(test_random.next(), 0, 1);
+      push_tlp(c, 32'h0000_0001, {16'h4A00 + 16'(c), 16'(serial[c]++)}, 32'h000C_0000, 0, 0, 0);
+      push_idle(c, 2);
+    end
+
     // every channel meets every cut length, and values above 4 are written for 4
     for (int phase = 0; phase < 5; phase++) begin
       for (int c = 0; c < 4; c++) set_cut(c, (phase + c) % 5 == 4 ? 4 + test_random.below(4) : (phase + c) % 5);
@@ -989,6 +1043,57 @@ module tcx_tb;
       lengths_seen = 0;
       for (int n = 0; n <= 4; n++) if (decoders[c].cut_lengths[n] != 0) lengths_seen |= 1 << n;
       require(lengths_seen == 5'h1F, $sformatf("channel %0d cut lengths from 0 to 4", c));
+    end
+
+    // packer overflow from TLPs cut short, two channels at a time so that staging keeps up
+    for (int pair = 0; pair < 2; pair++) begin
+      longint gaps_before[4];
+      for (int c = 2 * pair; c < 2 * pair + 2; c++) begin
+        set_cut(c, 4);
+        gaps_before[c] = model.channels[c].gap_records;
+        valid_percent[c] = 100;
+        repeat (400) push_cut_short(c);
+        repeat (20) push_uncompressible(c);
+      end
+      wait_sent(3000);
+      wait_quiet(60, 4000);
+      for (int c = 2 * pair; c < 2 * pair + 2; c++) begin
+        require(model.channels[c].gap_records - gaps_before[c] >= 10, $sformatf("channel %0d packer overflows", c));
+        check(model.channels[c].queue.size() == 0, $sformatf("channel %0d lost TLPs after the packer overflows", c));
+      end
+    end
+
+    // Quick disables under two records a beat, with the packer holding bytes for 7 cycles, so that the gap
+    // record and both records of a marked beat meet a partly filled slot.
+    set_ctrl({ctrl_value[31:11], 3'd7, ctrl_value[7:0]});
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int c = 2 * pair; c < 2 * pair + 2; c++) begin
+        set_cut(c, 0);
+        repeat (1200) push_double(c);
+      end
+      wait_core(40);
+      for (int toggle = 0; toggle < 40; toggle++) begin
+        set_enables(ctrl_value[3:0] & ~(4'b11 << 2 * pair));
+        set_enables(ctrl_value[3:0] | (4'b11 << 2 * pair));
+        wait_core(test_random.below(12));
+      end
+      wait_sent(3000);
+      for (int c = 2 * pair; c < 2 * pair + 2; c++) repeat (20) push_uncompressible(c);
+      wait_sent(1000);
+      wait_quiet(60, 4000);
+      for (int c = 2 * pair; c < 2 * pair + 2; c++)
+        check(model.channels[c].queue.size() == 0, $sformatf("channel %0d lost TLPs after the quick disables", c));
+    end
+    set_ctrl({ctrl_value[31:11], 3'd2, ctrl_value[7:0]});
+
+    for (int c = 0; c < 4; c++) begin
+      // The records after a packer overflow are coded against a cleared dictionary that the gap record does not
+      // announce, so HITS is not compared here.
+      check(model.channels[c].gap_slots == 0, $sformatf("channel %0d lost slots in the packer overflows", c));
+      read_counters(c);
+      check(counter_values[COUNT_LOST_SLOTS] == 0 && counter_values[COUNT_TLPS] >= 32'(model.channels[c].matched),
+            $sformatf("channel %0d LOST_SLOTS %0d and TLPS %0d after the packer overflows, %0d decoded", c,
+                      counter_values[COUNT_LOST_SLOTS], counter_values[COUNT_TLPS], model.channels[c].matched));
     end
   endtask
 
@@ -1228,6 +1333,29 @@ module tcx_tb;
     end
     for (int c = 0; c < 4; c++) require(model.channels[c].matched >= 1400, $sformatf("channel %0d records", c));
     require(decoders[0].straddled_records >= 1000, "records that continue in the next slot");
+
+    // Channel 0 takes a beat on every rx cycle until the faster rx clock fills its elastic buffer, about once
+    // in 3,300 cycles. The beat after each drop is read straight after the one before, so its gap record and
+    // two records land on a packer that holds 40 bytes, then 43, 46 and so on, and the second of them is
+    // the first record to start in the third slot.
+    begin
+      longint gaps_before;
+      set_cut(0, 0);
+      gaps_before = model.channels[0].gap_records;
+      idle_period[0] = 0;
+      repeat (19) push_double(0);
+      pattern[0] = PATTERN_STEADY;
+      feed_on[0] = 1;
+      run_traffic(24000);
+      stop_feed();
+      wait_sent(2000);
+      repeat (20) push_uncompressible(0);
+      wait_sent(1000);
+      wait_quiet(100, 4000);
+      check(model.channels[0].queue.size() == 0, "channel 0 lost TLPs after the full rate run");
+      check(model.channels[0].gap_slots == 0, "channel 0 lost slots in the full rate run");
+      $display("channel 0: %0d gap records in the full rate run", model.channels[0].gap_records - gaps_before);
+    end
   endtask
 
   // latency with staging empty
@@ -1511,6 +1639,35 @@ module tcx_tb;
         end
       end
     end
+
+    // A short burst reaches an idle channel in each cycle around its disable. Whatever was taken before the
+    // stop must leave before STATUS shows the clock stopped, and not after the next enable.
+    for (int c = 0; c < 4; c++) set_cut(c, 2);
+    for (int step = 0; step < 48; step++) begin
+      fork
+        set_enables(4'h0);
+        for (int delay = 0; delay < 24; delay++) begin
+          for (int c = 0; c < 4; c++) begin
+            if ((step + 5 * c) % 24 == delay) begin
+              push_sustained(c);
+              if (step >= 24) push_tlp(c, 32'h4000_0002, {16'h4E00 + 16'(c), 16'(serial[c]++)}, 32'h000B_0000, 0, 2,
+                                       test_random.next());
+            end
+          end
+          wait_core(1);
+        end
+      join
+      wait_sent(200);
+      for (int c = 0; c < 4; c++) wait_status(c, 0, 400);
+      wait_core(10 + test_random.below(20));
+      set_enables(4'hF);
+      wait_core(20);
+    end
+    for (int c = 0; c < 4; c++) repeat (4) push_sustained(c);
+    wait_sent(500);
+    wait_quiet(60, 2000);
+    for (int c = 0; c < 4; c++)
+      check(model.channels[c].queue.size() == 0, $sformatf("channel %0d lost TLPs after the disable bursts", c));
 
     finish_channels(1);
     for (int c = 0; c < 4; c++) begin
