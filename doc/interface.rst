@@ -411,7 +411,8 @@ is at most 7/8 of its TLP. TLPs cut short by framing errors can, and then the
 records that do not fit are dropped, the dictionary is cleared as for a
 resync, and a gap record is sent. Records after the clear find their entries
 not valid and send every field, so a decoder that keeps its own entries stays
-consistent without clearing them.
+consistent without clearing them. Its valid bits then no longer tell which
+records the channel counted in ``HITS``.
 
 Overflow and resync
 -------------------

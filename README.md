@@ -28,10 +28,10 @@ stand in `tb/pending`, which is empty while only the bench checks run.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Bench runs, both levels | BENCH PASS on all 12 | 12 of 12 pass | e8116a7, CI in a clean clone |
-| Sustained throughput (`bench_beats_per_kcycle`) | at least 998 | 999 | e8116a7, `+test=workload` |
-| Largest latency, rx pin to output word, staging empty | 18 cycles from the EB read | 20 from the rx pin (the EB read is not visible at the pins) | e8116a7, `+test=latency` |
-| Mutants caught, all modules | at least 26 of 30 | 26 of 30 at each level, ten survivors listed in `doc/verification.rst` | 4d9be7a, mutant runs of both levels |
+| Bench runs, both levels | BENCH PASS on all 12 | 12 of 12 pass | 05d31f8, CI in a clean clone |
+| Sustained throughput (`bench_beats_per_kcycle`) | at least 998 | 999 | 05d31f8, `+test=workload` |
+| Largest latency, rx pin to output word, staging empty | 18 cycles from the EB read | 20 from the rx pin (the EB read is not visible at the pins) | 05d31f8, `+test=latency` |
+| Mutants caught (all modules, control logic) | at least 26 of 30, 14 of 20 | `tcx` 26 of 30 and 20 of 20, `tcx_ch` 30 of 30 and 19 of 20; the five survivors are explained in `doc/verification.rst` | 05d31f8, CI in a clean clone |
 | `tcx_ch` cells at synthesis | planned 26,000, at most 78,000 | 41,191 (45,398 with buffers) | f0cde7d, ch-place-6 |
 | `tcx` own cells at synthesis | planned 15,000, at most 45,000 | 20,853 (22,782 with buffers) | f0cde7d, top-place-5 |
 | Starting utilization | 53% | 53.0% and 52.9% | f0cde7d, ch-place-6, top-place-5 |
