@@ -8,6 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_DIR := build/kit
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 YOSYS ?= yosys
 export FLOW_HOME PLATFORM_DIR KIT_DIR THREADS
 
@@ -34,17 +35,25 @@ KEEP_COST_tcx_ch = 3000
 KEEP_COST_tcx = 3000
 
 LEVELS := tcx_ch tcx
-STAGES := 2_floorplan 3_scan 4_grid 5_place 6_clock
+STAGES := 2_floorplan 3_scan 4_grid 5_place 6_clock 7_route 8_final
 CORNERS := SS TT FF
 CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
 
+# library scripts that a stage sources besides its own
+STAGE_LIBS_5_place := flow/lib/stitch.tcl
+STAGE_LIBS_6_clock := flow/lib/clock_tree.tcl
+
 level_inputs = flow/lib/common.tcl flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1).*))
-ABSTRACT := build/tcx_ch/abstract/tcx_ch.lef $(foreach corner,$(CORNERS),build/tcx_ch/abstract/tcx_ch_$(corner).lib)
+abstract_views = build/tcx_ch/$(1)/tcx_ch.lef $(foreach corner,$(CORNERS),build/tcx_ch/$(1)/tcx_ch_$(corner).lib)
+ABSTRACT := $(call abstract_views,abstract)
+ABSTRACT_EARLY := $(call abstract_views,abstract_early)
 ABSTRACT_tcx_ch :=
 ABSTRACT_tcx := $(ABSTRACT)
+ABSTRACT_EARLY_tcx_ch :=
+ABSTRACT_EARLY_tcx := $(ABSTRACT_EARLY)
 
 .PHONY: all synth place clock abstract ci-flow ci-flow-bad check-floorplan check-floorplan-bad early pictures clean FORCE
-all: build/tcx_ch/6_clock.odb $(ABSTRACT) build/tcx/6_clock.odb
+all: build/tcx_ch/8_final.gds $(ABSTRACT) build/tcx/8_final.gds
 
 synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 place: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
@@ -81,30 +90,56 @@ build/%/1_synth.v: build/%/1_synth.stamp | $(KIT_LIBS)
 # openroad stages
 # each stage hashes its own script, the level's setup and constraints, and the database before it
 define openroad_stage
-build/%/$(1).stamp: $(2) $$$$(ABSTRACT_$$$$*) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/$(3).tcl $$(call level_inputs,$$*) $$(wildcard $(foreach file,$(4),flow/$$*/$(file).tcl)),$(1))
+build/%/$(1).stamp: $(2) $$$$(ABSTRACT_$(5)$$$$*) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/$(3).tcl $$(STAGE_LIBS_$(1)) $$(call level_inputs,$$*) $$(wildcard $(foreach file,$(4),flow/$$*/$(file).tcl)),$(1))
 
 build/%/$(1).odb: build/%/$(1).stamp
 	@mkdir -p build/$$*/logs build/$$*/reports
-	LEVEL=$$* STAGE=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/$(3).tcl 2>&1 | tee build/$$*/logs/$(1).log > /dev/null
+	LEVEL=$$* STAGE=$(1) ABSTRACT_DIR=$(if $(5),abstract_early,abstract) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/$(3).tcl 2>&1 | tee build/$$*/logs/$(1).log > /dev/null
 	@grep -h "^stage " build/$$*/logs/$(1).log || true
 endef
 .SECONDEXPANSION:
-$(eval $(call openroad_stage,2_floorplan,build/%/1_synth.v,floorplan,floorplan))
-$(eval $(call openroad_stage,3_scan,build/%/2_floorplan.odb,scan,))
-$(eval $(call openroad_stage,4_grid,build/%/3_scan.odb,grid,))
-$(eval $(call openroad_stage,5_place,build/%/4_grid.odb,place,eco))
+$(eval $(call openroad_stage,2_floorplan,build/%/1_synth.v,floorplan,floorplan,EARLY_))
+$(eval $(call openroad_stage,3_scan,build/%/2_floorplan.odb,scan,,EARLY_))
+$(eval $(call openroad_stage,4_grid,build/%/3_scan.odb,grid,,EARLY_))
+$(eval $(call openroad_stage,5_place,build/%/4_grid.odb,place,eco,EARLY_))
 $(eval $(call openroad_stage,6_clock,build/%/5_place.odb,clock,clock))
+$(eval $(call openroad_stage,7_route,build/%/6_clock.odb,route,route))
+$(eval $(call openroad_stage,8_final,build/%/7_route.odb,final,))
+
+# gds
+# the layer map and every lef path of the klayout technology count from the folder of the def
+GDS_tcx_ch :=
+GDS_tcx := build/tcx_ch/8_final.gds
+LEF_tcx_ch :=
+LEF_tcx := build/tcx_ch/abstract/tcx_ch.lef
+build/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir build/$* --use-relative-paths \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(LEF_$*))
+
+build/%/8_final.gds: build/%/8_final.odb build/%/klayout.lyt $$(GDS_$$*)
+	cd build/$* && GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$* -rd in_def=8_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(GDS_$*))" \
+	  -rd config_file= -rd seal_file= -rd layer_map= -rd out_file=8_final.gds -rd tech_file=klayout.lyt \
+	  -rm $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/8_gds.log | grep -E "ERROR|rror" || true
+	@test -s $@
 
 # partition abstract, one session a corner
-build/tcx_ch/abstract/tcx_ch.stamp: build/tcx_ch/6_clock.odb FORCE
-	$(call stamp,build/tcx_ch/6_clock.odb flow/lib/abstract.tcl $(call level_inputs,tcx_ch),abstract)
+# early views come from the clock stage, the final ones from the routed and extracted partition
+define abstract_rules
+build/tcx_ch/$(1)/tcx_ch.stamp: build/tcx_ch/$(2).odb FORCE
+	$$(call stamp,build/tcx_ch/$(2).odb $$(wildcard build/tcx_ch/$(2).spef) flow/lib/abstract.tcl $$(call level_inputs,tcx_ch),$(1))
 
-build/tcx_ch/abstract/tcx_ch.lef: build/tcx_ch/abstract/tcx_ch.stamp
-	LEVEL=tcx_ch CORNER=SS VIEW=lef $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/abstract.tcl 2>&1 | tee build/tcx_ch/logs/abstract_lef.log > /dev/null
+build/tcx_ch/$(1)/tcx_ch.lef: build/tcx_ch/$(1)/tcx_ch.stamp
+	LEVEL=tcx_ch CORNER=SS VIEW=lef SOURCE=$(2) ABSTRACT_DIR=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/abstract.tcl 2>&1 | tee build/tcx_ch/logs/$(1)_lef.log > /dev/null
 
-build/tcx_ch/abstract/tcx_ch_%.lib: build/tcx_ch/abstract/tcx_ch.stamp
-	LEVEL=tcx_ch CORNER=$* VIEW=lib $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/abstract.tcl 2>&1 | tee build/tcx_ch/logs/abstract_$*.log > /dev/null
+build/tcx_ch/$(1)/tcx_ch_%.lib: build/tcx_ch/$(1)/tcx_ch.stamp
+	LEVEL=tcx_ch CORNER=$$* VIEW=lib SOURCE=$(2) ABSTRACT_DIR=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/abstract.tcl 2>&1 | tee build/tcx_ch/logs/$(1)_$$*.log > /dev/null
+	@test -s $$@
+endef
+$(eval $(call abstract_rules,abstract_early,6_clock))
+$(eval $(call abstract_rules,abstract,8_final))
 
 # continuous integration: partition through global placement, then its checks
 ci-flow: build/tcx_ch/5_place.odb
@@ -139,6 +174,9 @@ runs/%_placed.png: build/%/5_place.odb scripts/layout_picture.tcl
 	DB=$< OUT=$@ CONGESTION=build/$*/reports/5_place.congestion.csv QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee build/$*/logs/picture.log | grep "^congestion"
 
+# checks of the project's own
+include sims.mk
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
@@ -147,7 +185,7 @@ clean:
 CI_CORES ?= 4
 .PHONY: ci ci-signoff-tcx ci-signoff-tcx_ch ci-layout
 ci:
-	$(MAKE) -j3 --output-sync=target ci-signoff-tcx ci-signoff-tcx_ch ci-layout THREADS=6
+	$(MAKE) -j4 --output-sync=target ci-signoff-tcx ci-signoff-tcx_ch ci-layout sims THREADS=6
 	@echo "ci: all checks passed"
 
 ci-signoff-tcx:

@@ -6,8 +6,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/tcx/1_synth.v"
-odb = "build/tcx/6_final.odb"
-gds = "build/tcx/6_final.gds"
+odb = "build/tcx/8_final.odb"
+gds = "build/tcx/8_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -16,7 +16,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 [[macro]]
 name = "tcx_ch"
 lef = "build/tcx_ch/abstract/tcx_ch.lef"
-gds = "build/tcx_ch/6_final.gds"
+gds = "build/tcx_ch/8_final.gds"
 lib = { slow = "build/tcx_ch/abstract/tcx_ch_SS.lib", typical = "build/tcx_ch/abstract/tcx_ch_TT.lib", fast = "build/tcx_ch/abstract/tcx_ch_FF.lib" }
 
 [[mode]]

@@ -3,8 +3,8 @@ design = "designs/tcx_ch.json"
 
 [files]
 synth = "build/tcx_ch/1_synth.v"
-odb = "build/tcx_ch/6_final.odb"
-gds = "build/tcx_ch/6_final.gds"
+odb = "build/tcx_ch/8_final.odb"
+gds = "build/tcx_ch/8_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,22 +1,35 @@
 source flow/lib/common.tcl
 
 set corner $::env(CORNER)
-file mkdir $build_dir/abstract
+set source $::env(SOURCE)
+file mkdir $build_dir/$abstract_dir
 
 if {$::env(VIEW) eq "lef"} {
-    read_db $build_dir/6_clock.odb
-    write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef
+    read_db $build_dir/$source.odb
+    write_abstract_lef -bloat_occupied_layers $build_dir/$abstract_dir/$level.lef
     exit
 }
 
 # one corner a session, so each view keeps its own clock-to-output
 read_libraries $corner
-read_db $build_dir/6_clock.odb
+read_db $build_dir/$source.odb
 set ::abstract_view 1
 set ::clock_tree_built 1
 read_constraints func
 # the top derates every instance, the partition included, so the view is written without derates
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/abstract/${level}_$corner.lib
+if {[file exists $build_dir/$source.spef]} {
+    read_spef $build_dir/$source.spef
+} else {
+    estimate_parasitics -placement
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/$abstract_dir/${level}_$corner.lib
+
+# the mean insertion of the flip-flops, which the top's regions are balanced to
+if {$corner eq "SS"} {
+    source flow/lib/clock_tree.tcl
+    set insertion [open $build_dir/$abstract_dir/$level.insertion w]
+    puts $insertion [format "%.1f" [mean_arrival [clock_sink_pins core_clk]]]
+    close $insertion
+}

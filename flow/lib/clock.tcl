@@ -1,8 +1,18 @@
 source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
 
-open_stage 5_place
+# both corners, so that hold is repaired at FF while setup is repaired at SS
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach file [liberty_files $corner] {
+        read_liberty -corner $corner $file
+    }
+}
+read_db $build_dir/5_place.odb
+read_constraints func
 restrict_cells
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 source flow/$level/clock.tcl
@@ -11,10 +21,22 @@ source flow/$level/clock.tcl
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
-
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/reports/$stage.latency.rpt
 report_clock_skew -setup -digits 1 > $build_dir/reports/$stage.skew.rpt
-report_cts -out_file $build_dir/reports/$stage.cts.rpt
+
+# timing repair
+# hold is repaired with a margin for routing and for the top's flat view of the partition
+repair_design
+free_slvt
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin 0
+restrict_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
 global_connect
 report_stage
 save_stage

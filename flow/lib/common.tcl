@@ -7,6 +7,10 @@ file mkdir $build_dir/reports
 
 source flow/$level/setup.tcl
 
+# partition views: the top places against views of the partition's clock stage, and builds its tree and
+# routes against those of the routed partition
+set abstract_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "abstract"}]
+
 # libraries
 # flops and clock buffers come from the first flavour, so LVT leads
 proc liberty_files {corner} {
@@ -21,7 +25,7 @@ proc liberty_files {corner} {
     # the register file has a typical view only; the sdc derates it by 10%
     lappend files $platform_dir/lib/NLDM/fakeregfile_128x64.lib
     foreach block $::hard_blocks {
-        lappend files build/$block/abstract/${block}_$corner.lib
+        lappend files build/$block/$::abstract_dir/${block}_$corner.lib
     }
     return $files
 }
@@ -40,7 +44,7 @@ proc read_physical_views {} {
     }
     read_lef $platform_dir/lef/fakeregfile_128x64.lef
     foreach block $::hard_blocks {
-        read_lef build/$block/abstract/$block.lef
+        read_lef build/$block/$::abstract_dir/$block.lef
     }
 }
 

@@ -11,6 +11,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -skip_io -density $place_density
 place_level_pins
 global_placement -timing_driven -density $place_density
+source flow/lib/stitch.tcl
 
 # repair and legalization
 estimate_parasitics -placement

@@ -1,6 +1,190 @@
-# early tree
-# the partitions' core_clk pins are sinks of the tree like any macro's clock pin
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
+# tree settings
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_tree_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 80}
+set clock_gate_cell ICGx5_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_pad_step 15
+set register_file_lead 25
+set register_file_reach 40
+set register_file_buffer BUFx8_ASAP7_75t_L
+set register_file_buffer_delay 30
+set hold_margin 10
+
+# trunk
+set trunk_root_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_t0 90
+set trunk_t1 45
+set trunk_t2 35
+set trunk_t3 80
+
+# the top's regions land where the partitions' flip-flops do, a band tap plus the partition's own tree
+set insertion_file [open build/tcx_ch/abstract/tcx_ch.insertion]
+set partition_insertion [string trim [read $insertion_file]]
+close $insertion_file
+set clock_insertion [expr {$trunk_t0 + $trunk_t1 + $trunk_t2 + $partition_insertion}]
+puts "clock tree: regions balanced to $clock_insertion ps"
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$db getDbuPerMicron]
+
+# register files come off the clock before the tree, and join it a buffer ahead of their flip-flops
+set register_file_pins [register_file_clock_pins]
+detach_pins $register_file_pins
+
+# region gates take a stronger cell than the wrapper's, since each drives the root of its region's tree
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster $clock_gate_cell]
+    }
+}
+
+# trunk ends
+set port_net [[$block findBTerm core_clk] getNet]
+set direct {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend direct $iterm
+    }
+}
+set partition_pins {}
+set staging_gates {}
+set output_gate ""
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "tcx_ch"} {
+        regexp {u_ch([0-3])} [$inst getName] -> channel
+        dict set partition_pins $channel $iterm
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        if {[regexp {staging([0-3])} [$inst getName] -> channel]} {
+            dict set staging_gates $channel $iterm
+        } elseif {[string match *output* [$inst getName]]} {
+            set output_gate $iterm
+        }
+    }
+}
+if {[dict size $partition_pins] != 4 || [dict size $staging_gates] != 4 || $output_gate eq ""} {
+    error "clock trunk: expected four partitions, four staging gates and an output gate on core_clk"
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::units}] [expr {double([$box yMin] + [$box yMax]) / 2 / $::units}]]
+}
+
+proc trunk_buffer {name cell x y input} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
+    place_cell_near $inst $x $y
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# trunk geometry
+# the spine runs south from the core_clk pin between the partition column and the staging macros
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set spine_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $units}]
+set die [$block getDieArea]
+set centre_y [expr {double([$die yMin] + [$die yMax]) / 2 / $units}]
+set tap_y {}
+foreach channel {0 1 2 3} {
+    dict set tap_y $channel [lindex [pin_center [dict get $partition_pins $channel]] 1]
+}
+set upper_y [expr {([dict get $tap_y 0] + [dict get $tap_y 1]) / 2}]
+set lower_y [expr {([dict get $tap_y 2] + [dict get $tap_y 3]) / 2}]
+lassign [pin_center $output_gate] output_x output_y
+
+# T0: pin to spine centre
+set root_net [trunk_buffer trunk_root $trunk_root_buffer $spine_x [expr {double([$port_box yMin]) / $units - 2.0}] $port_net]
+set centre_net [trunk_buffer trunk_centre $trunk_buffer $spine_x $centre_y $root_net]
+
+# T1: spine centre to the branch points between bands 0 and 1, and 2 and 3
+set upper_net [trunk_buffer trunk_branch_upper $trunk_buffer $spine_x $upper_y $centre_net]
+set lower_net [trunk_buffer trunk_branch_lower $trunk_buffer $spine_x $lower_y $centre_net]
+
+# T2: branch points to the band taps, each feeding its partition and its staging gate
+foreach channel {0 1 2 3} {
+    set branch [expr {$channel < 2 ? $upper_net : $lower_net}]
+    set tap_net [trunk_buffer trunk_tap$channel $trunk_buffer $spine_x [dict get $tap_y $channel] $branch]
+    move_loads [list [dict get $partition_pins $channel] [dict get $staging_gates $channel]] $tap_net
+}
+
+# T3: spine centre to the output gate
+set east_net [trunk_buffer trunk_east $trunk_buffer [expr {($spine_x + $output_x) / 2}] $centre_y $centre_net]
+move_loads [list $output_gate] $east_net
+
+# ungated flip-flops hang on a net of their own from the spine centre
+set ungated_net [trunk_buffer trunk_ungated $trunk_buffer $spine_x [expr {$centre_y + 2.0}] $centre_net]
+move_loads $direct $ungated_net
+
+if {[llength [$port_net getITerms]] != 1} {
+    error "clock trunk: core_clk port net keeps [expr {[llength [$port_net getITerms]] - 1}] loads besides the root buffer"
+}
+foreach inst [$block getInsts] {
+    if {[string match trunk_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+# region trees
+# only the listed nets get trees, so the trunk keeps its buffers
+set region_nets [list [$ungated_net getName] [[[$block findBTerm axi_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend region_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $region_nets {*}$clock_tree_options
 set_propagated_clock [all_clocks]
-detailed_placement
+estimate_parasitics -placement
+
+# trunk segments
+# each segment that comes out shorter than planned is padded ahead of its loads
+pad_loads [list [[$block findInst trunk_centre] findITerm A]] [list [[$block findInst trunk_centre] findITerm Y]] \
+    $trunk_t0 $clock_pad_buffer trunk_t0_pad
+foreach name {trunk_branch_upper trunk_branch_lower} {
+    set inst [$block findInst $name]
+    pad_loads [list [$inst findITerm A]] [list [$inst findITerm Y]] [expr {$trunk_t0 + $trunk_t1}] $clock_pad_buffer ${name}_pad
+}
+foreach channel {0 1 2 3} {
+    set loads [list [dict get $partition_pins $channel] [dict get $staging_gates $channel]]
+    pad_loads $loads $loads [expr {$trunk_t0 + $trunk_t1 + $trunk_t2}] $clock_pad_buffer trunk_tap${channel}_pad
+}
+pad_loads [list $output_gate] [list $output_gate] [expr {$trunk_t0 + $trunk_t3}] $clock_pad_buffer trunk_east_pad
+
+# regions
+# each region is delayed below its gate until its flip-flops sit at the planned insertion
+set regions [list ungated $ungated_net axi [[$block findBTerm axi_clk] getNet]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        regexp {^u_([a-z0-9]+)_gate} [$inst getName] -> region
+        lappend regions $region [[$inst findITerm GCLK] getNet]
+    }
+}
+set all_sinks {}
+foreach {region net} $regions {
+    set sinks [sinks_below $net]
+    pad_loads [net_loads $net] $sinks $clock_insertion $clock_pad_buffer clock_pad_$region
+    lappend all_sinks {*}$sinks
+}
+
+# register files
+set flop_mean [mean_arrival [sinks_below [[$block findBTerm core_clk] getNet]]]
+attach_register_file_clocks $register_file_pins [expr {$flop_mean - $register_file_lead}] $register_file_reach \
+    $register_file_buffer $register_file_buffer_delay
+
+foreach {region net} $regions {
+    lassign [arrival_spread [sinks_below $net]] earliest latest
+    puts [format "clock tree: %s flip-flops %.1f to %.1f ps" $region $earliest $latest]
+}

@@ -24,6 +24,10 @@ set top_strap_pitch 10.8
 # placement
 set place_density 0.62
 
-# clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# scan chains by clock, and the scan_in bits that start them
+set scan_chains {
+    core_clk {48 49 50 51 52 53 54}
+    axi_clk {55}
+}
+set scan_band 2.16
+set scan_chain_limit 800

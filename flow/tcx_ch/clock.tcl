@@ -1,6 +1,74 @@
-# early tree
-# clock wires are estimated on M5, which has a third of the platform's default clock resistance
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
+# tree settings
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_tree_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 80}
+set clock_gate_cell ICGx5_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_pad_step 15
+set clock_insertion 220
+set register_file_lead 25
+set register_file_reach 40
+set register_file_buffer BUFx8_ASAP7_75t_L
+set register_file_buffer_delay 30
+set hold_margin 10
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# register files come off the clock before the tree, and join it a buffer ahead of their flip-flops
+set register_file_pins [register_file_clock_pins]
+detach_pins $register_file_pins
+
+# clock gate
+# the gate drives the whole band from the east edge, so it takes a stronger cell than the wrapper's
+set gate [lindex [get_cells -hierarchical *u_icg] 0]
+set gate [$block findInst [get_full_name $gate]]
+$gate swapMaster [$db findMaster $clock_gate_cell]
+
+# ungated flip-flops
+# They hang on a buffer of their own beside the gate. Left on the port net, the tree builder would buffer
+# the gate's input as a macro sink and delay the whole band behind it.
+set port_net [[$block findBTerm core_clk] getNet]
+set ungated {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend ungated $iterm
+    }
+}
+set ungated_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_ungated]
+set gate_box [$gate getBBox]
+set units [$db getDbuPerMicron]
+place_cell_near $ungated_buffer [expr {double([$gate_box xMin]) / $units - 2.0}] [expr {double([$gate_box yMin]) / $units}]
+[$ungated_buffer findITerm A] connect $port_net
+set ungated_net [odb::dbNet_create $block clock_ungated_net]
+$ungated_net setSigType CLOCK
+[$ungated_buffer findITerm Y] connect $ungated_net
+foreach iterm $ungated {
+    $iterm disconnect
+    $iterm connect $ungated_net
+}
+
+# trees below the gate, beside it, and on rx_clk
+set gated_net [[$gate findITerm GCLK] getNet]
+set rx_net [[$block findBTerm rx_clk] getNet]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -clk_nets [list [$gated_net getName] [$ungated_net getName] [$rx_net getName]] {*}$clock_tree_options
 set_propagated_clock [all_clocks]
-detailed_placement
+estimate_parasitics -placement
+
+# insertion
+# the ungated flip-flops are delayed to the band's mean, and the whole tree to the planned insertion
+set gated_sinks [sinks_below $gated_net]
+pad_loads [net_loads $ungated_net] [sinks_below $ungated_net] [mean_arrival $gated_sinks] $clock_pad_buffer clock_pad_ungated
+set core_sinks [clock_sink_pins core_clk]
+pad_loads [net_loads $port_net] $core_sinks $clock_insertion $clock_pad_buffer clock_pad_core
+
+# register files
+set flop_mean [mean_arrival $core_sinks]
+attach_register_file_clocks $register_file_pins [expr {$flop_mean - $register_file_lead}] $register_file_reach \
+    $register_file_buffer $register_file_buffer_delay
+
+lassign [arrival_spread $core_sinks] earliest latest
+puts [format "clock tree: core_clk flip-flops %.1f to %.1f ps, mean %.1f" $earliest $latest $flop_mean]
+lassign [arrival_spread [clock_sink_pins rx_clk]] earliest latest
+puts [format "clock tree: rx_clk flip-flops %.1f to %.1f ps" $earliest $latest]

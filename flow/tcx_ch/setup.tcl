@@ -26,6 +26,10 @@ set strap_pitch 5.4
 # placement
 set place_density 0.62
 
-# clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# scan chains by clock, and the scan_in bits that start them
+set scan_chains {
+    rx_clk {0 1 2 3}
+    core_clk {4 5 6 7 8 9 10 11}
+}
+set scan_band 2.16
+set scan_chain_limit 800

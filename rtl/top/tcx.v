@@ -139,7 +139,7 @@ module tcx (
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[11:0]),
-        .scan_out      ()
+        .scan_out      (scan_out[11:0])
     );
 
     tcx_ch u_ch1 (
@@ -167,7 +167,7 @@ module tcx (
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[23:12]),
-        .scan_out      ()
+        .scan_out      (scan_out[23:12])
     );
 
     tcx_ch u_ch2 (
@@ -195,7 +195,7 @@ module tcx (
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[35:24]),
-        .scan_out      ()
+        .scan_out      (scan_out[35:24])
     );
 
     tcx_ch u_ch3 (
@@ -223,7 +223,7 @@ module tcx (
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[47:36]),
-        .scan_out      ()
+        .scan_out      (scan_out[47:36])
     );
 
     // region clock enables, registered beside their gates
@@ -470,7 +470,7 @@ module tcx (
         .counters      (counters)
     );
 
-    // chains are stitched after placement
-    assign scan_out = 56'd0;
+    // the top's own chains are stitched after placement
+    assign scan_out[55:48] = 8'd0;
 
 endmodule

@@ -1,0 +1,180 @@
+# scan chains by location
+# Each clock's scan flops are cut into as many vertical strips as that clock has chains, with equal counts,
+# and each strip is walked in a serpentine from the south, where the scan pins are. SDFH has only QN, so
+# every flop of a chain inverts the bit that it passes on.
+
+proc trace_clock_sinks {block port} {
+    set sinks {}
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $inst
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# the net on the logic side of a port, past any port buffer
+proc inner_net {block port} {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set other [expr {[[$iterm getMTerm] getName] eq "A" ? "Y" : "A"}]
+            return [[$inst findITerm $other] getNet]
+        }
+    }
+    return $net
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc serpentine {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [location $inst] x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    # lsort is stable, so the key sort goes first and the band sort second
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+set block [ord::get_db_block]
+set units [[$block getDataBase] getDbuPerMicron]
+set band [expr {int(round($scan_band * $units))}]
+set chain_report [open $build_dir/reports/scan_chains.txt w]
+set longest 0
+
+foreach {clock bits} $scan_chains {
+    set flops [trace_clock_sinks $block $clock]
+    set count [llength $flops]
+    set chains [llength $bits]
+
+    # strips by x, and the chains' input pins by x
+    set by_x {}
+    foreach inst $flops {
+        lappend by_x [list [lindex [location $inst] 0] $inst]
+    }
+    set by_x [lsort -integer -index 0 $by_x]
+    set pins_by_x {}
+    foreach bit $bits {
+        set pin [lindex [[$block findBTerm "scan_in\[$bit\]"] getBPins] 0]
+        lappend pins_by_x [list [[$pin getBBox] xMin] $bit]
+    }
+    set pins_by_x [lsort -integer -index 0 $pins_by_x]
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $count / $chains}]
+        set last [expr {($chain + 1) * $count / $chains - 1}]
+        set strip {}
+        foreach item [lrange $by_x $first $last] {
+            lappend strip [lindex $item 1]
+        }
+        set order [serpentine $strip $band]
+
+        # a chain never ends on a synchronizer's first stage
+        set end [expr {[llength $order] - 1}]
+        for {set index $end} {$index >= 0} {incr index -1} {
+            if {![string match *sync_stage1* [[lindex $order $index] getName]]} break
+        }
+        if {$index < 0} {
+            error "scan: chain of $clock holds only synchronizer first stages"
+        }
+        if {$index != $end} {
+            set keep [lindex $order $index]
+            set order [lreplace $order $index $index]
+            lappend order $keep
+        }
+
+        # chain wiring
+        set bit [lindex $pins_by_x $chain 1]
+        set previous [inner_net $block "scan_in\[$bit\]"]
+        foreach inst $order {
+            set input [$inst findITerm SI]
+            $input disconnect
+            $input connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+
+        # the port, or its port buffer, moves from the tie net to the last flop
+        set last_flop [lindex $order end]
+        set chain_end [[$last_flop findITerm QN] getNet]
+        set port [$block findBTerm "scan_out\[$bit\]"]
+        set port_net [$port getNet]
+        set moved 0
+        foreach iterm [$port_net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set tie_net [[$inst findITerm A] getNet]
+                [$inst findITerm A] disconnect
+                [$inst findITerm A] connect $chain_end
+                set moved 1
+            }
+        }
+        if {!$moved} {
+            set tie_net $port_net
+            $port disconnect
+            $port connect $chain_end
+        }
+
+        # a tie left without loads goes
+        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+            foreach iterm [$tie_net getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            odb::dbNet_destroy $tie_net
+        }
+
+        set length [llength $order]
+        set longest [expr {max($longest, $length)}]
+        puts $chain_report "chain $bit $clock $length"
+        foreach inst $order {
+            puts $chain_report "  [$inst getName]"
+        }
+        puts "scan: chain $bit on $clock, $length flops, ends on [$last_flop getName]"
+    }
+}
+close $chain_report
+
+# every scan flop is on a chain
+set stitched 0
+foreach {clock bits} $scan_chains {
+    incr stitched [llength [trace_clock_sinks $block $clock]]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {$stitched != $scan_flops} {
+    error "scan: $scan_flops scan flops, but only $stitched on the chains' clocks"
+}
+if {$longest > $scan_chain_limit} {
+    error "scan: longest chain $longest flops, over the limit of $scan_chain_limit"
+}
+puts "scan: $scan_flops flops on [expr {[llength [join [dict values $scan_chains]]]}] chains, longest $longest"

@@ -1,0 +1,2 @@
+# global routing
+set route_adjustment 0.25
