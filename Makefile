@@ -176,6 +176,8 @@ runs/%_placed.png: build/%/5_place.odb scripts/layout_picture.tcl
 
 # checks of the project's own
 include sims.mk
+include scan.mk
+include checks.mk
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
