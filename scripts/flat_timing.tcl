@@ -140,6 +140,13 @@ foreach file $extra_sdc {
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
+# With test_mode held at 1, the timer passes no clock edge through an ICG whose SE is constant, which would
+# leave every gated flip-flop untimed in scan shift. The flat run lets test_mode go free there, so that both
+# of its values are timed.
+if {$mode eq "scan"} {
+    unset_case_analysis [get_ports test_mode]
+    puts $report "scan: test_mode left free, so that clocks pass the gates"
+}
 puts $report ""
 
 # unconstrained endpoints, clocks and loops

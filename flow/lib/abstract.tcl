@@ -22,6 +22,7 @@ set_timing_derate -late 1.0
 if {[file exists $build_dir/$source.spef]} {
     read_spef $build_dir/$source.spef
 } else {
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/$abstract_dir/${level}_$corner.lib

@@ -18,8 +18,10 @@ estimate_parasitics -placement
 source flow/$level/clock.tcl
 
 # port budgets now count from the built tree
+# the constraints bring back the platform's clock wire estimate, so the tree's own layer is set again
 set ::clock_tree_built 1
 read_constraints func
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/reports/$stage.latency.rpt
 report_clock_skew -setup -digits 1 > $build_dir/reports/$stage.skew.rpt

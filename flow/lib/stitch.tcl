@@ -160,6 +160,15 @@ foreach {clock bits} $scan_chains {
 }
 close $chain_report
 
+# A net that keeps a port's name after its port moved to a chain's end would be joined to the port by the
+# netlist writer, which shorts the old tie to the chain. Such a net takes another name.
+foreach bterm [$block getBTerms] {
+    set named [$block findNet [$bterm getName]]
+    if {$named ne "NULL" && $named ne [$bterm getNet]} {
+        $named rename "[$bterm getName]_detached"
+    }
+}
+
 # every scan flop is on a chain
 set stitched 0
 foreach {clock bits} $scan_chains {

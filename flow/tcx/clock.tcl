@@ -8,7 +8,7 @@ set clock_pad_step 15
 set register_file_lead 25
 set register_file_reach 40
 set register_file_buffer BUFx8_ASAP7_75t_L
-set register_file_buffer_delay 30
+set register_file_buffer_delay 65
 set hold_margin 10
 
 # trunk
@@ -20,11 +20,9 @@ set trunk_t2 35
 set trunk_t3 80
 
 # the top's regions land where the partitions' flip-flops do, a band tap plus the partition's own tree
-set insertion_file [open build/tcx_ch/abstract/tcx_ch.insertion]
+set insertion_file [open build/tcx_ch/$abstract_dir/tcx_ch.insertion]
 set partition_insertion [string trim [read $insertion_file]]
 close $insertion_file
-set clock_insertion [expr {$trunk_t0 + $trunk_t1 + $trunk_t2 + $partition_insertion}]
-puts "clock tree: regions balanced to $clock_insertion ps"
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -164,7 +162,10 @@ foreach channel {0 1 2 3} {
 pad_loads [list $output_gate] [list $output_gate] [expr {$trunk_t0 + $trunk_t3}] $clock_pad_buffer trunk_east_pad
 
 # regions
-# each region is delayed below its gate until its flip-flops sit at the planned insertion
+# each region is delayed below its gate until its flip-flops sit where the partitions' do, the band taps'
+# measured arrival plus the partition's own tree
+set clock_insertion [expr {[mean_arrival [dict values $partition_pins]] + $partition_insertion}]
+puts [format "clock tree: regions balanced to %.1f ps" $clock_insertion]
 set regions [list ungated $ungated_net axi [[$block findBTerm axi_clk] getNet]]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {

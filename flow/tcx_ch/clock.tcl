@@ -9,7 +9,7 @@ set clock_insertion 220
 set register_file_lead 25
 set register_file_reach 40
 set register_file_buffer BUFx8_ASAP7_75t_L
-set register_file_buffer_delay 30
+set register_file_buffer_delay 65
 set hold_margin 10
 
 set block [ord::get_db_block]

@@ -6,8 +6,9 @@ set ram_width [expr {double([$ram getWidth]) / $units}]
 set ram_height [expr {double([$ram getHeight]) / $units}]
 
 # outline
-# the band is one macro tall with its halos; the width takes the rest of the area at the starting utilization
-set rows [expr {int(ceil(($ram_height + 2 * $macro_halo) / $row_height))}]
+# The band is one macro tall with its halos and a routing margin above and below, through which the
+# datapath passes the dictionary on M2 and M4. The width takes the rest of the area at the starting utilization.
+set rows [expr {int(ceil(($ram_height + 2 * $macro_halo + 2 * $macro_routing_margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set needed [expr {([dict get $synthesized cell_area] + [dict get $synthesized macro_area]) / $utilization}]
 set core_width [expr {ceil($needed / $core_height / $site_width) * $site_width}]

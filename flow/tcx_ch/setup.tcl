@@ -5,6 +5,7 @@ set utilization 0.53
 set die_margin 1.08
 set macro_halo 2.16
 set macro_channel 6.48
+set macro_routing_margin 5.4
 set dictionary_center 0.5
 set gate_offset 2.16
 set bank_macros {
