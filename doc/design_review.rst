@@ -114,22 +114,22 @@ only by the plan's arithmetic and the floorplan check for now.
        in the bands, 90 ps of skew inside the top against 80 ps.
      - high
      - T3 planned at 80 ps, so every region gate is reached at 170 ps.
-     - trunk report, skew and insertion script
+     - ``make clock-report`` (trunk report, skew and insertion)
    * - 12
      - Flip-flops at 390 +/- 40 ps with SRAM pins 30 ps early spread over
        110 ps, and enable registers at 190 ps sit 200 ps from their region.
      - high
      - Flip-flops at 390 +/- 25 ps, SRAM pins 25 ps early, a 75 ps spread.
        Enable registers and ungated synchronizers balanced to their region.
-     - skew and insertion script over all sinks and macro pins, signoff
-       timing of every gate enable without exceptions
+     - ``make clock-report`` over all sinks and macro pins, signoff timing
+       of every gate enable without exceptions
    * - 13
      - Five core chains in a partition hold at least 4,387 flip-flops, 878 a
        chain against the 800 cap.
      - medium
      - Twelve chains per partition (four rx, eight core) and eight in the top,
        top ports ``scan_in[55:0]`` and ``scan_out[55:0]``.
-     - scan shift simulation of every chain, floorplan and scan check
+     - ``make scan-shift`` through every chain, floorplan and scan check
    * - 14
      - A workload with two starts on every beat cannot exist, because TLPs of
        at least five dwords give at most 1.6 starts a beat.

@@ -125,9 +125,10 @@ core edges after the elastic buffer read, which is edge 0.
      - packs records into 224-bit record areas, fills kind, resync flag and
        offset of the slot header
    * - O
-     - 9
+     - 8
      - output
-     - ``out_data`` and ``out_valid`` register at the east pins
+     - ``out_data`` and ``out_valid`` at the east pins, loaded from the P2
+       merge at the same edge as the P2 buffer
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -543,11 +544,11 @@ Budgets
      - Result
    * - Latency, elastic buffer read to the output register holding a
        record's first slot, staging empty, no backpressure
-     - E to O is edges 0 to 9, staging register edge 10, arbiter edge 11
-       (staging bypassed), output register edge 12. The packer age limit adds
+     - E to O is edges 0 to 8, staging register edge 9, arbiter edge 10
+       (staging bypassed), output register edge 11. The packer age limit adds
        2, and the arbiter adds at most 2, one for a time slot just ahead in
        the same staging and one for its round-robin turn among four channels
-     - 12 + 2 + 2 = 16 against 18
+     - 11 + 2 + 2 = 15 against 18; measured 11 to 15 (``make sim-latency``)
    * - Dictionary cycle D
      - 1,000 ps less 30 ps uncertainty leaves 970 ps. Macro clock-to-output
        240 ps (218 ps in the typical-only model plus 10%), then bypass,

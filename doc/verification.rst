@@ -553,9 +553,71 @@ Not checked
 * The exact cycle at which a cut length, an enable, a reset or a resync clear
   takes effect: the bench accepts either side of the change and relies on gap
   records for the rest.
-* Scan, ``test_mode`` and the clock gates themselves beyond ``STATUS``.
+* Scan and ``test_mode`` in the bench itself (the scan shift simulation covers
+  the chains), and the clock gates beyond ``STATUS``.
 * ``FIGURE latency_cycles`` of the workload is measured under load and is not
   held to the limit, which applies with staging empty.
+
+Checks of the project's own
+---------------------------
+
+Besides the bench, the project runs the short checks below, which the sign-off
+command does not make. Each has a bad input under ``tests/cases/`` and a make
+target that must fail on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - What it holds
+     - Bad input
+   * - Four-state start (Icarus)
+     - ``sim-fourstate``
+     - No control output of ``tcx`` or of a lone ``tcx_ch`` is unknown at any
+       ``core_clk`` edge after the resets end, through idle cycles, register
+       accesses, traffic and each reset alone. Data outputs are checked only
+       while their valid is asserted.
+     - the arbiter's priority register without its reset
+   * - Latency (Icarus)
+     - ``sim-latency``
+     - From the elastic buffer read that completes a TLP to the load of the
+       east output register with that TLP's record, at most 18 cycles, on
+       every channel, for eight record kinds at age limits 2 and 4
+     - ``rec_ready`` held low by a word of another channel, and a partition
+       with eight more register stages
+   * - Scan shift
+     - ``scan-shift``
+     - Every chain of the routed netlists (12 per partition, 56 at the top)
+       shifts a pseudo-random stream with the length, clock and flop order
+       of the stitch report, at most 800 flip-flops, and no unknown bit
+     - one scan input reconnected, and a stitch report with two flops
+       swapped, a wrong clock and a limit of 600
+   * - Flat timing
+     - ``flat-timing``
+     - Setup and hold in both modes at SS and FF on both netlists with the
+       parasitics of every partition copy, including the paths across the
+       partition boundary
+     - an unconstrained gate output, an unmeetable bound, a missing file and
+       a partial SPEF
+   * - Clock and trunk report
+     - ``clock-report``
+     - Insertion and skew at each level and block-wide with the register
+       files, the share of gated ``core_clk`` sinks, ``rx_clk`` insertion and
+       skew, and each trunk segment against the plan
+     - a trunk table that names a missing pin, and one with a wrong plan
+   * - SLVT share
+     - ``cell-share``
+     - At most 32% of each level's standard cells are SLVT
+     - two cells in five moved to SLVT
+
+The four-state run leaves ``test_mode`` and ``scan_en`` low, and Icarus takes
+the else branch of an unknown condition, so an unknown enable can stay hidden
+at RTL. The scan shift simulation is zero-delay apart from 20 ps on flop
+outputs and covers shift only, not capture. Shift timing is left to static
+timing in the scan mode. In the flat scan-shift run ``test_mode`` is left
+free, because the timer passes no clock through a gate whose test enable is
+constant.
 
 Running
 -------

@@ -1,8 +1,17 @@
 source flow/lib/common.tcl
 
+# both corners, so that hold is repaired at FF while setup is repaired at SS
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach file [liberty_files $corner] {
+        read_liberty -corner $corner $file
+    }
+}
+read_db $build_dir/6_clock.odb
 set ::clock_tree_built 1
-open_stage 6_clock
+read_constraints func
 source flow/$level/route.tcl
+restrict_cells
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
 # global route
@@ -10,14 +19,29 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
 global_route -congestion_report_file $build_dir/reports/$stage.congestion.rpt -verbose
 estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/reports/${stage}_before_repair.setup.rpt
+
+# repair against the routed wires
+# cells that repair changes are routed again incrementally
+global_route -start_incremental
+repair_design
+free_slvt
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin 0
+restrict_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/$stage.congestion_repair.rpt
+estimate_parasitics -global_routing
 report_stage
 write_db $build_dir/${stage}_global.odb
 
 # filler before detailed routing, so that the router sees every row filled
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $max_layer \
+detailed_route \
     -output_drc $build_dir/reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
 
 # the router's own count of what it left

@@ -1,2 +1,3 @@
 # global routing
 set route_adjustment 0.25
+set route_hold_margin 5
