@@ -35,7 +35,7 @@ KEEP_COST_tcx_ch = 3000
 KEEP_COST_tcx = 3000
 
 LEVELS := tcx_ch tcx
-STAGES := 2_floorplan 3_scan 4_grid 5_place 6_clock 7_route 8_final
+STAGES := 2_floorplan 3_scan 4_grid 5_place 6_clock 7_route 7_eco 8_final
 CORNERS := SS TT FF
 CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
 
@@ -103,9 +103,10 @@ $(eval $(call openroad_stage,2_floorplan,build/%/1_synth.v,floorplan,floorplan,E
 $(eval $(call openroad_stage,3_scan,build/%/2_floorplan.odb,scan,,EARLY_))
 $(eval $(call openroad_stage,4_grid,build/%/3_scan.odb,grid,,EARLY_))
 $(eval $(call openroad_stage,5_place,build/%/4_grid.odb,place,eco,EARLY_))
-$(eval $(call openroad_stage,6_clock,build/%/5_place.odb,clock,clock))
-$(eval $(call openroad_stage,7_route,build/%/6_clock.odb,route,route))
-$(eval $(call openroad_stage,8_final,build/%/7_route.odb,final,))
+$(eval $(call openroad_stage,6_clock,build/%/5_place.odb,clock,clock,EARLY_))
+$(eval $(call openroad_stage,7_route,build/%/6_clock.odb,route,route,EARLY_))
+$(eval $(call openroad_stage,7_eco,build/%/7_route.odb,eco,))
+$(eval $(call openroad_stage,8_final,build/%/7_eco.odb,final,))
 
 # gds
 # the layer map and every lef path of the klayout technology count from the folder of the def
@@ -168,7 +169,11 @@ early: build/tcx_ch/5_place.odb build/tcx/5_place.odb $(ABSTRACT)
 
 # layout pictures of the placed levels, kept in runs/ beside their run records
 # the gui renders without a display on the offscreen platform
-pictures: runs/tcx_ch_placed.png runs/tcx_placed.png
+pictures: runs/tcx_ch_placed.png runs/tcx_placed.png runs/tcx_ch_final.png runs/tcx_final.png
+
+runs/%_final.png: build/%/8_final.odb scripts/layout_picture.tcl
+	DB=$< OUT=$@ CONGESTION=build/$*/reports/8_final.congestion.csv QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee build/$*/logs/picture_final.log | grep "^congestion"
 
 runs/%_placed.png: build/%/5_place.odb scripts/layout_picture.tcl
 	DB=$< OUT=$@ CONGESTION=build/$*/reports/5_place.congestion.csv QT_QPA_PLATFORM=offscreen \

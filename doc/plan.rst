@@ -443,6 +443,31 @@ the output region. Each ``rx_clk`` has a shallow tree in its partition's
 elastic buffer region, planned at 180 ps against the 350 ps limit and 80 ps of
 skew.
 
+Trunk and trees as built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's trunk is placed by ``flow/tcx/clock.tcl`` before any tree is built:
+a root buffer under the ``core_clk`` pin, a buffer at the spine centre, one at
+each branch point, one band tap per channel driving the partition's
+``core_clk`` pin and the staging gate, one buffer half way to the output gate,
+and one for the top's ungated flip-flops. The tree builder then builds only
+the region trees below the five top gates, the ungated net and ``axi_clk``,
+so it never buffers the trunk again. A segment that comes out shorter than
+planned is padded with delay buffers ahead of its loads. A segment that comes
+out longer cannot be shortened, and the trunk report gives its figure.
+
+Inside the partition the regional gate is an ``ICGx5_ASAP7_75t_L`` (the
+wrapper's ``ICGx2`` drove the band's root wire with a 194 ps slew), the eight
+ungated flip-flops hang on a buffer of their own and are padded to the band's
+mean, and each register-file clock pin has a buffer of its own, whose input
+taps the tree where the macro lands about 25 ps ahead of the flip-flops (a
+register-file clock pin is 25 fF). The partition's tree is set by the band's
+length. The far flip-flops lie about 250 um from the gate, and the band's
+flip-flops came out at 275 to 320 ps from the partition pin (SS, estimated
+wires, run ch-clock-2), against the 220 ps of R. The top's regions are
+therefore balanced to the band taps' measured arrival plus the partition's
+own mean insertion, read from the partition's views, rather than to 390 ps.
+
 Floorplan
 ---------
 

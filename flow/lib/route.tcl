@@ -23,16 +23,21 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 
 # repair against the routed wires
 # cells that repair changes are routed again incrementally
-global_route -start_incremental
-repair_design
-free_slvt
-repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
-repair_timing -setup -setup_margin 0
-restrict_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/$stage.congestion_repair.rpt
-estimate_parasitics -global_routing
+if {![info exists route_repair]} {
+    set route_repair 1
+}
+if {$route_repair} {
+    global_route -start_incremental
+    repair_design
+    free_slvt
+    repair_timing -setup -setup_margin 5 -skip_pin_swap
+    repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+    repair_timing -setup -setup_margin 0
+    restrict_cells
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/$stage.congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
 report_stage
 write_db $build_dir/${stage}_global.odb
 
