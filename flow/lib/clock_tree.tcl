@@ -13,10 +13,39 @@ proc register_file_clock_pins {} {
     return $pins
 }
 
+# each pin's clock net, kept so that the pin joins its own gated tree again
+proc pin_nets {iterms} {
+    set nets {}
+    foreach iterm $iterms {
+        dict set nets $iterm [$iterm getNet]
+    }
+    return $nets
+}
+
 proc detach_pins {iterms} {
     foreach iterm $iterms {
         $iterm disconnect
     }
+}
+
+# buffers of the tree below a net, without crossing a clock gate
+proc tree_buffers_below {net} {
+    set buffers {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $buffers
 }
 
 proc pin_name {iterm} {
@@ -115,19 +144,14 @@ proc pad_loads {loads measured target cell prefix} {
 
 # Each register-file clock pin gets a buffer of its own beside the macro, because the pin's 25 fF would slow
 # any leaf that it joined. The buffer's input taps the tree net whose arrival, plus the buffer, lies closest
-# to the target among the nets of leaf buffers within reach.
-proc attach_register_file_clocks {pins target reach cell buffer_delay} {
+# to the target among the nets of the pin's own tree within reach, so the macro stays behind its own gate.
+proc attach_register_file_clocks {pins nets target reach cell buffer_delay} {
     set block [ord::get_db_block]
     set db [$block getDataBase]
     set units [$db getDbuPerMicron]
-    set tree_buffers {}
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf* [$inst getName]]} {
-            lappend tree_buffers $inst
-        }
-    }
     set index 0
     foreach pin $pins {
+        set tree_buffers [tree_buffers_below [dict get $nets $pin]]
         set box [$pin getBBox]
         set px [expr {([$box xMin] + [$box xMax]) / 2}]
         set py [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -30,6 +30,7 @@ set units [$db getDbuPerMicron]
 
 # register files come off the clock before the tree, and join it a buffer ahead of their flip-flops
 set register_file_pins [register_file_clock_pins]
+set register_file_nets [pin_nets $register_file_pins]
 detach_pins $register_file_pins
 
 # region gates take a stronger cell than the wrapper's, since each drives the root of its region's tree
@@ -182,7 +183,7 @@ foreach {region net} $regions {
 
 # register files
 set flop_mean [mean_arrival [sinks_below [[$block findBTerm core_clk] getNet]]]
-attach_register_file_clocks $register_file_pins [expr {$flop_mean - $register_file_lead}] $register_file_reach \
+attach_register_file_clocks $register_file_pins $register_file_nets [expr {$flop_mean - $register_file_lead}] $register_file_reach \
     $register_file_buffer $register_file_buffer_delay
 
 foreach {region net} $regions {

@@ -17,6 +17,7 @@ set db [ord::get_db]
 
 # register files come off the clock before the tree, and join it a buffer ahead of their flip-flops
 set register_file_pins [register_file_clock_pins]
+set register_file_nets [pin_nets $register_file_pins]
 detach_pins $register_file_pins
 
 # clock gate
@@ -65,7 +66,7 @@ pad_loads [net_loads $port_net] $core_sinks $clock_insertion $clock_pad_buffer c
 
 # register files
 set flop_mean [mean_arrival $core_sinks]
-attach_register_file_clocks $register_file_pins [expr {$flop_mean - $register_file_lead}] $register_file_reach \
+attach_register_file_clocks $register_file_pins $register_file_nets [expr {$flop_mean - $register_file_lead}] $register_file_reach \
     $register_file_buffer $register_file_buffer_delay
 
 lassign [arrival_spread $core_sinks] earliest latest
