@@ -653,6 +653,18 @@ Every chain holds at most 800 flip-flops. The top's ports are
 synchronizer's first stage, and are flushed by the project's scan shift
 simulation.
 
+``flow/lib/stitch.tcl`` stitches after global placement. Each clock's scan
+flip-flops are sorted by x and cut into as many strips of equal count as that
+clock has chains, the strips are matched to the chains' ``scan_in`` pins in x
+order, and each strip is walked in a serpentine of 2.16 um bands from the
+south. A chain that would end on a synchronizer's first stage takes another
+flip-flop as its last. Each chain's order goes to
+``build/LEVEL/reports/scan_chains.txt``, which the scan shift simulation
+checks. Because a chain ends at the north of its strip, its ``scan_out`` wire
+runs back across the band, and at the top the partitions' scan outputs miss
+the function mode's 400 ps output delay on their way to the south pins (run
+record First full pass to GDS).
+
 Measured sizes
 --------------
 
@@ -663,7 +675,11 @@ and no function is cut. The partition's packer, with its two byte shifters,
 and the top's output stage, whose muxes ASAP7 builds from two or three cells
 each, take most of the excess. The floorplan keeps the partition 40 um tall
 and widens it, and the top's outline follows from 53% with the partitions
-counted as macros.
+counted as macros. The first global route of the partition then overflowed
+over the dictionary, whose register files filled the 40 um band, so the band
+now keeps a 5.4 um routing margin above and below them and is 51 um tall. That
+is the tallest band with which the partition column still fits the top's die
+at 53%.
 
 .. list-table::
    :header-rows: 1
@@ -682,19 +698,37 @@ counted as macros.
      - 20,853
    * - Partition outline
      - 210 um by 40 um
-     - 324.49 um by 40.23 um
+     - 252.23 um by 51.03 um (ch-place-9), after 324.49 um by 40.23 um
+       overflowed at global route over the dictionary
    * - Top outline
      - 390 um by 195 um
-     - 476.28 um by 238.14 um
+     - 474.66 um by 237.33 um (top-place-9)
    * - Channels between partitions
      - 8 um
      - 8.06 to 8.11 um
-   * - Block cells as placed
+   * - Block cells as routed
      - 119,000
-     - about 203,000 (4 x 44,605 + 24,844)
+     - about 213,000 (4 x 45,742 + 29,408), fill and taps aside
    * - Longest scan chain
      - at most 800 flip-flops
-     - not measured, chains not stitched
+     - 663 in a partition, 608 at the top (stitch reports of ch-place-9
+       and top-place-9)
    * - Gated ``core_clk`` sinks
      - more than 99%
-     - not measured, trunk not built
+     - not measured on the routed design (the clock report was not run)
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit b872d71, whose only change after the first
+placements passes the partitions' scan outputs through the top. The first
+pass to GDS called for no other RTL change: the partition's constant slot
+header fields and the register block's constant responses and unused inputs
+are listed in the sign-off configurations with their reasons. Coverage on the
+frozen RTL is 100% of lines and 99.26% of branches (``signoff run
+signoff/tcx.toml --only coverage``). A later RTL change needs a reason from a
+report, a review or a failing test.
+
+The top's die is 474.66 um by 237.33 um, 112,651 um², the outline that 53%
+starting utilization gives with the partitions counted as macros (run
+top-place-9). It stands as a goal on ``die_area_um2`` in ``signoff/tcx.toml``.

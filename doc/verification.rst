@@ -21,8 +21,9 @@ and is tested where it stands, through ``dut.u_ch0`` to ``dut.u_ch3``.
    * - ``tb/tcx_decoder.sv``
      - package ``tcx_decoder_pkg``: slot and record decoder with its own copy
        of each channel's dictionary
-   * - ``tb/pending``
-     - checks that are known to fail, one ``NAME:CHECK reason`` a line (empty)
+   * - ``signoff/pending``
+     - what sign-off finds open, bench and gate-level runs included, one
+       ``NAME:CHECK:ITEM reason`` a line
 
 The bench is built by Verilator with ``--binary --timing`` and uses no DPI,
 no file output and no reference inside ``dut``. The model and decoder files

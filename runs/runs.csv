@@ -27,3 +27,18 @@ top-place-5,tcx,6_clock,-312.6,-28356.4,-469.5,not run,not run,3657.2,f0cde7d+tc
 ch-place-7,tcx_ch,5_place,8.2,0.0,17.2,not run,not run,6186.1,cf7292e,2026-12-22,44565,59.8,PARTIAL
 ch-place-7,tcx_ch,6_clock,-61.3,-55098.6,-76.8,not run,not run,6404.5,cf7292e,2026-12-22,45869,61.6,not run
 top-place-6,tcx,5_place,2.2,0.0,11.6,not run,not run,3456.4,cf7292e,2026-12-22,24756,53.5,PARTIAL
+ch-place-8,tcx_ch,5_place,7.9,0.0,-8.7,not run,not run,6191.6,b872d71,2026-12-23,44587,59.9,not run
+ch-clock-1,tcx_ch,6_clock,-45.1,-234.4,-19.6,not run,not run,6583.1,b872d71,2026-12-23,47570,63.1,not run
+ch-route-1,tcx_ch,7_route,-102.4,-1473.7,-14.4,5601,not run,6583.1,b872d71,2026-12-23,47570,63.1,not run
+ch-place-9,tcx_ch,5_place,10.2,0.0,-8.7,not run,not run,6169.6,0f9d031,2026-12-23,44345,59.7,not run
+ch-clock-2,tcx_ch,6_clock,2.2,0.0,1.3,not run,not run,6429.9,0f9d031,2026-12-23,45649,61.8,not run
+ch-route-2,tcx_ch,7_route,-41.0,-285.6,-38.0,0,not recorded,6438.1,uncommitted,2026-12-23,45742,61.9,not run
+ch-route-3,tcx_ch,7_route,-41.0,-285.6,-38.0,0,0,6438.1,772f048,2026-12-23,45742,61.9,not run
+ch-final-1,tcx_ch,8_final,-33.6,-226.8,-30.7,0,0,6438.1,772f048,2026-12-23,45742,61.9,not run
+top-place-7,tcx,5_place,12.4,0.0,12.1,not run,not run,3491.4,0f9d031,2026-12-23,25004,53.5,not run
+top-clock-2,tcx,6_clock,8.5,0.0,5.5,not run,not run,3722.5,0f9d031,2026-12-23,26641,53.7,not run
+top-route-1,tcx,7_route,not run,not run,not run,0,not run,3722.5,uncommitted,2026-12-23,26641,53.7,not run
+top-route-2,tcx,7_route,-356.5,-3585.3,-8.8,0,not run,3745.3,uncommitted,2026-12-23,26844,53.7,not run
+top-place-9,tcx,5_place,6.6,0.0,12.2,not run,not run,3887.3,772f048,2026-12-23,27720,53.9,not run
+top-clock-3,tcx,6_clock,8.1,0.0,5.6,not run,not run,4121.6,772f048,2026-12-23,29408,54.1,not run
+top-route-3,tcx,7_route,-754.6,-13131.4,-12.2,0,0,4121.6,772f048,2026-12-23,29408,54.1,not run

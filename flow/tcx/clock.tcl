@@ -130,6 +130,8 @@ move_loads $direct $ungated_net
 if {[llength [$port_net getITerms]] != 1} {
     error "clock trunk: core_clk port net keeps [expr {[llength [$port_net getITerms]] - 1}] loads besides the root buffer"
 }
+# supplies first, because global_connect leaves dont_touch cells alone
+global_connect
 foreach inst [$block getInsts] {
     if {[string match trunk_* [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]

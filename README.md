@@ -13,38 +13,62 @@ registers, resets), `doc/plan.rst` (pipeline, clocking, trunk, floorplan and
 budgets), `doc/design_review.rst` (review findings and the tests that cover
 them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
-![Placed top level](runs/tcx_placed.png)
+![Routed top level](runs/tcx_final.png)
 
-The picture is the placed top level (run top-place-6): the four partitions in a
-column on the west edge, each partition's four staging macros east of it, the
-register block under the north pins and the record output on the east edge.
+The picture is the routed top level (run top-route-3, commit 772f048): the four
+partitions in a column on the west edge, each partition's four staging macros
+east of it, the register block under the north pins and the record output on
+the east edge.
 
 ## Status
 
-Both levels are synthesized and placed at full size on the mission clock.
-Nothing is routed, the planned clock trunk is not built, the scan chains are
-not stitched and nothing is signed off. The sign-off command's open items
-stand in `tb/pending`, which is empty while only the bench checks run.
+Both levels have been taken once through scan stitching, the clock tree and
+trunk, routing, extraction and GDS, and `signoff run` has run in full on each
+(commit 772f048 for the layouts, with the sign-off settings of the commit that
+carries this table).
+Neither level is signed off. What fails stands in `signoff/pending` with its
+figure and cause, and the run record
+`runs/first-full-pass.rst` gives the history. The RTL is frozen (see the plan,
+section RTL freeze), and the top's die area is a goal of its sign-off.
+
+The top was built before a fix to the register files' clock hookup (commit
+9e818c0), so its final netlist fails the bench in gate-level simulation until
+it is rebuilt from its clock stage. The flat timing was run in the function
+mode at SS only.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Bench runs, both levels | BENCH PASS on all 12 | 12 of 12 pass | 05d31f8, CI in a clean clone |
-| Sustained throughput (`bench_beats_per_kcycle`) | at least 998 | 999 | 05d31f8, `+test=workload` |
-| Largest latency, rx pin to output word, staging empty | 18 cycles from the EB read | 20 from the rx pin (the EB read is not visible at the pins) | 05d31f8, `+test=latency` |
-| Mutants caught (all modules, control logic) | at least 26 of 30, 14 of 20 | `tcx` 26 of 30 and 20 of 20, `tcx_ch` 30 of 30 and 19 of 20; the five survivors are explained in `doc/verification.rst` | 05d31f8, CI in a clean clone |
-| `tcx_ch` cells at synthesis | planned 26,000, at most 78,000 | 41,191 (45,398 with buffers) | f0cde7d, ch-place-6 |
-| `tcx` own cells at synthesis | planned 15,000, at most 45,000 | 20,853 (22,782 with buffers) | f0cde7d, top-place-5 |
-| Starting utilization | 53% | 53.0% and 52.9% | f0cde7d, ch-place-6, top-place-5 |
-| Outline | twice as wide as tall | 476.28 by 238.14 um | f0cde7d, top-place-5 |
-| Channels between partitions | at most 12 um | 8.06 to 8.11 um | f0cde7d, top-place-5 |
-| Placed worst setup slack (SS, OCV, scan flops, ideal clocks) | no worse than -50 ps | +8.2 ps (`tcx_ch`), +2.2 ps (`tcx`) | cf7292e, ch-place-7, top-place-6 |
-| Sign-off early checks (constraints, taps) | pass | PARTIAL with every run check passing, both levels | f0cde7d, top-place-5 |
+| Bench runs, both levels | BENCH PASS on all 12 | 12 of 12 pass | 772f048, sign-off runs of both levels |
+| Sustained throughput (`bench_beats_per_kcycle`) | at least 998 | 999 | 772f048, `signoff run signoff/tcx_ch.toml` |
+| Latency, EB read to east output register, staging empty | at most 18 cycles | 11 to 15 | 5d417e3, `make sim-latency` |
+| Coverage on the frozen RTL | 90% of lines and branches | 100% and 99.26% | b872d71, `--only coverage` |
+| Mutants caught (all modules, control logic) | at least 26 of 30, 14 of 20 | pass at both levels | 772f048, sign-off runs |
+| `tcx_ch` cells at synthesis | planned 26,000, at most 78,000 | 41,191 (45,459 as sign-off counts) | 772f048, ch-final-1 |
+| `tcx` own cells at synthesis | planned 15,000, at most 45,000 | 20,853 | 772f048, top-route-3 |
+| Starting utilization | 53% | 53.0% (partition), 52.9% (top) | 772f048, ch-place-9, top-place-9 |
+| Outline | twice as wide as tall | 474.66 by 237.33 um | 772f048, top-place-9 |
+| Longest scan chain | at most 800 | 663 (partition), 608 (top) | 772f048, ch-place-9, top-place-9 |
+| Partition tree, pin to flip-flops (R) | 220 +/- 25 ps planned | 236.8 ps mean, extracted | 772f048, ch-final-1 |
+| Trunk T0, T1, T2, T3 | 90, 45, 35, 80 ps, each +/- 10 | 100.0, 41.4 to 43.3, 29.8 to 34.1, 75.1: all pass | 772f048, `make clock-report` on sign-off's parasitics |
+| Region segment R, flip-flops at 390 ps and register files at 365 ps, +/- 25 | every sink | partition flip-flops 392 to 489 ps, top regions 387 to 445 ps: miss | 772f048, `make clock-report` |
+| `core_clk` insertion | at most 595 ps | 488.6 ps | 772f048, `make clock-report` |
+| `core_clk` skew | 80 ps in a level, 100 ps block-wide | 80.1 ps top, 98.5 ps each partition, 112.4 ps block-wide: miss | 772f048, `make clock-report` |
+| Gated `core_clk` flip-flops | at least 90% | 99.60% | 772f048, `make clock-report` |
+| `rx_clk` insertion and skew | 350 ps and 80 ps | 175.0 ps and 11.9 ps | 772f048, `make clock-report` |
+| SLVT share | at most 32% | 4.17% (partition), 0.40% (top) | 772f048, `make cell-share` |
+| Scan shift, every chain | pass | 12 of 12 (partition), 56 of 56 (top) | 772f048, scan shift on 8_final |
+| Flat timing, function, SS | 0 | -695.8 ps setup (scan outputs), -8.4 ps hold | 772f048, `make flat-timing-func-SS` |
+| `tcx_ch` setup, SS, extracted | 0 | -33.6 ps | 772f048, `signoff run` |
+| `tcx_ch` hold, all modes and corners | 0 | -24.8 ps (rx inputs in scan shift) | 772f048, `signoff run` |
+| `tcx_ch` routing, DRC, LVS, IR | pass | pass | 772f048, `signoff run` |
+| `tcx_ch` sign-off | SIGNOFF PASS | OPEN: gatesim, slack, electrical | 772f048, `signoff run --record` |
+| `tcx` sign-off | SIGNOFF PASS | TOP_RESULT | 772f048, `signoff run` |
 
 Both levels came out larger than planned. The partition's packer (two byte
 shifters) and the top's output stage (muxes, which ASAP7 builds from two or
 three cells) take most of the excess. The plan's sizes were corrected to the
-measured ones rather than cutting function, and the partition is 324 um wide
-instead of 210 um. The run table and the run records are in `runs/`.
+measured ones rather than cutting function. The run table and the run records
+are in `runs/`.
 
 ## Tools
 
@@ -59,4 +83,16 @@ ASAP7 platform of OpenROAD-flow-scripts read in place from `$FLOW_HOME`.
 make ci
 ```
 
-runs the checks that CI runs (`.ci/run` calls it).
+runs the checks that CI runs (`.ci/run` calls it): sign-off's lock, design,
+bench and mutants at both levels, the partition through placement with its
+floorplan and constraint checks, sign-off's early checks, and the four-state
+and latency simulations (`make sims`).
+
+The project's own checks on the routed design are `make scan-shift` (scan
+shift simulation through every chain), `make flat-timing` and
+`make clock-report` (flat timing, insertion, skew and the trunk report across
+the hierarchy, on sign-off's netlists and parasitics) and `make cell-share`
+(SLVT share). Each has a `-bad` target that runs it on a bad input from
+`tests/cases/` and must see it fail. Static IR drop, with 4 mW for each
+register file, is measured by sign-off's `ir` check at each level and has no
+script of the project's own.
