@@ -81,6 +81,16 @@ Failures found
 * The GDS written by KLayout from the DEF lacks 13 short M2 shapes of the database.
 
 The scan shift simulation passes on both routed netlists (12 and 56 chains, ``runs/tcx_ch_scan_shift.rpt``
-and ``runs/tcx_scan_shift.rpt``). Flat timing in the function mode at SS (``runs/tcx_flat_func_SS.rpt``)
-misses setup by 695.8 ps on the partitions' scan outputs and hold by 8.4 ps across the boundary. Flat timing
-in the scan mode and at FF, and a repair round after detailed routing, were not run in this pass.
+and ``runs/tcx_scan_shift.rpt``). Flat timing across the hierarchy (``runs/tcx_flat_timing.rpt``, both modes
+at SS and FF) gives:
+
+============ ====================== =======================================================
+Mode, corner Worst setup            Worst hold
+============ ====================== =======================================================
+func, SS     -695.8 ps (scan outs)  -8.4 ps
+func, FF     -444.5 ps (scan outs)  -17.5 ps
+scan, SS     +647.8 ps              -14.0 ps (872 boundary endpoints, rx inputs and chains)
+scan, FF     +829.6 ps              -22.3 ps (1,089 boundary endpoints)
+============ ====================== =======================================================
+
+A repair round after detailed routing was not run in this pass.

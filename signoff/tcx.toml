@@ -48,3 +48,22 @@ reason = "the registers are word-aligned and hold at most bits 10 to 0, so addre
 [[goal]]
 figure = "die_area_um2"
 max = 112652
+
+# clock-domain crossings of the top's own
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset", "u_core_reset_sync.sync_stage1"]
+reason = "the core reset is asynchronous and reaches only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["axi_reset", "u_axi_reset_sync.sync_stage1"]
+reason = "the register reset is asynchronous and reaches only its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rx*_rst_n"]
+to = ["u_ch*.rx_rst_n"]
+reason = "each capture reset goes straight to its partition, whose own run checks the synchronizers behind the pin"

@@ -33,8 +33,7 @@ section RTL freeze), and the top's die area is a goal of its sign-off.
 
 The top was built before a fix to the register files' clock hookup (commit
 9e818c0), so its final netlist fails the bench in gate-level simulation until
-it is rebuilt from its clock stage. The flat timing was run in the function
-mode at SS only.
+it is rebuilt from its clock stage.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
@@ -57,12 +56,13 @@ mode at SS only.
 | `rx_clk` insertion and skew | 350 ps and 80 ps | 175.0 ps and 11.9 ps | 772f048, `make clock-report` |
 | SLVT share | at most 32% | 4.17% (partition), 0.40% (top) | 772f048, `make cell-share` |
 | Scan shift, every chain | pass | 12 of 12 (partition), 56 of 56 (top) | 772f048, scan shift on 8_final |
-| Flat timing, function, SS | 0 | -695.8 ps setup (scan outputs), -8.4 ps hold | 772f048, `make flat-timing-func-SS` |
+| Flat timing, both modes, SS and FF | 0 | setup -695.8 ps (function, scan outputs), hold -22.3 ps (scan shift, FF) | 772f048, `make flat-timing` |
+| `tcx_ch` static IR drop | at most 1.5% | 1.14% | 772f048, `signoff run` |
 | `tcx_ch` setup, SS, extracted | 0 | -33.6 ps | 772f048, `signoff run` |
 | `tcx_ch` hold, all modes and corners | 0 | -24.8 ps (rx inputs in scan shift) | 772f048, `signoff run` |
 | `tcx_ch` routing, DRC, LVS, IR | pass | pass | 772f048, `signoff run` |
 | `tcx_ch` sign-off | SIGNOFF PASS | OPEN: gatesim, slack, electrical | 772f048, `signoff run --record` |
-| `tcx` sign-off | SIGNOFF PASS | TOP_RESULT | 772f048, `signoff run` |
+| `tcx` sign-off | SIGNOFF PASS | FAIL: 16 checks pass (drc, routing, bench, mutants, coverage, die area goal among them); gatesim, equiv, rtl, crossings, macros, grid, power, ir, lvs, slack, clocks, electrical, levels and record fail, each listed in `signoff/pending` | 772f048, `signoff run` |
 
 Both levels came out larger than planned. The partition's packer (two byte
 shifters) and the top's output stage (muxes, which ASAP7 builds from two or
