@@ -94,3 +94,13 @@ scan, FF     +829.6 ps              -22.3 ps (1,089 boundary endpoints)
 ============ ====================== =======================================================
 
 A repair round after detailed routing was not run in this pass.
+
+Sign-off
+--------
+
+The partition's run with ``--record`` ends SIGNOFF OPEN: 24 checks pass, routing, drc, lvs, ir (1.14%),
+equiv, rtl, crossings, mutants and coverage among them, and gatesim, slack and electrical are open. The
+top's run with ``--record`` ends with 16 checks passing (drc, routing, bench, mutants, coverage and the die
+area goal among them), crossings failing only because its pending row had become stale (removed since), and
+gatesim, equiv, rtl, macros, grid, power, ir, lvs, slack, clocks, electrical and levels open. The figures of
+both runs are in ``runs/signoff.csv``.
