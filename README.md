@@ -62,7 +62,7 @@ it is rebuilt from its clock stage.
 | `tcx_ch` hold, all modes and corners | 0 | -24.8 ps (rx inputs in scan shift) | 772f048, `signoff run` |
 | `tcx_ch` routing, DRC, LVS, IR | pass | pass | 772f048, `signoff run` |
 | `tcx_ch` sign-off | SIGNOFF PASS | OPEN: gatesim, slack, electrical | 772f048, `signoff run --record` |
-| `tcx` sign-off | SIGNOFF PASS | OPEN: 17 checks pass (drc, routing, crossings, bench, mutants, coverage, die area goal among them); gatesim, equiv, rtl, macros, grid, power, ir, lvs, slack, clocks, electrical and levels are open in `signoff/pending` | 772f048, `signoff run --record` |
+| `tcx` sign-off | SIGNOFF PASS | FAIL only on a stale pending row for crossings (removed since, not rerun); 16 checks pass (drc, routing, bench, mutants, coverage, die area goal among them); gatesim, equiv, rtl, macros, grid, power, ir, lvs, slack, clocks, electrical and levels are open in `signoff/pending` | 772f048, `signoff run --record` |
 
 Both levels came out larger than planned. The partition's packer (two byte
 shifters) and the top's output stage (muxes, which ASAP7 builds from two or
