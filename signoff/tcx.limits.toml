@@ -99,3 +99,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 998
+
+# outline at the RTL freeze: 53% starting utilization, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 112652

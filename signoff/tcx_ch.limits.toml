@@ -39,3 +39,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# outline at the RTL freeze: 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12872
