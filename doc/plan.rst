@@ -729,6 +729,20 @@ frozen RTL is 100% of lines and 99.26% of branches (``signoff run
 signoff/tcx.toml --only coverage``). A later RTL change needs a reason from a
 report, a review or a failing test.
 
+One change followed, in the register block. Gate-level simulation from a
+random start failed every run at both levels with an AXI ready or valid output
+high during the register reset. The handshake registers are reset
+synchronously by the output of the AXI reset synchronizer, so they hold their
+old value for one edge after that output asserts. When the bench asserts
+``axi_rst_n`` from time zero without a falling edge, the synchronizer sets on
+the first edge and the handshake registers only on the second. The five
+handshake outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid``, ``s_axi_rvalid``) are now gated by the synchronized reset,
+which asserts asynchronously, so no transfer is offered or accepted at an edge
+where the register block is already in reset. After the change the partition's
+gate-level runs pass on both netlists, and the bench passes at the top.
+
 The top's die is 474.66 um by 237.33 um, 112,651 um², the outline that 53%
 starting utilization gives with the partitions counted as macros (run
-top-place-9). It stands as a goal on ``die_area_um2`` in ``signoff/tcx.toml``.
+top-place-9). The locked limits of both levels hold it as a goal on
+``die_area_um2``, with the partition's 252.23 um by 51.03 um (12,872 um²).

@@ -10,14 +10,14 @@ module tcx_registers (
     input  wire         s_axi_wvalid,
     output wire         s_axi_wready,
     output wire [1:0]   s_axi_bresp,
-    output reg          s_axi_bvalid,
+    output wire         s_axi_bvalid,
     input  wire         s_axi_bready,
     input  wire [11:0]  s_axi_araddr,
     input  wire         s_axi_arvalid,
     output wire         s_axi_arready,
     output reg  [31:0]  s_axi_rdata,
     output wire [1:0]   s_axi_rresp,
-    output reg          s_axi_rvalid,
+    output wire         s_axi_rvalid,
     input  wire         s_axi_rready,
 
     output reg  [3:0]   channel_enable,
@@ -36,10 +36,17 @@ module tcx_registers (
 
     reg write_ready;
     reg read_ready;
+    reg write_response;
+    reg read_response;
 
-    assign s_axi_awready = write_ready;
-    assign s_axi_wready = write_ready;
-    assign s_axi_arready = read_ready;
+    // the handshake outputs drop as soon as the reset synchronizer asserts, which is asynchronous, and not one
+    // edge later when the synchronous reset reaches their registers: no transfer is accepted or offered at an
+    // edge where the block is already in reset
+    assign s_axi_awready = write_ready & !reset;
+    assign s_axi_wready = write_ready & !reset;
+    assign s_axi_arready = read_ready & !reset;
+    assign s_axi_bvalid = write_response & !reset;
+    assign s_axi_rvalid = read_response & !reset;
     assign s_axi_bresp = 2'b00;
     assign s_axi_rresp = 2'b00;
 
@@ -51,13 +58,13 @@ module tcx_registers (
     always @(posedge clk) begin
         if (reset) begin
             write_ready <= 1'b0;
-            s_axi_bvalid <= 1'b0;
+            write_response <= 1'b0;
         end else begin
-            write_ready <= s_axi_awvalid & s_axi_wvalid & !write_ready & !s_axi_bvalid;
+            write_ready <= s_axi_awvalid & s_axi_wvalid & !write_ready & !write_response;
             if (write_ready) begin
-                s_axi_bvalid <= 1'b1;
+                write_response <= 1'b1;
             end else if (s_axi_bready) begin
-                s_axi_bvalid <= 1'b0;
+                write_response <= 1'b0;
             end
         end
     end
@@ -84,7 +91,7 @@ module tcx_registers (
 
     // read data is taken at the accepting edge and misses a write at the same edge
     // the address is held from the edge that raises arready, because it must stay stable until the transfer
-    wire       read_start = s_axi_arvalid & !read_ready & !s_axi_rvalid;
+    wire       read_start = s_axi_arvalid & !read_ready & !read_response;
     reg  [9:0] read_word;
     wire [4:0] counter_index = {read_word[4:3], 3'd0} - {3'd0, read_word[4:3]} + {2'd0, read_word[2:0]};
     reg  [31:0] read_value;
@@ -111,13 +118,13 @@ module tcx_registers (
     always @(posedge clk) begin
         if (reset) begin
             read_ready <= 1'b0;
-            s_axi_rvalid <= 1'b0;
+            read_response <= 1'b0;
         end else begin
             read_ready <= read_start;
             if (read_ready) begin
-                s_axi_rvalid <= 1'b1;
+                read_response <= 1'b1;
             end else if (s_axi_rready) begin
-                s_axi_rvalid <= 1'b0;
+                read_response <= 1'b0;
             end
         end
     end
