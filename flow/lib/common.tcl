@@ -56,6 +56,15 @@ proc read_constraints {mode} {
     if {$mode eq "func"} {
         set_false_path -setup -from [get_ports scan_en]
     }
+
+    # Scan shift holds the capture inputs from 0 ps, where function mode allows 250, and the top sees the
+    # partition's capture flops behind its whole rx tree. Hold is repaired to 0 ps against the rx clock pin, so
+    # that one repair covers both modes at both levels.
+    if {$mode eq "func" && ![info exists ::abstract_view]} {
+        foreach {clock ports} $::scan_hold_inputs {
+            set_input_delay -clock $clock -min 0 [get_ports $ports]
+        }
+    }
     source $::platform_dir/setRC.tcl
 }
 
@@ -84,14 +93,72 @@ proc place_level_pins {} {
             set east_of_blocks [expr {max($east_of_blocks, [[$inst getBBox] xMax])}]
         }
     }
+    # pins fixed by place_pin stay out of the constraints, since the pin placer misplaces other pins when a
+    # constraint lists one that is already fixed (PPL-0092, PPL-0107)
+    set fixed {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            if {[$bpin getPlacementStatus] in {FIRM LOCKED COVER}} {
+                lappend fixed [$bterm getName]
+            }
+        }
+    }
     foreach {side patterns} $::pin_sides {
         set region $side:*
         if {$side eq "top" && $east_of_blocks > 0} {
             set region [format "top:%.3f-%.3f" [expr {double($east_of_blocks) / $units}] [expr {double([$die xMax]) / $units}]]
         }
-        set_io_pin_constraint -region $region -pin_names $patterns
+        set names {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {$name ni $fixed && [lsearch -exact [lmap pattern $patterns {string match $pattern $name}] 1] >= 0} {
+                lappend names $name
+            }
+        }
+        if {[llength $names] > 0} {
+            set_io_pin_constraint -region $region -pin_names $names
+        }
     }
     place_pins -hor_layers [lindex $::pin_layers 0] -ver_layers [lindex $::pin_layers 1] -min_distance 2 -min_distance_in_tracks
+}
+
+# pins on the south edge near given x positions, in um, kept apart from each other and from the pins
+# already there
+proc place_south_pins {requests {spacing 0.576}} {
+    set block [ord::get_db_block]
+    set units [[$block getDataBase] getDbuPerMicron]
+    set die [$block getDieArea]
+    set moving [lmap request $requests {lindex $request 0}]
+    set fixed {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] in $moving} continue
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            if {[$box yMin] == [$die yMin] && [$bpin getPlacementStatus] ne "NONE"} {
+                lappend fixed [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
+            }
+        }
+    }
+    set low [expr {double([$die xMin]) / $units + 1.0}]
+    set high [expr {double([$die xMax]) / $units - 1.0}]
+    set previous -1e9
+    foreach request [lsort -real -index 1 $requests] {
+        lassign $request name wanted
+        set x [expr {min($high, max($low, $wanted, $previous + $spacing))}]
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach other $fixed {
+                if {abs($x - $other) < $spacing} {
+                    set x [expr {$other + $spacing}]
+                    set moved 1
+                }
+            }
+        }
+        place_pin -pin_name $name -layer [lindex $::pin_layers 1] -location [list $x 0.1] -pin_size {0.024 0.2} \
+            -force_to_die_boundary
+        set previous $x
+    }
 }
 
 # a cell on the row and site nearest a point, in um

@@ -13,6 +13,11 @@ place_level_pins
 global_placement -timing_driven -density $place_density
 source flow/lib/stitch.tcl
 
+# one tie cell for every constant pin
+# synthesis leaves one tie net of each kind for the whole level, which would cross the whole outline
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+
 # repair and legalization
 estimate_parasitics -placement
 source flow/$level/eco.tcl

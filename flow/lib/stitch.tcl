@@ -1,7 +1,8 @@
 # scan chains by location
-# Each clock's scan flops are cut into as many vertical strips as that clock has chains, with equal counts,
-# and each strip is walked in a serpentine from the south, where the scan pins are. SDFH has only QN, so
-# every flop of a chain inverts the bit that it passes on.
+# Each clock's scan flops are cut into as many vertical strips as that clock has chains, with equal counts.
+# A chain runs north through the west half of its strip and back south through the east half, so that both
+# of its ends sit at the south edge, where its scan pins are then placed. SDFH has only QN, so every flop of
+# a chain inverts the bit that it passes on.
 
 proc trace_clock_sinks {block port} {
     set sinks {}
@@ -47,11 +48,11 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc serpentine {insts band} {
+proc serpentine {insts band direction} {
     set keyed {}
     foreach inst $insts {
         lassign [location $inst] x y
-        set row [expr {$y / $band}]
+        set row [expr {$direction * ($y / $band)}]
         set key [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $key $inst]
     }
@@ -63,11 +64,69 @@ proc serpentine {insts band} {
     return $ordered
 }
 
+# up the west half of a strip, down the east half
+proc u_order {strip band} {
+    set by_x [lsort -integer -index 0 [lmap inst $strip {list [lindex [location $inst] 0] $inst}]]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] {lindex $item 1}]
+    set east [lmap item [lrange $by_x $half end] {lindex $item 1}]
+    return [concat [serpentine $west $band 1] [serpentine $east $band -1]]
+}
+
+# a port buffer beside the scan pin where stitching met none
+# an output buffer takes its input from the given net, else from the port's present driver
+proc add_port_buffer {block port {source ""}} {
+    set db [$block getDataBase]
+    set units [$db getDbuPerMicron]
+    set net [$port getNet]
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] scan_port_buffer_*]]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_port_buffer_$index]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    place_cell_near $buffer [expr {double([$box xMin]) / $units}] [expr {double([$box yMax]) / $units + 1.0}]
+    if {[$port getIoType] eq "INPUT"} {
+        set inner [odb::dbNet_create $block scan_port_net_$index]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } elseif {$source ne ""} {
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+    } else {
+        set inner [odb::dbNet_create $block scan_port_net_$index]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    puts "scan: port buffer added at [$port getName]"
+    return $buffer
+}
+
+# the port buffer of a scan pin moves to the pin
+proc move_port_buffer {block port} {
+    set units [[$block getDataBase] getDbuPerMicron]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    foreach iterm [[$port getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            place_cell_near $inst [expr {double([$box xMin]) / $units}] [expr {double([$box yMax]) / $units + 1.0}]
+        }
+    }
+}
+
 set block [ord::get_db_block]
 set units [[$block getDataBase] getDbuPerMicron]
 set band [expr {int(round($scan_band * $units))}]
 set chain_report [open $build_dir/reports/scan_chains.txt w]
 set longest 0
+set south_pins {}
 
 foreach {clock bits} $scan_chains {
     set flops [trace_clock_sinks $block $clock]
@@ -94,7 +153,7 @@ foreach {clock bits} $scan_chains {
         foreach item [lrange $by_x $first $last] {
             lappend strip [lindex $item 1]
         }
-        set order [serpentine $strip $band]
+        set order [u_order $strip $band]
 
         # a chain never ends on a synchronizer's first stage
         set end [expr {[llength $order] - 1}]
@@ -112,6 +171,10 @@ foreach {clock bits} $scan_chains {
 
         # chain wiring
         set bit [lindex $pins_by_x $chain 1]
+        set input_port [$block findBTerm "scan_in\[$bit\]"]
+        if {[inner_net $block "scan_in\[$bit\]"] eq [$input_port getNet]} {
+            add_port_buffer $block $input_port
+        }
         set previous [inner_net $block "scan_in\[$bit\]"]
         foreach inst $order {
             set input [$inst findITerm SI]
@@ -120,7 +183,7 @@ foreach {clock bits} $scan_chains {
             set previous [[$inst findITerm QN] getNet]
         }
 
-        # the port, or its port buffer, moves from the tie net to the last flop
+        # the port buffer moves from the tie net to the last flop
         set last_flop [lindex $order end]
         set chain_end [[$last_flop findITerm QN] getNet]
         set port [$block findBTerm "scan_out\[$bit\]"]
@@ -135,11 +198,17 @@ foreach {clock bits} $scan_chains {
                 set moved 1
             }
         }
+        # a port on a shared constant net leaves it for a net of its own, since other constant ports stay there
         if {!$moved} {
             set tie_net $port_net
             $port disconnect
-            $port connect $chain_end
+            $port connect [odb::dbNet_create $block "scan_out_net_$bit"]
+            add_port_buffer $block $port $chain_end
         }
+
+        # scan pins at the chain's two ends
+        lappend south_pins [list "scan_in\[$bit\]" [lindex [location [lindex $order 0]] 0]]
+        lappend south_pins [list "scan_out\[$bit\]" [lindex [location $last_flop] 0]]
 
         # a tie left without loads goes
         if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
@@ -159,6 +228,11 @@ foreach {clock bits} $scan_chains {
     }
 }
 close $chain_report
+
+place_south_pins $south_pins
+foreach request $south_pins {
+    move_port_buffer $block [$block findBTerm [lindex $request 0]]
+}
 
 # A net that keeps a port's name after its port moved to a chain's end would be joined to the port by the
 # netlist writer, which shorts the old tie to the chain. Such a net takes another name.

@@ -109,4 +109,36 @@ foreach inst [$block getInsts] {
     }
 }
 
+# record pins
+# rec_data runs down the east edge, clear of the corners, with the bits of both slots that the arbiter builds from the same
+# staging bits side by side, so that the output registers and the arbiter spread over the die's height
+set record_pins {}
+for {set bit 0} {$bit < 256} {incr bit} {
+    lappend record_pins "rec_data\[$bit\]" "rec_data\[[expr {$bit + 256}]\]"
+    if {$bit == 127} {
+        lappend record_pins rec_valid rec_ready
+    }
+}
+set pitch [expr {($core_height - 20.0) / [llength $record_pins]}]
+set y [expr {$margin + $core_height - 10.0 - $pitch / 2}]
+foreach pin $record_pins {
+    place_pin -pin_name $pin -layer [lindex $pin_layers 0] -location [list [expr {$die_width - 0.1}] $y] \
+        -pin_size {0.2 0.024} -force_to_die_boundary
+    set y [expr {$y - $pitch}]
+}
+
+# partition scan pins
+# each scan pin that only passes a partition's chain through sits on the south edge below that partition pin
+set requests {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getInst] getMaster] eq $partition} {
+            set box [$iterm getBBox]
+            lappend requests [list [$bterm getName] [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]]
+        }
+    }
+}
+place_south_pins $requests
+
 place_level_pins

@@ -9,7 +9,6 @@ set partition_channel 8.1
 set buffer_strip 4.32
 set spine_width 10.8
 set pin_sides {
-    right {rec_data* rec_valid rec_ready}
     top {s_axi_* ts_value* core_clk axi_clk core_rst_n axi_rst_n}
     bottom {test_mode scan_en scan_in* scan_out*}
 }
@@ -23,6 +22,14 @@ set top_strap_pitch 10.8
 
 # placement
 set place_density 0.62
+
+# capture inputs held from 0 ps in scan shift
+set scan_hold_inputs {
+    rx_clk0 {rx0_data[*] rx0_flags[*] rx0_valid}
+    rx_clk1 {rx1_data[*] rx1_flags[*] rx1_valid}
+    rx_clk2 {rx2_data[*] rx2_flags[*] rx2_valid}
+    rx_clk3 {rx3_data[*] rx3_flags[*] rx3_valid}
+}
 
 # scan chains by clock, and the scan_in bits that start them
 set scan_chains {

@@ -27,6 +27,9 @@ set strap_pitch 5.4
 # placement
 set place_density 0.62
 
+# capture inputs held from 0 ps in scan shift
+set scan_hold_inputs {rx_clk {rx_data[*] rx_flags[*] rx_valid}}
+
 # scan chains by clock, and the scan_in bits that start them
 set scan_chains {
     rx_clk {0 1 2 3}
