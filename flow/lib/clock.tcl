@@ -11,9 +11,6 @@ foreach corner {SS FF} {
 read_db $build_dir/5_place.odb
 read_constraints func
 restrict_cells
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
 source flow/$level/clock.tcl
 
@@ -21,7 +18,7 @@ source flow/$level/clock.tcl
 # the constraints bring back the platform's clock wire estimate, so the tree's own layer is set again
 set ::clock_tree_built 1
 read_constraints func
-set_wire_rc -clock -layer M5
+set_wire_rc -clock {*}$clock_wire_rc
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/reports/$stage.latency.rpt
 report_clock_skew -setup -digits 1 > $build_dir/reports/$stage.skew.rpt

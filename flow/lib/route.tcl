@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_constraints func
 source flow/$level/route.tcl
 restrict_cells
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
 
 # global route
 # a stage that overflows stops here, before the detailed router spends an hour on it

@@ -1,3 +1,10 @@
+# clock layers and wire estimate
+set clock_min_layer M4
+set clock_wire_rc {-layer M5}
+set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
+set_wire_rc -clock {*}$clock_wire_rc
+estimate_parasitics -placement
+
 # tree settings
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -149,6 +156,28 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $region_nets {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# long ungated leaves
+# The ungated flip-flops sit beside their gates along the spine, and the tree builder strings one leaf over
+# them for up to 160 um, which slews past the 60 ps clock limit at TT. Each load of such a leaf gets a
+# buffer of its own beside it.
+set leaf_reach 60.0
+set leaf_buffers 0
+foreach buffer [tree_buffers_below $ungated_net] {
+    set net [[$buffer findITerm Y] getNet]
+    set box [$net getTermBBox]
+    if {double([$box dx] + [$box dy]) / $units <= $leaf_reach} continue
+    foreach iterm [net_loads $net] {
+        if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+        set load_box [$iterm getBBox]
+        insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [pin_name $iterm]] -buffer_cell $clock_pad_buffer \
+            -location [list [expr {double([$load_box xMin]) / $units}] [expr {double([$load_box yMin]) / $units}]] \
+            -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_net_$leaf_buffers
+        incr leaf_buffers
+    }
+}
+estimate_parasitics -placement
+puts "clock tree: $leaf_buffers ungated loads buffered on long leaves"
 
 # trunk segments
 # each segment that comes out shorter than planned is padded ahead of its loads

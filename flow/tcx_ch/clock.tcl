@@ -1,3 +1,13 @@
+# clock layers and wire estimate
+# The trunk stays on M5 and M6, where the router otherwise took the band's west branches round the register
+# files on M4 with M2 and M3 jogs. The estimate takes the per-micron R and C extracted from routed trunks on
+# M6 across and M5 along, where the platform's M5 figure was too slow for the long runs on M6.
+set clock_min_layer M5
+set clock_wire_rc {-h_resistance 0.0118 -h_capacitance 0.139 -v_resistance 0.0169 -v_capacitance 0.156}
+set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
+set_wire_rc -clock {*}$clock_wire_rc
+estimate_parasitics -placement
+
 # tree settings
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -9,7 +19,7 @@ set clock_insertion 220
 set register_file_lead 25
 set register_file_reach 40
 set register_file_buffer BUFx8_ASAP7_75t_L
-set register_file_buffer_delay 65
+set register_file_buffer_delay 56
 set hold_margin 10
 
 set block [ord::get_db_block]

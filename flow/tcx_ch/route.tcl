@@ -1,3 +1,4 @@
 # global routing
+set clock_min_layer M5
 set route_adjustment 0.25
 set route_hold_margin 5
