@@ -46,11 +46,8 @@ STAGE_LIBS_6_clock := flow/lib/clock_tree.tcl
 level_inputs = flow/lib/common.tcl flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1).*))
 abstract_views = build/tcx_ch/$(1)/tcx_ch.lef $(foreach corner,$(CORNERS),build/tcx_ch/$(1)/tcx_ch_$(corner).lib)
 ABSTRACT := $(call abstract_views,abstract)
-ABSTRACT_EARLY := $(call abstract_views,abstract_early)
 ABSTRACT_tcx_ch :=
 ABSTRACT_tcx := $(ABSTRACT)
-ABSTRACT_EARLY_tcx_ch :=
-ABSTRACT_EARLY_tcx := $(ABSTRACT_EARLY)
 
 .PHONY: all synth place clock abstract ci-flow ci-flow-bad check-floorplan check-floorplan-bad early pictures clean FORCE
 all: build/tcx_ch/8_final.gds $(ABSTRACT) build/tcx/8_final.gds
@@ -88,23 +85,24 @@ build/%/1_synth.v: build/%/1_synth.stamp | $(KIT_LIBS)
 	@grep -E "Number of cells|Chip area" build/$*/reports/synth_stat.txt | tail -2
 
 # openroad stages
-# each stage hashes its own script, the level's setup and constraints, and the database before it
+# each stage hashes its own script, the level's setup and constraints, the database before it and, at the
+# top, the partition's final views, so a top stage reruns whenever the content of those views changes
 define openroad_stage
-build/%/$(1).stamp: $(2) $$$$(ABSTRACT_$(5)$$$$*) FORCE
+build/%/$(1).stamp: $(2) $$$$(ABSTRACT_$$$$*) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/$(3).tcl $$(STAGE_LIBS_$(1)) $$(call level_inputs,$$*) $$(wildcard $(foreach file,$(4),flow/$$*/$(file).tcl)),$(1))
 
 build/%/$(1).odb: build/%/$(1).stamp
 	@mkdir -p build/$$*/logs build/$$*/reports
-	LEVEL=$$* STAGE=$(1) ABSTRACT_DIR=$(if $(5),abstract_early,abstract) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/$(3).tcl 2>&1 | tee build/$$*/logs/$(1).log > /dev/null
+	LEVEL=$$* STAGE=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/$(3).tcl 2>&1 | tee build/$$*/logs/$(1).log > /dev/null
 	@grep -h "^stage " build/$$*/logs/$(1).log || true
 endef
 .SECONDEXPANSION:
-$(eval $(call openroad_stage,2_floorplan,build/%/1_synth.v,floorplan,floorplan,EARLY_))
-$(eval $(call openroad_stage,3_scan,build/%/2_floorplan.odb,scan,,EARLY_))
-$(eval $(call openroad_stage,4_grid,build/%/3_scan.odb,grid,,EARLY_))
-$(eval $(call openroad_stage,5_place,build/%/4_grid.odb,place,eco,EARLY_))
-$(eval $(call openroad_stage,6_clock,build/%/5_place.odb,clock,clock,EARLY_))
-$(eval $(call openroad_stage,7_route,build/%/6_clock.odb,route,route,EARLY_))
+$(eval $(call openroad_stage,2_floorplan,build/%/1_synth.v,floorplan,floorplan))
+$(eval $(call openroad_stage,3_scan,build/%/2_floorplan.odb,scan,))
+$(eval $(call openroad_stage,4_grid,build/%/3_scan.odb,grid,))
+$(eval $(call openroad_stage,5_place,build/%/4_grid.odb,place,eco))
+$(eval $(call openroad_stage,6_clock,build/%/5_place.odb,clock,clock))
+$(eval $(call openroad_stage,7_route,build/%/6_clock.odb,route,route))
 $(eval $(call openroad_stage,7_eco,build/%/7_route.odb,eco,))
 $(eval $(call openroad_stage,8_final,build/%/7_eco.odb,final,))
 
@@ -123,11 +121,11 @@ build/%/8_final.gds: build/%/8_final.odb build/%/klayout.lyt $$(GDS_$$*)
 	cd build/$* && GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$* -rd in_def=8_final.def \
 	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(GDS_$*))" \
 	  -rd config_file= -rd seal_file= -rd layer_map= -rd out_file=8_final.gds -rd tech_file=klayout.lyt \
-	  -rm $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/8_gds.log | grep -E "ERROR|rror" || true
+	  -rm $(FLOW_HOME)/util/def2stream.py > logs/8_gds.log 2>&1 || { grep -E "ERROR|rror" logs/8_gds.log; exit 1; }
 	@test -s $@
+	$(PYTHON_EXE) scripts/gds_layer_count.py build/$*/8_final.odb $@ | tee build/$*/reports/8_gds_layers.txt
 
-# partition abstract, one session a corner
-# early views come from the clock stage, the final ones from the routed and extracted partition
+# partition abstract, one session a corner, from the routed and extracted partition
 define abstract_rules
 build/tcx_ch/$(1)/tcx_ch.stamp: build/tcx_ch/$(2).odb FORCE
 	$$(call stamp,build/tcx_ch/$(2).odb $$(wildcard build/tcx_ch/$(2).spef) flow/lib/abstract.tcl $$(call level_inputs,tcx_ch),$(1))
@@ -139,7 +137,6 @@ build/tcx_ch/$(1)/tcx_ch_%.lib: build/tcx_ch/$(1)/tcx_ch.stamp
 	LEVEL=tcx_ch CORNER=$$* VIEW=lib SOURCE=$(2) ABSTRACT_DIR=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/abstract.tcl 2>&1 | tee build/tcx_ch/logs/$(1)_$$*.log > /dev/null
 	@test -s $$@
 endef
-$(eval $(call abstract_rules,abstract_early,6_clock))
 $(eval $(call abstract_rules,abstract,8_final))
 
 # continuous integration: partition through global placement, then its checks
@@ -183,6 +180,9 @@ runs/%_placed.png: build/%/5_place.odb scripts/layout_picture.tcl
 include sims.mk
 include scan.mk
 include checks.mk
+include ir.mk
+include handoff.mk
+include signoff.mk
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

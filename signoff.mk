@@ -1,0 +1,37 @@
+# sign-off of both levels and the project's own checks
+# The partition is built to GDS with its final views, the top against exactly those views, then sign-off
+# runs on each level with --record, then the project's own checks and the hand-off views. Every step runs
+# even after one fails, and the target fails at the end unless both levels give SIGNOFF PASS and every
+# check passes.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS ?= build/signoff_logs
+PROJECT_CHECKS := scan-shift sim-fourstate sim-latency flat-timing clock-report cell-share check-floorplan ir-sum gds-layers
+
+.PHONY: signoff signoff-tcx_ch signoff-tcx project-checks
+signoff: all
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	for step in signoff-tcx_ch signoff-tcx $(PROJECT_CHECKS) handoff; do \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
+	  else echo "signoff: $$step FAILED"; failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels signed off and every check passed"
+
+# a level passes only on SIGNOFF PASS; OPEN and PARTIAL leave it unsigned
+signoff-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/$*.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
+	@tail -n 1 $(SIGNOFF_LOGS)/$*.log | grep -q "^SIGNOFF PASS" || { echo "$*: $$(tail -n 1 $(SIGNOFF_LOGS)/$*.log)"; exit 1; }
+
+project-checks:
+	@failed=""; \
+	for step in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi
+
+# routed shapes of each level's database against its gds, layer by layer
+.PHONY: gds-layers gds-layers-bad
+gds-layers: build/tcx_ch/8_final.gds build/tcx/8_final.gds
+	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/gds_layer_count.py build/$(level)/8_final.odb build/$(level)/8_final.gds &&) true
