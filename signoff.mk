@@ -35,3 +35,14 @@ project-checks:
 .PHONY: gds-layers gds-layers-bad
 gds-layers: build/tcx_ch/8_final.gds build/tcx/8_final.gds
 	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/gds_layer_count.py build/$(level)/8_final.odb build/$(level)/8_final.gds &&) true
+
+# the count must fail on a GDS that lacks one M2 shape of the partition
+gds-layers-bad: build/tcx_ch/8_final.gds
+	@mkdir -p build/flat
+	$(PYTHON_EXE) tests/cases/gds_drop_shape.py build/tcx_ch/8_final.gds build/flat/bad_missing_m2.gds tcx_ch 20 0
+	@if $(PYTHON_EXE) scripts/gds_layer_count.py build/tcx_ch/8_final.odb build/flat/bad_missing_m2.gds \
+	  --lyt build/tcx_ch/klayout.lyt > build/flat/bad_gds_layers.log 2>&1; then \
+	  echo "gds_layer_count passed a GDS without one M2 shape"; exit 1; \
+	elif ! grep -q "M2" build/flat/bad_gds_layers.log; then \
+	  cat build/flat/bad_gds_layers.log; echo "gds_layer_count failed, but not on M2"; exit 1; \
+	else echo "gds_layer_count failed on the missing M2 shape, as it must"; fi

@@ -427,16 +427,22 @@ module tcx_tb;
   end
 
   // register block checks during its reset
+  // A reset that falls between edges puts the block in reset at once, so the next edge is checked too. A
+  // reset that is low from the start, with no falling edge, takes one edge to reach the synchronizer.
   int axi_reset_edges = 0;
+  bit axi_reset_fell = 0;
+
+  always @(negedge axi_rst_n) axi_reset_fell = 1;
 
   always @(posedge axi_clk) begin
-    if (axi_rst_n === 0 && axi_reset_edges >= 1) begin
+    if (axi_rst_n === 0 && (axi_reset_edges >= 1 || axi_reset_fell)) begin
       if (s_axi_awready !== 0 || s_axi_wready !== 0 || s_axi_arready !== 0 || s_axi_bvalid !== 0 ||
           s_axi_rvalid !== 0)
         fail("an AXI ready or valid output is high during the register reset");
     end
     if (axi_rst_n === 0) axi_reset_edges++;
     else axi_reset_edges = 0;
+    axi_reset_fell = 0;
   end
 
   // waits and addresses
@@ -1735,12 +1741,26 @@ module tcx_tb;
       end
     end
 
-    // register reset, with a write held at the port across its release
+    // register reset, with a read response held at the port when it falls
     snapshot(matched, gaps);
-    wait_ns(test_random.below(1000) / 1000.0);
+    @(negedge axi_clk);
+    s_axi_araddr = REG_CTRL;
+    s_axi_arvalid = 1;
+    s_axi_rready = 0;
+    do @(posedge axi_clk); while (s_axi_arready !== 1);
+    @(negedge axi_clk);
+    s_axi_arvalid = 0;
+    do @(posedge axi_clk); while (s_axi_rvalid !== 1);
+    wait_ns(4.5 + test_random.below(1000) / 1000.0);
+    check(s_axi_rvalid === 1, "read response not held while rready is low");
     axi_rst_n = 0;
+    #1ps;
+    check(s_axi_rvalid === 0, "rvalid is still high after the register reset fell");
+    s_axi_rready = 1;
     for (int c = 0; c < 4; c++) model.set_cut(c, 0, 1, $realtime / 1ns);
     wait_ns(40.0 + test_random.below(40));
+
+    // a write held at the port across the release
     @(negedge axi_clk);
     s_axi_awaddr = REG_CTRL;
     s_axi_awvalid = 1;

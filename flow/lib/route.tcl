@@ -22,21 +22,21 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/reports/${stage}_before_repair.setup.rpt
 
 # repair against the routed wires
-# cells that repair changes are routed again incrementally
-if {![info exists route_repair]} {
-    set route_repair 1
-}
-if {$route_repair} {
+# Cells that repair changes are routed again incrementally, and a second round repairs what the new routes
+# moved. Repair keeps every buffer, because removing one during an incremental route underflowed the
+# router's edge usage (GRT-0229, usage 65535).
+for {set round 0} {$round < $route_repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design
     free_slvt
-    repair_timing -setup -setup_margin 5 -skip_pin_swap
-    repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+    repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations -skip_buffer_removal
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal
     restrict_cells
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/reports/$stage.congestion_repair.rpt
+    global_route -end_incremental -congestion_report_file $build_dir/reports/$stage.congestion_repair$round.rpt
     estimate_parasitics -global_routing
+    puts [format "stage %s: repair round %d wns %.1f hold %.1f" $stage $round [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 report_stage
 write_db $build_dir/${stage}_global.odb

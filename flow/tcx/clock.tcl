@@ -165,6 +165,7 @@ set leaf_reach 60.0
 set leaf_buffers 0
 foreach buffer [tree_buffers_below $ungated_net] {
     set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} continue
     set box [$net getTermBBox]
     if {double([$box dx] + [$box dy]) / $units <= $leaf_reach} continue
     foreach iterm [net_loads $net] {

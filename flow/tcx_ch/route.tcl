@@ -2,3 +2,4 @@
 set clock_min_layer M5
 set route_adjustment 0.25
 set route_hold_margin 5
+set route_repair_rounds 2
