@@ -103,7 +103,7 @@ $(eval $(call openroad_stage,4_grid,build/%/3_scan.odb,grid,))
 $(eval $(call openroad_stage,5_place,build/%/4_grid.odb,place,eco))
 $(eval $(call openroad_stage,6_clock,build/%/5_place.odb,clock,clock))
 $(eval $(call openroad_stage,7_route,build/%/6_clock.odb,route,route))
-$(eval $(call openroad_stage,7_eco,build/%/7_route.odb,eco,))
+$(eval $(call openroad_stage,7_eco,build/%/7_route.odb,eco,route))
 $(eval $(call openroad_stage,8_final,build/%/7_eco.odb,final,))
 
 # gds

@@ -1,12 +1,20 @@
 source flow/lib/common.tcl
 
+set eco_repair 1
 set eco_hold_margin 5
+set eco_setup_margin 5
+set hold_buffer BUFx2_ASAP7_75t_R
 
-# The repair round is off. On the routed partition its detailed route reported broken connectivity on
-# nets that repair had not touched and then crashed (signal 11), so this stage only extracts and reports.
-set eco_repair 0
+# routed parasitics
+# Extraction re-encodes the session's wires and drops the router's patches, and a repair routed on top of
+# them broke nets it had not touched. The routed database is therefore extracted in a session of its own.
+exec openroad -no_init -threads $::env(THREADS) << [join [list \
+    "read_db $build_dir/7_route.odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
+    "write_spef $build_dir/7_route.spef"] "\n"] >@ stdout 2>@ stderr
 
-# both corners, timed on wires extracted from the detailed routes
+# both corners, setup at SS and hold at FF
 define_corners SS FF
 foreach corner {SS FF} {
     foreach file [liberty_files $corner] {
@@ -14,38 +22,165 @@ foreach corner {SS FF} {
     }
 }
 read_db $build_dir/7_route.odb
-
-# the routed database is kept as it is until a repair changes it, because extraction drops the router's
-# patches from the session's wires
-write_db $build_dir/$stage.odb
-
 set ::clock_tree_built 1
 read_constraints func
+source flow/$level/route.tcl
 restrict_cells
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
+
+# the kit has one set of extraction rules, so one file serves every corner
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/7_route.spef
+}
+
+proc report_corners {when} {
+    global build_dir stage
+    set figures {}
+    foreach corner {SS FF} {
+        lappend figures [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner]
+    }
+    puts [format "stage %s: %s setup SS %.1f tns %.1f hold %.1f, FF %.1f tns %.1f hold %.1f" $stage $when {*}$figures]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/${stage}_$when.limits.rpt
+    report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $build_dir/reports/${stage}_$when.hold_ff.rpt
+}
+
+report_corners routed
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "stage %s: routed wns %.1f hold %.1f" $stage $setup $hold]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
+# pins of every net, to find the nets that the round changes
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
 
 # repair round
-# Only cells that repair adds or resizes move, and only their nets are routed again. The rows are filled
-# again afterwards.
-if {$eco_repair && ($setup < 0 || $hold < 0)} {
+# Only cells that repair adds or resizes move, and only the nets whose pins change are routed again. The
+# rows are filled again afterwards.
+if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
+    set block [ord::get_db_block]
     remove_fillers
+
+    foreach inst [$block getInsts] {
+        set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            set routed([$net getName]) [net_pins $net]
+        }
+    }
+
     global_route -start_incremental
+
+    # a tie net that repair left shared gets a cell for each load again
+    foreach tie_port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+        repair_tie_fanout -separation 0.5 $tie_port
+    }
+    repair_design
     free_slvt
-    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
-    repair_timing -setup -setup_margin 0
+    # Repair sees the nets that it makes without parasitics (EST-0027), so setup keeps a margin for their
+    # wires. Without it the round ended 1.4 ps short once extracted.
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -skip_buffer_removal
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+
+    # endpoints that hold repair gives up on (RSZ-0064) get a buffer ahead of the pin
+    # Name the buffers, because insert_buffer crashes (signal 11) when it has to make up a name.
+    if {[sta::worst_slack -min] < 0} {
+        set count 0
+        foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+            set pin [$path_end pin]
+            if {[string first / [get_full_name $pin]] >= 0} {
+                incr count
+                insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name eco_hold_$count \
+                    -net_name eco_hold_$count
+            }
+        }
+        puts "stage $stage: hold buffers ahead of $count endpoints"
+    }
     restrict_cells
+
+    # unchanged cells stay where they are
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists placed($name)] && $placed($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![info exists placed($name)]} {
+            incr added
+        } elseif {[lindex $placed($name) 0] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    set removed [expr {[array size placed] + $added - [llength [$block getInsts]]}]
+
+    set changed_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![info exists routed($name)] || $routed($name) ne [net_pins $net]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr changed_nets
+        }
+    }
+    puts "stage $stage: cells added $added resized $resized removed $removed, nets routed again $changed_nets"
+
     global_route -end_incremental -allow_congestion
+    write_db $build_dir/${stage}_placed.odb
     detailed_route -output_drc $build_dir/reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+
+    set violations 0
+    if {[file exists $build_dir/reports/$stage.drc.rpt]} {
+        set report [open $build_dir/reports/$stage.drc.rpt]
+        foreach line [split [read $report] "\n"] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr violations
+            }
+        }
+        close $report
+    }
+    puts "stage $stage: router violations $violations"
+
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
-    save_stage
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }
+save_stage
+
+# figures on the wires as written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$stage.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/$stage.spef
+}
+report_corners repaired
 report_stage
