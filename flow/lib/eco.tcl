@@ -1,6 +1,9 @@
 source flow/lib/common.tcl
 
-set eco_repair 1
+# The round is off for now. On the rebuilt partition the incremental route stopped with DRT-1231 on an
+# untouched scan-enable pin, and the route after destroying that net's wires left 95 router violations and
+# a setup slack of -9.3 ps, worse than the routed database's -2.5 ps.
+set eco_repair 0
 set eco_hold_margin 5
 set eco_setup_margin 5
 set hold_buffer BUFx2_ASAP7_75t_R
@@ -155,7 +158,23 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
 
     global_route -end_incremental -allow_congestion
     write_db $build_dir/${stage}_placed.odb
-    detailed_route -output_drc $build_dir/reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+
+    # The incremental router can stop on a pin of an untouched net that it finds no access point for
+    # (DRT-1231). That net's wires are destroyed, and the route runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {tee -variable route_log [list detailed_route -output_drc $build_dir/reports/$stage.drc.rpt \
+            -droute_end_iter 64 -verbose 1]} message]
+        if {!$failed} break
+        if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+            error "detailed route: $message"
+        }
+        set slash [string last / $pin]
+        set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts "stage $stage: DRT-1231 at $pin, net [$net getName] routed again"
+        global_route -start_incremental
+        odb::dbWire_destroy [$net getWire]
+        global_route -end_incremental -allow_congestion
+    }
 
     set violations 0
     if {[file exists $build_dir/reports/$stage.drc.rpt]} {
@@ -168,6 +187,13 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
         close $report
     }
     puts "stage $stage: router violations $violations"
+
+    # a round that leaves router violations is dropped, and the routed database stands
+    if {$violations > 0} {
+        puts "stage $stage: round dropped, the routed database stands"
+        file copy -force $build_dir/7_route.odb $build_dir/$stage.odb
+        exit
+    }
 
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,107 @@
+Partition clock tree: estimate against extraction
+=================================================
+
+The first full pass gave the partition a tree skew of about 45 ps at its
+clock stage and 98.5 ps on extracted wires, and its register files, meant to
+lead the flip-flops by 25 ps, lagged them. Each of the 7,711 clock sinks was
+compared, at SS with the late derate of 1.05, between the clock stage's
+estimate (placement parasitics, M5 clock wire figures) and the routed and
+extracted partition of commit 772f048.
+
+Where they part
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point on every gated path
+     - Estimate (ps)
+     - Extracted (ps)
+   * - gate output
+     - 67.8
+     - 63.8
+   * - root buffer input, 107 um west of the gate
+     - 89.7
+     - 77.6
+   * - first-level inputs, west half / east half
+     - 157 to 164 / 159 to 165
+     - 153 to 162 / 134 to 140
+   * - second-level inputs, west / east
+     - 204 to 215
+     - 203 to 219 / 177 to 189
+   * - flip-flops, mean (range)
+     - 288.7 (272.8 to 324.5)
+     - 279.5 (246.7 to 338.4)
+
+The wire from the root buffer to the first-level buffers took 17 to 26 ps in
+the estimate on both sides, 13 to 18 ps extracted on the east side and 31 to
+40 ps on the west side. Flip-flops west of x = 150 um came out 5 to 7 ps later
+than estimated, those east of it 24 to 28 ps earlier.
+
+Causes
+------
+
+- The west half of the trunk was routed round the register-file row. The root
+  net, under its non-default rule, routed 244 um for a 163 um bounding box, on
+  M4 along the macros' north edge with M2 and M3 jogs, and ``clknet_3_1_0``
+  routed 140 um for 95 um. The detour appears only once repair has filled the
+  placement, so the clock stage cannot see it.
+- The long straight runs on the east side landed on M6, whose wires are
+  faster than the M5 figure that the estimate used for every clock net.
+  Extraction gave 11.8 ohm and 0.139 fF per um on M6 and 16.9 ohm and
+  0.156 fF per um on M5, against 19.3 ohm and 0.172 fF per um assumed.
+- The flip-flops in the gap of bank 1 hang on a leaf driven across two macros
+  and form a late tail of 20 to 25 ps in every view.
+- Leaf nets route on M2 and M3 whatever the clock layers are, because the
+  router applies the clock layer range only to nets that drive no registers.
+  They add 1.6 ps extracted against 0.8 ps estimated and are not a cause.
+
+Fix
+---
+
+The partition's clock nets above the leaves are held to M5 and M6
+(``set_routing_layers -clock M5-M6`` in its clock and route stages), and the
+clock stage estimates clock wires with the extracted figures (M6 across, M5
+along). On the global routes of the old database this moved the skew from
+68.5 to 58.2 ps and brought the two halves' means within 4 ps. The register
+files' buffer delay was set to the 56 ps measured. The tail in the bank gap
+was not changed.
+
+Results
+-------
+
+The rebuilt partition (commit 95dbd66 flow, the partition's routed database
+of this pass), SS, late derate 1.05, arrivals from the core_clk pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass, extracted
+     - Clock stage estimate
+     - This pass, extracted
+   * - flip-flop skew
+     - 91.7 ps
+     - 32.0 ps
+     - 83.8 ps
+   * - west and east means
+     - 296.4 / 259.5 ps
+     -
+     - 263.3 / 259.5 ps
+   * - register files against the flip-flop mean
+     - 39 ps ahead to 11 ps late
+     - 7 to 12 ps ahead
+     - 15 to 50 ps late (mean 32.6 ps late)
+   * - ``rx_clk`` flip-flops
+     - 174.7 ps, 11.9 ps skew
+     -
+     - 160.9 to 186.9 ps
+
+The split between the halves is gone, but the spread is not. The estimate
+still misses the extracted spread by about 50 ps, and the register files,
+whose buffers drive a single macro pin on M4 from a net held to M5 and M6, now
+lag the flip-flops by about 33 ps. The partition's skew stays above the 80 ps
+limit, and the register-file lead is not met. A buffered spine along the band
+with balanced taps, the bank-gap leaves re-hung on the east branch, and the
+register-file buffers tapped from their own branch's measured arrival were
+considered and not tried in this pass.
