@@ -84,5 +84,30 @@ buffers. That step was not needed in either run and was tried only in a test
 session. DRT-1231 and broken connectivity did not occur, so the documented
 workaround of destroying the named nets' wires was not exercised.
 
-Sign-off was not run on these scratch results. The stage's figures in the
-closure pass come from the flow's own build and are in the closure record.
+Sign-off was not run on these scratch results.
+
+In the closure pass
+-------------------
+
+On the partition rebuilt in this pass (12 threads), the round added 381 cells
+(310 of them tie cells placed again), resized 5 and routed 463 nets again. The
+incremental detailed route then stopped on a pin of a net that the round had
+not touched:
+
+.. code-block:: text
+
+   stage 7_eco: routed setup SS -2.5 tns -2.5 hold 24.4, FF 104.5 tns 0.0 hold -6.4
+   [INFO DRT-0199]   Number of violations = 93.
+   [ERROR DRT-1231] Pin u_dictionary.second_cut\[18\]$_DFF_P_/SE does not have access point
+
+The flip-flop and its neighbours had not moved. The stage now destroys the
+wires of the net named in such an error and routes again, up to four times.
+Here the second route started from 20,598 violations, stalled at 95 from
+about the 20th iteration to the 64th (58 metal spacing, 17 shorts, 12
+end-of-line keep-out, 6 cut spacing, 2 end-of-line spacing, spread over the
+partition), and left setup at -9.3 ps and FF hold at -2.8 ps. A round that
+leaves router violations is now dropped by the stage, which then keeps the
+routed database, and the round was switched off for the rest of this pass so
+that the partition's views and the top could be built. The partition's
+sign-off figures are therefore those of the routed database, -2.5 ps setup
+at SS and -6.4 ps hold at FF in the stage's own extraction.

@@ -1,0 +1,62 @@
+Scan ports, chain ends and capture hold
+=======================================
+
+Three classes of the first full pass meet at the scan ports: the top's
+function-mode output budget on the partitions' scan outputs (-561.6 ps), the
+top's ``scan_in[52]`` path to its first flip-flop 400 um away (-192.6 ps), and
+three partition scan ports without a port buffer. Hold in scan shift failed on
+the capture inputs (-24.8 ps in the partition, -126.8 ps at the top).
+
+Changes
+-------
+
+- Chains run north through the west half of their strip and back south
+  through the east half, so that both ends sit at the south edge, and the
+  stitch step moves each chain's ``scan_in`` and ``scan_out`` pins to its first
+  and last flip-flop, with their port buffers. Every scan port that stitching
+  meets without a buffer gets one. A ``scan_out`` port that shared a constant
+  net with constant ``out_data`` bits takes a net of its own (the first
+  version of the change moved those ports onto the chain, which the placement
+  timing showed at once as 63 ``out_data`` loads on one chain end).
+- The top places each pass-through scan pin on the south edge below the
+  partition pin that it serves, before the other pins.
+- Hold is repaired in every stage to a minimum input delay of 0 ps against
+  the rx clock pin on the capture inputs, which covers scan shift at both
+  levels, where the top sees the partition's capture flip-flops behind its
+  whole rx tree.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - This pass
+   * - Partition scan ports without a buffer
+     - 3
+     - 0 (``electrical:port_buffers`` clear)
+   * - Partition hold in scan shift, capture inputs
+     - -24.8 ps on 273 inputs
+     - met (the worst scan-shift hold is -6.4 ps on register-file
+       write data, as in function mode)
+   * - Partition view, hold at ``rx_data[21]`` against ``rx_clk``, FF
+     - about +100 ps
+     - -83.3 ps (rise), so the top needs no hold delay there
+   * - Partition scan shift, 12 chains (``scan_shift.py``)
+     - pass
+     - pass, 483 to 663 flip-flops
+
+A fault in the new pin step was found on the partition's timing at the top:
+the stitch step passed the chain ends' x positions in database units where
+``place_south_pins`` takes micrometres, so every scan pin was clamped to the
+east end of the south edge (``scan_in[0]`` at x = 251.23 um, the last
+flip-flop of chain 0 at x = 9.18 um). The partition's own scan outputs still
+meet their budget, because it counts from the mean arrival of the partition's
+registers, but the top sees the rx chains' outputs 514 ps after ``rx_clk``
+(four repeaters across the band), and its function-mode output budget on
+``scan_out[0]`` to ``scan_out[3]`` misses by up to 127.6 ps at the clock stage.
+The layouts of this pass were built with the fault. The fix converts the
+positions to micrometres and was committed after the pass, so it has not been
+routed yet.
