@@ -116,7 +116,11 @@ foreach inst [$block getInsts] {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia]} {
-                    set layer [[[$box getBlockVia] getBottomLayer] getName]
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getTechVia]
+                    }
+                    set layer [[$via getBottomLayer] getName]
                     set allowed_here M6
                 } else {
                     set layer [[$box getTechLayer] getName]
