@@ -207,8 +207,8 @@ foreach {clock bits} $scan_chains {
         }
 
         # scan pins at the chain's two ends
-        lappend south_pins [list "scan_in\[$bit\]" [lindex [location [lindex $order 0]] 0]]
-        lappend south_pins [list "scan_out\[$bit\]" [lindex [location $last_flop] 0]]
+        lappend south_pins [list "scan_in\[$bit\]" [expr {double([lindex [location [lindex $order 0]] 0]) / $units}]]
+        lappend south_pins [list "scan_out\[$bit\]" [expr {double([lindex [location $last_flop] 0]) / $units}]]
 
         # a tie left without loads goes
         if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
