@@ -3,18 +3,19 @@ tcx,bench_beats_per_kcycle,999
 tcx,bench_cycles,4390
 tcx,bench_latency_cycles,22
 tcx,bench_latency_empty_cycles,20
-tcx,cell_area_um2,4121.61
+tcx,cell_area_um2,4189.33
 tcx,core_area_um2,111118
 tcx,die_area_um2,112651
 tcx,excepted_endpoints,32
 tcx,exceptions,7
-tcx,hold_slack_ns,-0.126771
+tcx,hold_slack_ns,-0.002859
 tcx,max_delays_ns,1
 tcx,period_ns,1
-tcx,setup_slack_ns,-0.561553
-tcx,synth_cells,22690
+tcx,power_mw,429.36
+tcx,setup_slack_ns,-0.099617
+tcx,synth_cells,22697
 tcx,timed_endpoints,27695
-tcx,wire_length_um,426349
+tcx,wire_length_um,432097
 tcx_ch,bench_beats_per_kcycle,999
 tcx_ch,bench_cycles,4390
 tcx_ch,bench_latency_cycles,22

@@ -13,62 +13,41 @@ registers, resets), `doc/plan.rst` (pipeline, clocking, trunk, floorplan and
 budgets), `doc/design_review.rst` (review findings and the tests that cover
 them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
-![Routed top level](runs/tcx_final.png)
-
-The picture is the routed top level (run top-route-3, commit 772f048): the four
-partitions in a column on the west edge, each partition's four staging macros
-east of it, the register block under the north pins and the record output on
-the east edge.
-
 ## Status
 
-Both levels have been taken once through scan stitching, the clock tree and
-trunk, routing, extraction and GDS, and `signoff run` has run in full on each
-(commit 772f048 for the layouts, with the sign-off settings of the commit that
-carries this table).
-Neither level is signed off. What fails stands in `signoff/pending` with its
-figure and cause, and the run record
-`runs/first-full-pass.rst` gives the history. The RTL is frozen (see the plan,
-section RTL freeze), and the top's die area is a goal of its sign-off.
+Neither level is signed off. Both levels were rebuilt in a closure pass, the
+partition to GDS first and the top against exactly its final views, with the
+flow of commit 9fa7431, and `signoff run --record` ran in full on each. The
+verdicts are FAIL at both levels only on pending rows that no longer failed,
+which were then removed (`signoff/pending`), so the open items are:
 
-The top was built before a fix to the register files' clock hookup (commit
-9e818c0), so its final netlist fails the bench in gate-level simulation until
-it is rebuilt from its clock stage.
+| Target | Limit | Result, layouts of commit 9fa7431 |
+|---|---|---|
+| `tcx_ch` sign-off | SIGNOFF PASS | 26 checks pass (lvs, drc, ir 1.14%, gatesim, equiv, mutants among them); open: slack -4.9 ps setup SS, -6.4 ps hold FF; electrical 0.345 ns slew on 14 pins |
+| `tcx` sign-off | SIGNOFF PASS | 17 checks pass, and gatesim, equiv, rtl, macros, grid, power, lvs and clocks now pass too; open: ir 2.04%, slack -99.6 ps (rx scan outputs), -32.3 ps setup, -2.9 ps hold; electrical 0.709 ns on clock-gate test inputs; levels |
+| Bench, coverage, mutants, both levels | pass | pass (RTL of commit 1399d25, bench of 72e4ea5) |
+| Gate-level runs, both levels | pass | 24 of 24 at each level |
+| Scan shift, every chain | pass | 12 of 12 (partition), 56 of 56 (top) |
+| Trunk T0 to T3 | 90, 45, 35, 80 ps +/- 10 | 92.4, 45.5 to 51.7, 32.8 to 35.7, 71.8: pass (`make clock-report`) |
+| `core_clk` insertion | at most 595 ps | 482.1 ps |
+| `core_clk` skew | 80 ps a level, 100 ps block-wide | 83.8 partition, 84.3 top, 110.7 block-wide: miss (sign-off's own figures 77.2 and 78.3 ps) |
+| Region segment R | 390 +/- 25 ps | miss on most partition flip-flops (392 to 482 ps) |
+| Flat timing, function SS | 0 | -37.0 ps setup; scan-mode runs not completed in this pass |
+| IR drop, both levels | at most 3% | 3.17% VDD, 3.10% VSS: miss (`make ir-sum`) |
+| SLVT share | at most 32% | 4.04% (partition), 0.51% (top) |
+| Floorplan and scan checks | pass | pass at both levels |
 
-| Target | Limit | Result | Commit, run |
-|---|---|---|---|
-| Bench runs, both levels | BENCH PASS on all 12 | 12 of 12 pass | 772f048, sign-off runs of both levels |
-| Sustained throughput (`bench_beats_per_kcycle`) | at least 998 | 999 | 772f048, `signoff run signoff/tcx_ch.toml` |
-| Latency, EB read to east output register, staging empty | at most 18 cycles | 11 to 15 | 5d417e3, `make sim-latency` |
-| Coverage on the frozen RTL | 90% of lines and branches | 100% and 99.26% | b872d71, `--only coverage` |
-| Mutants caught (all modules, control logic) | at least 26 of 30, 14 of 20 | pass at both levels | 772f048, sign-off runs |
-| `tcx_ch` cells at synthesis | planned 26,000, at most 78,000 | 41,191 (45,459 as sign-off counts) | 772f048, ch-final-1 |
-| `tcx` own cells at synthesis | planned 15,000, at most 45,000 | 20,853 | 772f048, top-route-3 |
-| Starting utilization | 53% | 53.0% (partition), 52.9% (top) | 772f048, ch-place-9, top-place-9 |
-| Outline | twice as wide as tall | 474.66 by 237.33 um | 772f048, top-place-9 |
-| Longest scan chain | at most 800 | 663 (partition), 608 (top) | 772f048, ch-place-9, top-place-9 |
-| Partition tree, pin to flip-flops (R) | 220 +/- 25 ps planned | 236.8 ps mean, extracted | 772f048, ch-final-1 |
-| Trunk T0, T1, T2, T3 | 90, 45, 35, 80 ps, each +/- 10 | 100.0, 41.4 to 43.3, 29.8 to 34.1, 75.1: all pass | 772f048, `make clock-report` on sign-off's parasitics |
-| Region segment R, flip-flops at 390 ps and register files at 365 ps, +/- 25 | every sink | partition flip-flops 392 to 489 ps, top regions 387 to 445 ps: miss | 772f048, `make clock-report` |
-| `core_clk` insertion | at most 595 ps | 488.6 ps | 772f048, `make clock-report` |
-| `core_clk` skew | 80 ps in a level, 100 ps block-wide | 80.1 ps top, 98.5 ps each partition, 112.4 ps block-wide: miss | 772f048, `make clock-report` |
-| Gated `core_clk` flip-flops | at least 90% | 99.60% | 772f048, `make clock-report` |
-| `rx_clk` insertion and skew | 350 ps and 80 ps | 175.0 ps and 11.9 ps | 772f048, `make clock-report` |
-| SLVT share | at most 32% | 4.17% (partition), 0.40% (top) | 772f048, `make cell-share` |
-| Scan shift, every chain | pass | 12 of 12 (partition), 56 of 56 (top) | 772f048, scan shift on 8_final |
-| Flat timing, both modes, SS and FF | 0 | setup -695.8 ps (function, scan outputs), hold -22.3 ps (scan shift, FF) | 772f048, `make flat-timing` |
-| `tcx_ch` static IR drop | at most 1.5% | 1.14% | 772f048, `signoff run` |
-| `tcx_ch` setup, SS, extracted | 0 | -33.6 ps | 772f048, `signoff run` |
-| `tcx_ch` hold, all modes and corners | 0 | -24.8 ps (rx inputs in scan shift) | 772f048, `signoff run` |
-| `tcx_ch` routing, DRC, LVS, IR | pass | pass | 772f048, `signoff run` |
-| `tcx_ch` sign-off | SIGNOFF PASS | OPEN: gatesim, slack, electrical | 772f048, `signoff run --record` |
-| `tcx` sign-off | SIGNOFF PASS | FAIL only on a stale pending row for crossings (removed since, not rerun); 16 checks pass (drc, routing, bench, mutants, coverage, die area goal among them); gatesim, equiv, rtl, macros, grid, power, ir, lvs, slack, clocks, electrical and levels are open in `signoff/pending` | 772f048, `signoff run --record` |
+The layouts of commit 9fa7431 placed every partition scan pin at the east end
+of the south edge, because stitching passed the chain ends' positions in
+database units. The fix is in commit 533121b and has not been rebuilt, so the
+rx-chain scan outputs miss their function-mode budget at the top. The repair
+round after detailed routing is off in this pass (runs/eco-stage.rst), and the
+top's output registers still sit about 130 um short of their pins
+(runs/top-floorplan.rst). `make signoff` builds both levels, runs sign-off
+with `--record` on each, the project's checks and the hand-off views, and
+fails unless both levels give SIGNOFF PASS.
 
-Both levels came out larger than planned. The partition's packer (two byte
-shifters) and the top's output stage (muxes, which ASAP7 builds from two or
-three cells) take most of the excess. The plan's sizes were corrected to the
-measured ones rather than cutting function. The run table and the run records
-are in `runs/`.
+![Routed top level](runs/tcx_final.png)
 
 ## Tools
 
