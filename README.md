@@ -72,6 +72,6 @@ shift simulation through every chain), `make flat-timing` and
 `make clock-report` (flat timing, insertion, skew and the trunk report across
 the hierarchy, on sign-off's netlists and parasitics) and `make cell-share`
 (SLVT share). Each has a `-bad` target that runs it on a bad input from
-`tests/cases/` and must see it fail. Static IR drop, with 4 mW for each
-register file, is measured by sign-off's `ir` check at each level and has no
-script of the project's own.
+`tests/cases/` and must see it fail. `make ir-sum` adds the worst static IR drop of both levels per rail, from
+sign-off's `ir` runs with 4 mW for each register file, against 3%, and
+`make gds-layers` compares each GDS with its database layer by layer.
