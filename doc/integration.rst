@@ -1,81 +1,141 @@
 Integration notes
 =================
 
-Sapele-TCX is delivered as one hardened block, ``tcx``, that contains four
-copies of the hardened channel partition ``tcx_ch``. The outline is about
-390 um wide (west to east) by 195 um tall. The capture streams enter on the
-west edge and the record stream leaves on the east edge toward the trace
-memory controller. The ports are specified in the Interface specification, and
-the floorplan and clocking in the Design plan.
+Sapele-TCX is handed to the chip as one hardened block, ``tcx``, which
+contains four copies (``u_ch0`` to ``u_ch3``) of the hardened channel
+partition ``tcx_ch``. The capture streams enter on the west edge, the record
+stream leaves on the east edge toward the trace memory controller, and the
+core and register clocks and resets, the register port and the time base enter
+on the north edge. What is seen at the ports is specified in the Interface
+specification, and the floorplan and clocking in the Design plan.
 
-Status
-------
+Measured figures are those of the closure pass (runs ch-final-2 and
+top-final-2, layouts of commit 9fa7431) unless another run is named. Neither
+level is signed off. What is not yet met is listed under Open items.
 
-The implementation has not reached routing yet. The RTL and the testbench are
-being written, and synthesis, placement, clock tree synthesis and routing have
-not run. None of the views below exists yet, no figure in these notes has been
-measured, and the block is not signed off. The outline and every size here are
-the plan's estimates.
+Outline and floorplan
+---------------------
 
-Hand-off views
---------------
+Both outlines follow from 53% starting utilization on the synthesized
+netlist, with each partition counted as a macro at the top, and from a
+1.08 um margin between die and core. The top is twice as wide (west to east)
+as tall. The partition is one register file tall (33.6 um) with a 2.16 um halo
+and a 5.4 um routing margin above and below it, which gives 181 rows of
+0.27 um, and its width takes the rest of its area.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Levels
-     - Notes
-   * - GDS
-     - ``tcx`` with the partitions merged, and ``tcx_ch``
-     -
-   * - LEF abstract
-     - ``tcx`` and ``tcx_ch``
-     - pins, supply pins and obstructions up to M7 (``tcx``) and M6
-       (``tcx_ch``)
-   * - Liberty
-     - ``tcx`` and ``tcx_ch``, one per corner (SS, TT, FF)
-     - each written in a timing session with one corner, and carrying the
-       ``core_clk`` and ``rx_clk`` insertion
-   * - Netlist
-     - ``tcx`` and ``tcx_ch``, final Verilog
-     - ``tcx`` instantiates ``tcx_ch`` four times
-   * - SPEF
-     - ``tcx`` and ``tcx_ch``, one per corner
-     -
-   * - SDC
-     - each level, modes ``func`` and ``scan``
-     - arranged by clock and interface, every exception with its reason
-   * - Trunk report
-     - ``tcx``
-     - measured latency of each ``core_clk`` trunk segment against its plan
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area goal
+     - Die area
+     - Routing layers
+   * - ``tcx``
+     - 474.66 x 237.33
+     - 472.50 x 235.17
+     - at most 112,652 um²
+     - 112,651 um²
+     - M1 to M7
+   * - ``tcx_ch``
+     - 252.23 x 51.03
+     - 250.07 x 48.87
+     - at most 12,872 um²
+     - 12,871.5 um²
+     - M1 to M6
+
+The die area goals are part of the locked sign-off limits of each level.
+
+The four partitions form a column at the west edge in orientation R0,
+``u_ch0`` at the north and ``u_ch3`` at the south, 8.1 um apart and centred
+on the core height. A 4.32 um strip between the die edge and the column holds
+the port buffers of the capture inputs. The ``core_clk`` trunk spine runs
+north to south in a 10.8 um strip east of the column. East of the spine, the
+four staging register files of each channel stand in a row in that channel's
+band with their pins facing west. The arbiter, the counters and the output
+stage lie east of the staging.
+
+The top routes over the partitions on M7 only. The block's LEF abstract
+obstructs M1 to M7, so the chip can route over the block on M8 and above only.
 
 Pins
 ----
 
-.. list-table::
+At both levels the pins on the west and east edges are on M4, and the pins on
+the north and south edges are on M5.
+
+.. list-table:: Pins of ``tcx``
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Layers
+     - Count
+     - Placement
    * - West
      - ``rx_clk<n>``, ``rx<n>_rst_n``, ``rx<n>_data``, ``rx<n>_flags``,
-       ``rx<n>_valid``, channel 0 at the north and channel 3 at the south,
-       each within its partition's 40 um band
-     - M4, M6
+       ``rx<n>_valid``
+     - 4 x 275 = 1,100
+     - each pin level with the partition pin that it feeds, so the pins of
+       channel n lie within the band of ``u_ch<n>``
    * - East
      - ``rec_data``, ``rec_valid``, ``rec_ready``
-     - M4, M6
+     - 514
+     - in arbiter order, 10 um clear of the corners
    * - North
-     - ``core_clk``, ``core_rst_n``, ``axi_clk``, ``axi_rst_n``, ``s_axi_*``,
-       ``ts_value``
-     - M5, M7
+     - ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``,
+       ``s_axi_*``, ``ts_value``
+     - 4 + 106 + 64 = 174
+     - east of the partition column, ``core_clk`` over the trunk spine at
+       263.03 um from the west edge
    * - South
      - ``test_mode``, ``scan_en``, ``scan_in[55:0]``, ``scan_out[55:0]``
-     - M5, M7
+     - 114
+     - scan pins at the ends of their chains
 
-The block uses M1 to M7. The chip top may route over it on M8 and above only.
+The record pins run down the east edge at a pitch of about 0.42 um in the
+order in which the arbiter builds the word. Bit ``b`` of ``rec_data`` sits
+beside bit ``256 + b``, because the arbiter builds both slots' bit ``b`` from
+the same staging bits. ``rec_data[0]`` is at the north end and
+``rec_data[511]`` at the south end, and ``rec_valid`` and ``rec_ready`` sit in
+the middle, between ``rec_data[383]`` and ``rec_data[128]``.
+
+.. list-table:: Pins of ``tcx_ch``
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Placement
+   * - West
+     - ``rx_clk``, ``rx_rst_n``, ``rx_data``, ``rx_flags``, ``rx_valid``
+     - 275
+     - facing the die's west pins
+   * - East
+     - ``core_clk``, ``core_rst``, ``out_data``, ``out_valid``, ``resync``,
+       ``resync_ack``, ``active``, ``cfg_*``, ``evt_*``
+     - 278
+     - ``core_clk`` half way up the edge, where the trunk taps the band, and
+       the rest facing the staging
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - 26
+     - scan pins at the ends of their chains
+
+Each scan chain runs north through the west half of its strip of flip-flops
+and back south through the east half, so both of its ends lie at the south
+edge. Stitching places the chain's ``scan_in`` and ``scan_out`` pins on the
+south edge below its first and last flip-flop, at least 0.576 um from any
+other pin, with a port buffer beside each. The top places each scan pin that
+only passes a partition's chain through on its own south edge, directly below
+the partition pin that it serves, and the pins of its own chains at their ends
+in the same way.
+
+The layouts of commit 9fa7431 do not show this for the partition. Their
+stitching passed the chain ends' positions in database units, so every
+partition scan pin sits at the east end of the south edge. The fix (commit
+533121b) has not been rebuilt, and views written from those layouts keep the
+old positions.
 
 Clocks
 ------
@@ -84,36 +144,147 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Source
-     - Frequency
-     - Insertion in the block (plan, SS)
+     - Source and edge
+     - ``func``
+     - ``scan``
+     - Uncertainty, setup and hold
+     - Insertion, plan (SS)
+     - Insertion, measured
    * - ``core_clk``
-     - chip clock generator
+     - chip clock generator, north
      - 1.0 GHz
-     - 390 ps to flip-flops, 365 ps to SRAM clock pins, at most 595 ps
+     - 100 MHz
+     - 30 ps, 8 ps
+     - 390 ps to flip-flops and 365 ps to register-file clock pins, at most
+       595 ps
+     - at most 482.1 ps
    * - ``axi_clk``
-     - chip clock generator, from the same source as ``core_clk``
+     - chip clock generator, north, edge-aligned with ``core_clk``
      - 500 MHz
+     - 100 MHz
+     - 60 ps, 8 ps
      - balanced to the ``core_clk`` sinks of the output region
+     - at most 425.5 ps, on the mean 10.6 ps ahead of the output region
+       (first full pass, layouts of commit 772f048)
    * - ``rx_clk0`` to ``rx_clk3``
-     - capture front end, forwarded with each stream
-     - 1.0 GHz +/- 300 ppm
-     - 180 ps, at most 350 ps
+     - capture front end, west, forwarded with each stream
+     - 1.0 GHz +300 ppm (999.7 ps)
+     - 100 MHz
+     - 30 ps, 8 ps
+     - 180 ps, at most 350 ps with at most 80 ps of skew
+     - 174.7 to 175.0 ps with 11.9 ps of skew (first full pass, layouts of
+       commit 772f048)
 
-``core_clk`` and ``axi_clk`` must arrive at their pins with their rising edges
-aligned, because the block times the paths between them as related clocks. Any
-skew between the two pins is not budgeted inside the block. The rx clocks are
-asynchronous to ``core_clk`` and to each other. In scan shift every clock pin
-runs at 100 MHz, and ``test_mode`` opens every clock gate.
+``core_clk`` and ``axi_clk`` must reach their pins with their rising edges
+aligned, because the block times the paths between them as related clocks
+without synchronizers. Skew between the two pins is not budgeted inside the
+block. The setup uncertainty is 60 ps on every path that starts or ends on
+``axi_clk``. The rx clocks are asynchronous to ``core_clk`` and to each other,
+and every crossing is bounded to 1.0 ns, with the Gray pointers, the capture
+enable and the reset handshakes passing two-stage synchronizers.
+Setup is checked at SS with 5% OCV, and hold at SS and FF.
+
+In function mode ``test_mode`` and ``scan_en`` must be held low. In scan shift
+every clock pin runs at 100 MHz, ``test_mode`` opens every clock gate and
+``scan_en`` selects the chains. Because the rx chains of partition n shift on
+``rx_clk<n>``, all six clock pins must toggle during shift.
+
+Clock trunk
+-----------
+
+``core_clk`` reaches the region gates on a planned trunk (Design plan, Clock
+trunk and gating). A segment T0 to T3 meets its plan when it lies within
+10 ps of the planned latency. The region segment R meets its plan when every
+flip-flop lands at 390 ps and every register-file clock pin at 365 ps, each
+within 25 ps of the ``core_clk`` pin. The measured figures are at SS with 5%
+OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
+(``make clock-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - From
+     - To
+     - Plan (ps)
+     - Measured (ps)
+     - Result
+   * - T0
+     - ``core_clk`` pin
+     - root buffer and spine centre
+     - 90
+     - 92.4
+     - met
+   * - T1
+     - spine centre
+     - upper and lower branch points
+     - 45
+     - 45.5 to 51.7
+     - met
+   * - T2
+     - branch point
+     - band tap n (partition ``core_clk`` pin and staging gate)
+     - 35
+     - 32.8 to 35.7
+     - met
+   * - T3
+     - spine centre
+     - output region gate
+     - 80
+     - 71.8
+     - met
+   * - R
+     - region gate
+     - flip-flops and register-file clock pins
+     - 220
+     - 392 to 482 from the pin on the partition flip-flops
+     - missed on most partition flip-flops and in the staging regions
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Result
+   * - ``core_clk`` insertion, every sink
+     - at most 595 ps
+     - 482.1 ps
+     - met
+   * - ``core_clk`` skew within a partition
+     - at most 80 ps
+     - 83.8 ps
+     - missed
+   * - ``core_clk`` skew within the top
+     - at most 80 ps
+     - 84.3 ps
+     - missed
+   * - ``core_clk`` skew block-wide
+     - at most 100 ps
+     - 110.7 ps
+     - missed
+   * - register files ahead of the flip-flops, mean
+     - 25 ps, within 25 ps
+     - 8.2 ps behind
+     - missed
+   * - ``core_clk`` flip-flops behind a regional gate
+     - at least 90%
+     - 99.60% (first full pass, layouts of commit 772f048)
+     - met
+
+Sign-off's own clock check measures skew differently and reads 77.2 ps and
+78.3 ps at the two levels. For the chip's clock plan, the block's
+``core_clk`` pin is one sink with the insertion given here, and ``axi_clk``
+is balanced inside the block to the output region's ``core_clk`` sinks.
 
 Resets
 ------
 
 Every reset is active low, asserted asynchronously and released inside the
-block through a synchronizer of its own clock. Each must be held low for at
-least 32 ns, with every clock running, because the reset handshakes count
-cycles of the clocks. The resets may be asserted alone or
-together in any order.
+block through a two-stage synchronizer of its own clock. Each must be held low
+for at least 32 ns with every clock running, because the reset handshakes
+count cycles of the clocks. The resets may be asserted alone or together in
+any order. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -121,77 +292,344 @@ together in any order.
    * - Reset
      - Clock
      - Minimum assertion
+     - Alone, it
    * - ``core_rst_n``
      - ``core_clk``
      - 32 ns
+     - clears the core side of every channel, staging, the arbiter, the output
+       and the counters, and holds ``rec_valid`` low
    * - ``axi_rst_n``
      - ``axi_clk``
      - 32 ns
+     - returns the registers to their reset values, so every channel drains
+       and stops, and holds the AXI ready and valid outputs low
    * - ``rx<n>_rst_n``
      - ``rx_clk<n>``
      - 32 ns
+     - clears the write side of channel n's elastic buffer while the other
+       channels run on
 
-Budgets at the block boundary
------------------------------
+The constraints time each reset pin only to its synchronizers, within 1.0 ns
+of the pin, and check no hold on it. The behaviour of each reset at the ports
+is given in the Interface specification, section Resets.
 
-Port budgets count from the mean clock arrival at the block's port
-registers. The chip top must therefore balance
-the clocks of the registers that face the block to the block's insertion, and
-treat each clock pin as a sink with the insertion given above.
+Port budgets
+------------
 
-.. list-table::
+Budgets count from the mean clock arrival at the level's own port registers,
+except those of the capture inputs in function mode, which are timed at the
+pin against their forwarded clock. The chip must therefore balance the
+registers that face the block to the block's insertion. Every input is timed
+as driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF, so
+the chip must not drive an input more weakly or load an output more heavily.
+
+In scan shift every port of either level has 40% of the 10 ns period in and
+out (0 ps minimum and 4,000 ps maximum), counted from the mean arrival of its
+own clock.
+
+.. list-table:: Function-mode budgets of ``tcx`` (min and max, ps)
    :header-rows: 1
 
    * - Ports
      - Clock
-     - The chip top must
+     - Input delay
+     - Output delay
    * - ``rx<n>_data``, ``rx<n>_flags``, ``rx<n>_valid``
      - ``rx_clk<n>``, at the pin
-     - deliver data valid from 250 ps min to 450 ps max after the rising
-       ``rx_clk<n>`` edge at the block's pins
+     - 250, 450
+     -
    * - ``rec_data``, ``rec_valid``
      - ``core_clk``
-     - keep the path from the pin to the controller's register, with its
-       setup, within 400 ps
+     -
+     - 0, 400
    * - ``rec_ready``
      - ``core_clk``
-     - deliver it at most 450 ps after the clock edge
+     - 0, 450
+     -
    * - ``s_axi_*``
      - ``axi_clk``
-     - allow 1,000 ps in and 1,000 ps out
+     - 0, 1,000
+     - 0, 1,000
    * - ``ts_value``
      - ``core_clk``
-     - deliver it at most 550 ps after the clock edge
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - shift clock
-     - allow 40% of the 10 ns shift period in and out
+     - 0, 550
+     -
+   * - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 12n+4
+       to 12n+11 and 48 to 54
+     - ``core_clk``
+     - 0, 400
+     - 0, 400
+   * - ``scan_in`` and ``scan_out`` bits 12n to 12n+3
+     - ``rx_clk<n>``
+     - 0, 400
+     - 0, 400
+   * - ``scan_in[55]``, ``scan_out[55]``
+     - ``axi_clk``
+     - 0, 800
+     - 0, 800
 
-Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
-loaded with 10 fF, so the chip top must not drive an input more weakly or load
-an output more heavily.
+.. list-table:: Function-mode budgets of ``tcx_ch`` (min and max, ps)
+   :header-rows: 1
 
-Supplies
---------
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``rx_data``, ``rx_flags``, ``rx_valid``
+     - ``rx_clk``, at the pin
+     - 250, 450
+     -
+   * - ``core_rst``, ``resync``, ``cfg_*``
+     - ``core_clk``
+     - 0, 400
+     -
+   * - ``out_data``, ``out_valid``, ``resync_ack``, ``active``, ``evt_*``
+     - ``core_clk``
+     -
+     - 0, 700
+   * - ``test_mode``, ``scan_en``, ``scan_in[11:4]``, ``scan_out[11:4]``
+     - ``core_clk``
+     - 0, 400
+     - 0, 400
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``rx_clk``
+     - 0, 400
+     - 0, 400
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins
-are on M7 at the top level, and the partitions' on M6 are joined by the
-block's own M7 straps. The static IR drop inside the block is held to 3% per
-rail, 1.5% in a partition and 1.5% at the top, counting 4 mW for each of the
-32 SRAM macros. The drop in the chip's own grid down to the block's M7 pins
-is outside that budget.
+Record latency
+--------------
+
+The delay from capture to the record word is not fixed. The Interface
+specification, section Latency, bounds it. With staging empty, ``rec_ready``
+high and a packer age limit of at most 4 (2 after reset), a record leaves in a
+word at most 18 ``core_clk`` cycles after the elastic buffer read of the beat
+that completes it. Within the bound the delay varies with the phase of the
+crossing from ``rx_clk<n>``, with whether the record fills its slot or waits
+for the age limit, with the arbiter's round-robin turn and with a time slot
+just ahead in the same staging. Each cycle of age limit adds one cycle. A
+trigger sequencer that counts a fixed delay from capture can therefore rely on
+the bound only, since the block gives no fixed figure.
+
+The latency simulation (``make sim-latency``, Icarus) checks the bound on the
+RTL. For eight record kinds on every channel at age limits 2 and 4, it counts
+the cycles from the elastic buffer read that completes a TLP to the load of
+the east output register with that TLP's record, and fails above 18. The
+testbench's latency run counts from the rx pin edge that samples the
+completing beat and allows 6 cycles more for the crossing. It measured at most
+20 cycles from the pin with staging empty in sign-off's bench run of the
+closure pass (RTL of commit 1399d25).
+
+Supplies and IR drop
+--------------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Grid
+     - IR-drop limit
+     - Measured, worst rail
+   * - ``tcx_ch``
+     - M6 straps
+     - M1 and M2 rails on the cell rows, M5 straps (0.12 um) and M6 straps
+       (0.288 um) every 5.4 um, register files joined to M5 from their M4
+       supply pins
+     - 1.5%
+     - 1.14% (ch-final-2)
+   * - ``tcx``
+     - M7 straps
+     - the same M1, M2, M5 and M6 grid over the top's own logic, and M7 straps
+       (0.544 um) every 5.4 um joined to the top's M6 straps and to the
+       partitions' M6 supply pins
+     - 1.5%
+     - 2.04% on ``VDD`` and 2.02% on ``VSS`` (top-final-2, with M7 straps
+       every 10.8 um)
+
+The drops of the two levels add, so the block's 3% per rail is split into
+1.5% for the partition and 1.5% for the top. Each level counts 4 mW for each
+register file, 32 in all. On the closure pass the sum (``make ir-sum``) is
+3.17% on ``VDD`` and 3.10% on ``VSS``. The drop in the chip's own grid down to
+the block's M7 pins is outside this budget.
+
+The top's grid was changed after that run (run record Top IR drop, staging
+macros and partition supply pins). Its M7 straps are now laid every 5.4 um in
+place of 10.8 um, which halves the M6 run from each M7 crossing to the
+partitions' supply pins. Each staging register file is now centred on a pair
+of M5 straps, 21.6 um from the next, so that every one of them is crossed by
+two ``VDD`` straps. The top's drop on the new grid has not been measured.
 
 Scan
 ----
 
-There are 56 chains, twelve in each partition (four on ``rx_clk``, eight on
-``core_clk``) and eight in the top (seven on ``core_clk``, one on
-``axi_clk``). Each holds at most 800 flip-flops and no
-chain mixes clocks. ``scan_out`` stays low until the chains are stitched.
+There are 56 chains. Partition n takes ``scan_in`` and ``scan_out`` bits 12n
+to 12n+11 of the top, as its own bits 0 to 11 in the same order. No
+chain mixes clocks, and every chain holds at most 800 flip-flops.
 
-Not yet delivered
------------------
+.. list-table::
+   :header-rows: 1
 
-Nothing of the hand-off has been built. Still to come are synthesis with the
-elastic buffer depth fixed (6 to 8), the floorplan, power grid, placement,
-clock tree, routing and ECO runs of both levels, the trunk report with measured
-figures, every view in the table above, and sign-off of both levels.
+   * - Chains
+     - Bits at the top
+     - Clock
+     - Flip-flops per chain
+   * - partition n, four
+     - 12n to 12n+3
+     - ``rx_clk<n>``
+     - 483 to 484
+   * - partition n, eight
+     - 12n+4 to 12n+11
+     - ``core_clk``
+     - 662 to 663
+   * - top, seven
+     - 48 to 54
+     - ``core_clk``
+     - 608
+   * - top, one
+     - 55
+     - ``axi_clk``
+     - 65
+
+The lengths are those of the scan shift simulation of the first full pass
+(layouts of commit 772f048). On the closure pass the simulation shifted every
+chain without a fault (12 of 12 in the partition, 56 of 56 at the top), and
+the partition's chains hold 483 to 663 flip-flops (run record Scan ports,
+chain ends and capture hold).
+
+The reset synchronizers, whose flip-flops have an asynchronous reset, stay off
+the chains, and no chain ends on the first stage of a synchronizer. The scan
+flip-flop has only an inverted output, so every flip-flop of a chain inverts
+the bit that it passes on. Stitching writes the order of every chain to the
+level's stitch report (``scan_chains.txt`` among the level's reports), which
+the scan shift simulation checks.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, one
+folder a level, with a manifest that gives the commit and each file's size
+and SHA-256. ``make signoff`` runs it last, after the sign-off runs of both
+levels and the project's own checks. The views are written from the same
+final databases and GDS that sign-off judges. The run that made the released
+views will be named at the release, and no view has been delivered yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files of each level
+     - Made from
+   * - GDS
+     - ``tcx.gds``, ``tcx_ch.gds``
+     - the level's GDS as built. The top's stream-out reads the partition's
+       GDS, so ``tcx.gds`` contains the partitions merged.
+   * - LEF abstract
+     - ``tcx.lef``, ``tcx_ch.lef``
+     - the final database, with pins, supply pins and obstructions over every
+       layer that the level uses
+   * - Liberty
+     - SS, TT and FF
+     - one timing session per corner on the final database and its SPEF, with
+       propagated clocks, the function-mode constraints and no derate. The
+       top's session reads the partition's hand-off Liberty of its corner.
+   * - Netlist
+     - with and without supply pins
+     - the final database, tap and filler cells left out
+   * - SPEF
+     - one file
+     - one extraction, which serves SS, TT and FF because the kit has one set
+       of extraction rules
+   * - SDC
+     - ``func`` and ``scan``
+     - the files that sign-off reads in each mode, flattened into one, with
+       the reference registers of the port budgets fixed to those that
+       sign-off picks on the layout at SS
+
+The trunk report is written by ``make clock-report`` (which ``make signoff``
+also runs), not by ``make handoff``.
+
+The top is placed, given its clock tree and routed against an abstract of the
+partition (``make abstract``), made from the routed and extracted partition.
+Its LEF is written with obstructions over every layer that the partition
+uses. Its Liberty is written in one timing session per corner (SS, TT, FF)
+with the function-mode constraints, no driving cell and no derate. A driving
+cell would be added to every arc of the model, and the top derates every
+instance, the partition included. The SS session also writes the mean
+insertion of the partition's flip-flops, to which the top's regions are
+balanced. The partition's hand-off Liberty is made the same way, and the
+top's keeps the ``BUFx2_ASAP7_75t_R`` driving cell of its constraints.
+
+The register file ``fakeregfile_128x64`` has a typical view only, and the
+constraints derate its cell delays by 10% at every corner, twice the derate
+of every other cell. Every timing figure that rests on that model is an
+estimate, such as a path that starts or ends at a register file or an arc of
+a Liberty view that passes one. The top's own sign-off timing rests on the
+partition abstract and is an estimate as well. Flat timing runs on the full
+netlists of both levels.
+
+Open items
+----------
+
+Neither level is signed off. The closure pass ended without SIGNOFF PASS at
+either level, and the top's verdict also waits on the partition's. Each item
+below stands in the pending list with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Figure
+   * - ``tcx_ch`` setup, function mode, SS
+     - 0 ps
+     - -4.9 ps on 5 endpoints from ``cfg_cut_len`` into the aligner
+   * - ``tcx_ch`` hold, FF, both modes
+     - 0 ps
+     - -6.4 ps on 11 register-file write-data inputs (estimate, register-file
+       model)
+   * - ``tcx_ch`` slew, SS
+     - 0.32 ns
+     - 0.345 ns on 14 data pins
+   * - ``tcx`` setup, function mode, SS
+     - 0 ps
+     - -32.3 ps on 80 endpoints from the partitions' ``resync_ack`` into the
+       arbiter word (estimate, partition abstract)
+   * - ``tcx`` output budget, function mode, SS
+     - 0 ps
+     - -99.6 ps on 11 rx-chain scan outputs, caused by the partition scan pin
+       positions (estimate, partition abstract)
+   * - ``tcx`` hold, FF, both modes
+     - 0 ps
+     - -2.9 ps on one scan-chain hop into ``u_staging1.data_slot[201]``
+   * - ``tcx`` slew, SS
+     - 0.32 ns
+     - 0.709 ns on the test-mode inputs of six clock gates, one unbuffered net
+   * - ``tcx`` IR drop
+     - 1.5%
+     - 2.04% on ``VDD`` and 2.02% on ``VSS``, grid changed since and not
+       measured
+   * - IR drop of both levels
+     - 3%
+     - 3.17% on ``VDD`` and 3.10% on ``VSS``
+   * - ``core_clk`` skew
+     - 80 ps a level, 100 ps block-wide
+     - 83.8 ps, 84.3 ps and 110.7 ps
+   * - Region segment R
+     - 390 ps and 365 ps, within 25 ps
+     - 392 to 482 ps on the partition flip-flops, register files 8.2 ps behind
+       the flip-flops on the mean
+   * - Flat timing, function mode, SS
+     - 0 ps
+     - -37.0 ps setup on 119 partition-boundary endpoints, ``resync_ack`` into
+       the arbiter word
+
+The flat timing runs of the closure pass in scan mode were not completed. The
+repair round after detailed routing was off in that pass (run record ECO
+stage on the routed database). The top's output registers sit about 130 um
+west of their pins, and the record outputs meet their budget with port
+buffers at the pins (run record Top floorplan, record pins and output stage).
+The trunk report kept with the run records is still that of the first full
+pass, and the closure pass's trunk figures above are those of its
+``make clock-report`` run.

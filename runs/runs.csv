@@ -42,3 +42,5 @@ top-route-2,tcx,7_route,-356.5,-3585.3,-8.8,0,not run,3745.3,uncommitted,2026-12
 top-place-9,tcx,5_place,6.6,0.0,12.2,not run,not run,3887.3,772f048,2026-12-23,27720,53.9,not run
 top-clock-3,tcx,6_clock,8.1,0.0,5.6,not run,not run,4121.6,772f048,2026-12-23,29408,54.1,not run
 top-route-3,tcx,7_route,-754.6,-13131.4,-12.2,0,0,4121.6,772f048,2026-12-23,29408,54.1,not run
+ch-final-2,tcx_ch,8_final,-2.5,-2.5,-6.4,0,0,6725.1,9fa7431,2026-12-23,50874,64.2,not run
+top-final-2,tcx,8_final,-99.6,-1313.2,-2.9,0,0,4507.8,9fa7431,2026-12-23,41506,54.4,not run

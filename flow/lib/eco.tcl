@@ -1,9 +1,10 @@
 source flow/lib/common.tcl
 
-# The round is off for now. On the rebuilt partition the incremental route stopped with DRT-1231 on an
-# untouched scan-enable pin, and the route after destroying that net's wires left 95 router violations and
-# a setup slack of -9.3 ps, worse than the routed database's -2.5 ps.
-set eco_repair 0
+# The round repairs on the routed database's own extraction. Where the incremental detailed route stops on a
+# pin that it finds no access point for (DRT-1231), every signal wire is destroyed and routed again along the
+# kept guides, because rerouting the named net alone (a scan enable of every flip-flop) left 95 router
+# violations in the closure pass.
+set eco_repair 1
 set eco_hold_margin 5
 set eco_setup_margin 5
 set hold_buffer BUFx2_ASAP7_75t_R
@@ -85,16 +86,33 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
 
     global_route -start_incremental
 
-    # a tie net that repair left shared gets a cell for each load again
+    # A tie net that repair left shared gets a cell for each load again. Splitting places every tie cell
+    # anew (310 in the closure pass), so it runs only where a tie cell drives more than one pin.
     foreach tie_port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
-        repair_tie_fanout -separation 0.5 $tie_port
+        lassign [split $tie_port /] tie_master tie_pin
+        set shared 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $tie_master} {
+                set net [[$inst findITerm $tie_pin] getNet]
+                if {$net ne "NULL" && [llength [$net getITerms]] > 2} {
+                    incr shared
+                }
+            }
+        }
+        puts "stage $stage: $tie_master cells with shared loads $shared"
+        if {$shared > 0} {
+            repair_tie_fanout -separation 0.5 $tie_port
+        }
     }
-    repair_design
+    # slew and capacitance keep a 10% margin, because the nets that the round reroutes come out longer than
+    # their guides: without it the first round on the rebuilt partition left eight pins at 322 to 329 ps
+    repair_design -slew_margin 10 -cap_margin 10
     free_slvt
     # Repair sees the nets that it makes without parasitics (EST-0027), so setup keeps a margin for their
     # wires. Without it the round ended 1.4 ps short once extracted.
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
-    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -skip_buffer_removal
+    # hold repair may not spend setup slack; what it leaves gets a buffer ahead of the pin below
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
     # endpoints that hold repair gives up on (RSZ-0064) get a buffer ahead of the pin
@@ -160,20 +178,26 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
     write_db $build_dir/${stage}_placed.odb
 
     # The incremental router can stop on a pin of an untouched net that it finds no access point for
-    # (DRT-1231). That net's wires are destroyed, and the route runs again.
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {tee -variable route_log [list detailed_route -output_drc $build_dir/reports/$stage.drc.rpt \
-            -droute_end_iter 64 -verbose 1]} message]
-        if {!$failed} break
-        if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+    # (DRT-1231). Every signal wire is then destroyed, the guides are kept, and the route runs again.
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc $build_dir/reports/$stage.drc.rpt \
+        -droute_end_iter 64 -verbose 1]} message]
+    if {$failed} {
+        if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
             error "detailed route: $message"
         }
-        set slash [string last / $pin]
-        set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        puts "stage $stage: DRT-1231 at $pin, net [$net getName] routed again"
-        global_route -start_incremental
-        odb::dbWire_destroy [$net getWire]
-        global_route -end_incremental -allow_congestion
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+        puts "stage $stage: DRT-1231 at $pin, wires of $destroyed nets destroyed, routed again along the guides"
+        detailed_route -output_drc $build_dir/reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
     }
 
     set violations 0

@@ -39,11 +39,27 @@ foreach channel {0 1 2 3} {
 }
 
 # staging macros
-# each channel's four macros sit in a row in its band east of the spine, pins facing west
+# Each channel's four macros sit in a row in its band east of the spine, pins facing west. A register file
+# draws its supply through the M5 straps that cross its M4 pins, and at a pitch of 19.16 um every other
+# macro was crossed by one VDD strap where its neighbours had two; the first of them dropped 2.04% in
+# sign-off. Each macro therefore sits centred on a pair of straps, at a pitch of whole M7 strap pitches,
+# so that every macro meets its straps alike. The grid lays its first M5 strap 0.432 um inside the core.
+set strap_base [expr {$margin + 0.432}]
+set strap_pair [expr {$strap_pitch + 0.12}]
+if {$ram_width < $strap_pair + 0.4} {
+    error "staging: a register file of $ram_width um cannot hold two straps $strap_pitch um apart"
+}
 set gap [expr {2 * $macro_halo + $macro_channel}]
+set ram_pitch [expr {ceil(($ram_width + $gap) / $top_strap_pitch) * $top_strap_pitch}]
+proc on_strap_pair {x} {
+    upvar strap_base base strap_pitch pitch ram_width width strap_pair pair
+    set inset [expr {($width - $pair) / 2.0}]
+    set k [expr {ceil(($x + $inset - $base) / $pitch - 1e-6)}]
+    return [expr {round(($base + $k * $pitch - $inset) / 0.054) * 0.054}]
+}
 foreach channel {0 1 2 3} {
     set band [[$block findInst u_ch$channel] getBBox]
-    set x [expr {double([$band xMax]) / $units + $spine_width}]
+    set x [on_strap_pair [expr {double([$band xMax]) / $units + $spine_width}]]
     set y [expr {(double([$band yMin]) / $units) + ($partition_height - $ram_height) / 2}]
     set names {}
     foreach inst [$block getInsts] {
@@ -56,7 +72,7 @@ foreach channel {0 1 2 3} {
     }
     foreach name [lsort $names] {
         place_macro -macro_name $name -location [list $x $y] -orientation R0
-        set x [expr {$x + $ram_width + $gap}]
+        set x [expr {$x + $ram_pitch}]
     }
 }
 

@@ -18,7 +18,9 @@ set max_layer M7
 # power grid
 set supply_pin_layer M7
 set strap_pitch 5.4
-set top_strap_pitch 10.8
+# M7 straps every 5.4 um: at 10.8 um, M6 carried about 0.85 of the 2.04% drop in sign-off, between the M7
+# straps and the partitions' M6 supply pins and the register files' straps (ideal-M6 analysis of that run)
+set top_strap_pitch 5.4
 
 # placement
 set place_density 0.62

@@ -11,13 +11,19 @@ estimate_parasitics -placement
 # tree settings
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_tree_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 80}
+# Clusters stay within 25 um: at 40 um one leaf spanned the gap between the dictionary's banks, and its
+# flip-flops across the macro came out 35 ps behind the others on extracted wires.
+set clock_tree_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -distance_between_buffers 80}
 set clock_gate_cell ICGx5_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_step 15
 set clock_insertion 220
+# The register files lead the flip-flops by 25 ps on extracted wires. Extraction put them 13 ps later
+# against the flip-flops' mean than the clock stage's estimate did (run record of the partition's clock tree),
+# so the estimate aims that much earlier. Taps may lie up to 80 um away, with delay buffers after them.
 set register_file_lead 25
-set register_file_reach 40
+set register_file_extraction_lag 13
+set register_file_reach 80
 set register_file_buffer BUFx8_ASAP7_75t_L
 set register_file_buffer_delay 56
 set hold_margin 10
@@ -59,6 +65,31 @@ foreach iterm $ungated {
     $iterm connect $ungated_net
 }
 
+# scan hops out of the ungated flip-flops
+# Their clock is balanced to the band's mean at SS, and the cell-heavy pad ahead of them runs about 40 ps
+# early at FF, so the next flip-flop of the chain needs hold delay. Each such scan input gets a buffer of its
+# own, so that hold repair lengthens that hop alone and not the net that also drives the clock gate's enable
+# and the active output (hold buffers there once took 180 ps of that output's setup).
+estimate_parasitics -placement
+set hop 0
+foreach iterm $ungated {
+    set driver [[$iterm getInst] findITerm QN]
+    set net [$driver getNet]
+    if {$net eq "NULL"} continue
+    set scan_inputs {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
+            lappend scan_inputs [pin_name $load]
+        }
+    }
+    if {[llength $scan_inputs] > 0 && [llength [$net getITerms]] > [llength $scan_inputs] + 1} {
+        insert_buffer -load_pins [get_pins $scan_inputs] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name scan_hop_$hop -net_name scan_hop_net_$hop
+        incr hop
+    }
+}
+puts "clock tree: $hop scan hops out of ungated flip-flops buffered"
+
 # trees below the gate, beside it, and on rx_clk
 set gated_net [[$gate findITerm GCLK] getNet]
 set rx_net [[$block findBTerm rx_clk] getNet]
@@ -76,8 +107,9 @@ pad_loads [net_loads $port_net] $core_sinks $clock_insertion $clock_pad_buffer c
 
 # register files
 set flop_mean [mean_arrival $core_sinks]
-attach_register_file_clocks $register_file_pins $register_file_nets [expr {$flop_mean - $register_file_lead}] $register_file_reach \
-    $register_file_buffer $register_file_buffer_delay
+attach_register_file_clocks $register_file_pins $register_file_nets \
+    [expr {$flop_mean - $register_file_lead - $register_file_extraction_lag}] $register_file_reach \
+    $register_file_buffer $register_file_buffer_delay $clock_pad_buffer
 
 lassign [arrival_spread $core_sinks] earliest latest
 puts [format "clock tree: core_clk flip-flops %.1f to %.1f ps, mean %.1f" $earliest $latest $flop_mean]

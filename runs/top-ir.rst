@@ -1,0 +1,65 @@
+Top IR drop: staging macros and partition supply pins
+=====================================================
+
+Sign-off's ``ir`` check of the top (layouts of commit 9fa7431) read 2.04% on
+VDD and 2.02% on VSS against the locked 1.5%, worst at the register file
+``u_staging2.u_ram3``, with the four partitions' supply pins next at 1.97%.
+The project's IR sum was then 3.17% against the specification's 3%.
+
+Where the drop is
+-----------------
+
+Sign-off's own solver script for VDD (its ``ir/VDD.tcl``, with the same
+instance powers, the same sources on the M7 straps and the same layer
+resistances) was run again on the same database with one resistance at a
+time set close to zero. One thread each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resistance set to about zero
+     - Worst VDD drop
+     - Worst point
+   * - none (sign-off's figure)
+     - 2.04%
+     - ``u_staging2.u_ram3``
+   * - M6
+     - 1.19%
+     - ``u_staging2.u_ram0``
+   * - V1 to V6
+     - 1.61%
+     - ``u_ch0``
+   * - M5
+     - 1.96%
+     - ``u_ch0``
+   * - M1 and M2
+     - 2.02%
+     - ``u_staging2.u_ram3``
+
+M6 carries about 0.85 points of the drop. At the top, current reaches the
+partitions' M6 supply pins and the M6 straps over the logic only where an M7
+strap crosses them, every 10.8 um, and runs along 0.288 um M6 from there.
+
+The register files add a drop of their own. The solver run with 4 mW on each
+register file and no other power read 0.85% at ``u_ram3`` of each channel.
+The staging macros stood 19.16 um apart and 8.36 um wide against M5 straps
+every 5.4 um, so ``u_ram0`` and ``u_ram3`` of each channel were crossed by one
+VDD strap and ``u_ram1`` and ``u_ram2`` by two.
+
+Changes
+-------
+
+- The top's M7 straps are laid every 5.4 um in place of 10.8 um
+  (``top_strap_pitch`` in ``flow/tcx/setup.tcl``), which halves the M6 run
+  from each M7 crossing.
+- Each staging macro sits centred on a pair of M5 straps, 21.6 um apart
+  (``flow/tcx/floorplan.tcl``). On the top's grid stage all 16 macros are now
+  crossed by two VDD straps. The register-file-only solver run on the grid
+  stage reads 0.48% with the old M7 pitch and 0.41% with both changes, in
+  place of 0.85%.
+
+Results
+-------
+
+Sign-off's figures on the rebuilt top are in the run table and the README's
+status table once the top has been rebuilt with these changes.
