@@ -95,6 +95,8 @@ build/%/$(1).odb: build/%/$(1).stamp
 	@mkdir -p build/$$*/logs build/$$*/reports
 	LEVEL=$$* STAGE=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/$(3).tcl 2>&1 | tee build/$$*/logs/$(1).log > /dev/null
 	@grep -h "^stage " build/$$*/logs/$(1).log || true
+	@# a stage that keeps its input database copies it with the input's date
+	@touch $$@
 endef
 .SECONDEXPANSION:
 $(eval $(call openroad_stage,2_floorplan,build/%/1_synth.v,floorplan,floorplan))

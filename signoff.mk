@@ -19,7 +19,8 @@ signoff: all
 	echo "signoff: both levels signed off and every check passed"
 
 # a level passes only on SIGNOFF PASS; OPEN and PARTIAL leave it unsigned
-signoff-%:
+# a static pattern, since make looks up no pattern rule for a phony target
+$(addprefix signoff-,$(LEVELS)): signoff-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/$*.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
 	@tail -n 1 $(SIGNOFF_LOGS)/$*.log | grep -q "^SIGNOFF PASS" || { echo "$*: $$(tail -n 1 $(SIGNOFF_LOGS)/$*.log)"; exit 1; }

@@ -459,9 +459,14 @@ out longer cannot be shortened, and the trunk report gives its figure.
 Inside the partition the regional gate is an ``ICGx5_ASAP7_75t_L`` (the
 wrapper's ``ICGx2`` drove the band's root wire with a 194 ps slew), the eight
 ungated flip-flops hang on a buffer of their own and are padded to the band's
-mean, and each register-file clock pin has a buffer of its own, whose input
-taps the tree where the macro lands about 25 ps ahead of the flip-flops (a
-register-file clock pin is 25 fF). The partition's tree is set by the band's
+mean, and each register-file clock pin has a buffer of its own (a register-file clock pin is
+25 fF). The buffer taps the latest net of its own tree from which it still
+lands ahead of the target, and delay buffers bring it to the target. The
+target is the flip-flops' mean less the 25 ps lead and less the 13 ps by which
+extraction has put the register files later than the clock stage's estimate.
+The scan input that follows each ungated flip-flop in its chain has a buffer of
+its own, so that hold repair of that hop, which the ungated pad needs at FF,
+lengthens only the hop. The partition's tree is set by the band's
 length. The far flip-flops lie about 250 um from the gate, and the band's
 flip-flops came out at 275 to 320 ps from the partition pin (SS, estimated
 wires, run ch-clock-2), against the 220 ps of R. The top's regions are
@@ -517,8 +522,10 @@ Dictionary bank 0 macros face west toward their compare logic, and bank 1
 macros are mirrored to face east toward theirs.
 
 East of each partition, in its band, the four staging macros stand in a row
-(4 x 8.36 + 3 x 6 = 51 um wide) with pins facing west and logic channels of
-about 6 um between them. Read data crosses the macros eastward on M6. The
+with pins facing west. As built they stand 21.6 um apart (4 x 8.36 + 3 x 13.24
+= 73.2 um wide), each centred on a pair of the top's M5 supply straps, so that
+every macro draws its supply through two VDD and two VSS straps. The top's M7
+straps stand 5.4 um apart. Read data crosses the macros eastward on M6. The
 trunk spine runs north to south between the partitions and the staging. The
 arbiter, the counters and the output register lie east of the staging, the
 output register at the east pins. The register block sits under its north
