@@ -459,12 +459,10 @@ out longer cannot be shortened, and the trunk report gives its figure.
 Inside the partition the regional gate is an ``ICGx5_ASAP7_75t_L`` (the
 wrapper's ``ICGx2`` drove the band's root wire with a 194 ps slew), the eight
 ungated flip-flops hang on a buffer of their own and are padded to the band's
-mean, and each register-file clock pin has a buffer of its own (a register-file clock pin is
-25 fF). The buffer taps the latest net of its own tree from which it still
-lands ahead of the target, and delay buffers bring it to the target. The
-target is the flip-flops' mean less the 25 ps lead and less the 13 ps by which
-extraction has put the register files later than the clock stage's estimate.
-The scan input that follows each ungated flip-flop in its chain has a buffer of
+mean, and each register-file clock pin has a buffer of its own, whose input
+taps the tree where the estimate puts the macro 25 ps ahead of the
+flip-flops (a register-file clock pin is 25 fF). On extracted wires the macros
+land about level with the flip-flops, so the 25 ps lead is not met. The scan input that follows each ungated flip-flop in its chain has a buffer of
 its own, so that hold repair of that hop, which the ungated pad needs at FF,
 lengthens only the hop. The partition's tree is set by the band's
 length. The far flip-flops lie about 250 um from the gate, and the band's

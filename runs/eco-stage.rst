@@ -111,3 +111,51 @@ routed database, and the round was switched off for the rest of this pass so
 that the partition's views and the top could be built. The partition's
 sign-off figures are therefore those of the routed database, -2.5 ps setup
 at SS and -6.4 ps hold at FF in the stage's own extraction.
+
+Full reroute after DRT-1231
+---------------------------
+
+The stage was changed so that, when the incremental detailed route stops on
+DRT-1231, every signal wire is destroyed, the guides are kept and the whole
+partition is routed again. Tie cells are split again only where one drives
+more than one pin, hold repair no longer spends setup slack, and
+``repair_design`` keeps a 10% slew and capacitance margin (added after the
+first trial below). All three trials are on partitions rebuilt with the scan
+pins at their chain ends (commit 533121b and later), from their own routed
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Threads
+     - Round
+     - DRT-1231 at
+     - Violations after the full route
+     - Result
+   * - partition with the clock stage of commit 533121b
+     - 4
+     - 20 cells added, 19 resized, 75 nets
+     - ``u_elastic_buffer.entry[5][192]`` SI
+     - 21,018, 3,578, ... 3, 0 (about 40 minutes)
+     - kept: SS setup -72.0 to +11.4 ps, FF hold +1.4 to +5.0 ps
+   * - partition with the clock stage of commit e6965a6
+     - 6
+     - 37 added, 29 resized, 139 nets
+     - ``u_encoder.first_bytes[121]`` SE
+     - 196 after 64 iterations
+     - dropped, routed database kept (-5.1 ps SS, 19 slew pins)
+   * - the same, run again by make
+     - 8
+     - as above
+     - as above
+     - 196
+     - dropped
+
+Sign-off of the first trial (``signoff run`` without ``--record``) passed
+slack, with +3.0 ps setup and +5.0 ps hold, and left eight data pins at
+0.329 ns against 0.32 (the round had no slew margin then) and the clock slew
+of one leaf at 109.7 ps at TT, which the ECO round does not touch. The 196
+violations of the other trials (119 shorts, 45 end-of-line keep-out, 20 metal
+spacing) lie along the west edge of the partition. Why the same reroute
+converges on one layout and not on the other was not found.

@@ -60,3 +60,31 @@ registers, but the top sees the rx chains' outputs 514 ps after ``rx_clk``
 The layouts of this pass were built with the fault. The fix converts the
 positions to micrometres and was committed after the pass, so it has not been
 routed yet.
+
+Scan pins at their chain ends, seen from the top
+------------------------------------------------
+
+With the fix, the partition's scan pins sit at their chains' ends along its
+south edge, and the partition's own ports meet their budgets. The top built
+against that partition (flow of commit e6965a6, run top-route-4) then missed
+setup at global route by up to 520 ps on the partition scan inputs, the worst
+in the northern partitions:
+
+.. code-block:: text
+
+   u_ch0/scan_in[5] (tcx_ch)   1191.34 1711.67 -520.33 (VIOLATED)
+   u_ch0/scan_in[4] (tcx_ch)   1189.72 1444.68 -254.96 (VIOLATED)
+   u_ch1/scan_in[5] (tcx_ch)   1191.13 1410.22 -219.08 (VIOLATED)
+   scan_out[5] (output)        1049.11 1181.01 -131.91 (VIOLATED)
+
+   wire13197/Y (BUFx16f_ASAP7_75t_SL)    56.7 fF   101.7  1439.1
+   u_ch0/scan_in[5] (tcx_ch)            821.5 ps  272.6  1711.7
+
+A chain end in the middle of ``u_ch0``'s south edge faces ``u_ch1`` across an
+8.1 um channel, so the top reaches it from its south pins either over three
+partitions on M7, where no repeater can stand, or along the channel. The
+pins at the east end of the south edge, as the faulty layouts had them, lay
+beside the spine, where the top buffers them. The chains therefore have to
+end where the top can reach them, for example turned so that both ends of
+every chain lie at the partition's east end, or with the scan pins on its east
+edge facing the spine. Neither was built in this session.

@@ -143,16 +143,13 @@ proc pad_loads {loads measured target cell prefix} {
 }
 
 # Each register-file clock pin gets a buffer of its own beside the macro, because the pin's 25 fF would slow
-# any leaf that it joined. The buffer's input taps a net of the pin's own tree within reach, so the macro
-# stays behind its own gate: the latest tap from which the buffer still reaches the target, or the earliest
-# tap where every one is late. Delay buffers then bring each pin to the target within half a stage, since
-# the taps of one level alone left the partition's register files 14 ps behind it.
-proc attach_register_file_clocks {pins nets target reach cell buffer_delay {pad_cell ""}} {
+# any leaf that it joined. The buffer's input taps the tree net whose arrival, plus the buffer, lies closest
+# to the target among the nets of the pin's own tree within reach, so the macro stays behind its own gate.
+proc attach_register_file_clocks {pins nets target reach cell buffer_delay} {
     set block [ord::get_db_block]
     set db [$block getDataBase]
     set units [$db getDbuPerMicron]
     set index 0
-    set buffers {}
     foreach pin $pins {
         set tree_buffers [tree_buffers_below [dict get $nets $pin]]
         set box [$pin getBBox]
@@ -163,19 +160,14 @@ proc attach_register_file_clocks {pins nets target reach cell buffer_delay {pad_
             set candidate_box [$candidate getBBox]
             set distance [expr {double(abs([$candidate_box xMin] - $px) + abs([$candidate_box yMin] - $py)) / $units}]
             if {$distance > $reach} continue
-            # positive where the buffer alone would arrive ahead of the target
-            set early [expr {$target - [pin_arrival [$candidate findITerm A]] - $buffer_delay}]
-            if {$pad_cell eq ""} {
-                set score [expr {abs($early)}]
-            } elseif {$early >= -$::clock_pad_step / 2} {
-                set score $early
-            } else {
-                set score [expr {1e6 - $early}]
-            }
-            if {$best eq "" || $score < $best_score} {
+            set error [expr {abs([pin_arrival [$candidate findITerm A]] + $buffer_delay - $target)}]
+            if {$best eq "" || $error < $best_error} {
                 set best $candidate
-                set best_score $score
+                set best_error $error
             }
+        }
+        if {$best eq ""} {
+            error "clock tree: no tree buffer within $reach um of [pin_name $pin]"
         }
         set buffer [odb::dbInst_create $block [$db findMaster $cell] clock_register_file_$index]
         set macro_box [[$pin getInst] getBBox]
@@ -186,15 +178,9 @@ proc attach_register_file_clocks {pins nets target reach cell buffer_delay {pad_
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         $pin connect $net
-        lappend buffers $buffer $pin
         incr index
     }
     estimate_parasitics -placement
-    if {$pad_cell ne ""} {
-        foreach {buffer pin} $buffers {
-            pad_loads [list [$buffer findITerm A]] [list $pin] $target $pad_cell [$buffer getName]_pad
-        }
-    }
     foreach pin $pins {
         puts [format "clock tree: %s at %.1f ps against %.1f" [pin_name $pin] [pin_arrival $pin] $target]
     }

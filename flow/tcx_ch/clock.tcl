@@ -11,19 +11,13 @@ estimate_parasitics -placement
 # tree settings
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-# Clusters stay within 25 um: at 40 um one leaf spanned the gap between the dictionary's banks, and its
-# flip-flops across the macro came out 35 ps behind the others on extracted wires.
-set clock_tree_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -distance_between_buffers 80}
+set clock_tree_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 80}
 set clock_gate_cell ICGx5_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_step 15
 set clock_insertion 220
-# The register files lead the flip-flops by 25 ps on extracted wires. Extraction put them 13 ps later
-# against the flip-flops' mean than the clock stage's estimate did (run record of the partition's clock tree),
-# so the estimate aims that much earlier. Taps may lie up to 80 um away, with delay buffers after them.
 set register_file_lead 25
-set register_file_extraction_lag 13
-set register_file_reach 80
+set register_file_reach 40
 set register_file_buffer BUFx8_ASAP7_75t_L
 set register_file_buffer_delay 56
 set hold_margin 10
@@ -107,9 +101,8 @@ pad_loads [net_loads $port_net] $core_sinks $clock_insertion $clock_pad_buffer c
 
 # register files
 set flop_mean [mean_arrival $core_sinks]
-attach_register_file_clocks $register_file_pins $register_file_nets \
-    [expr {$flop_mean - $register_file_lead - $register_file_extraction_lag}] $register_file_reach \
-    $register_file_buffer $register_file_buffer_delay $clock_pad_buffer
+attach_register_file_clocks $register_file_pins $register_file_nets [expr {$flop_mean - $register_file_lead}] $register_file_reach \
+    $register_file_buffer $register_file_buffer_delay
 
 lassign [arrival_spread $core_sinks] earliest latest
 puts [format "clock tree: core_clk flip-flops %.1f to %.1f ps, mean %.1f" $earliest $latest $flop_mean]
