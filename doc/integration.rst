@@ -459,7 +459,10 @@ macros and partition supply pins). Its M7 straps are now laid every 5.4 um in
 place of 10.8 um, which halves the M6 run from each M7 crossing to the
 partitions' supply pins. Each staging register file is now centred on a pair
 of M5 straps, 21.6 um from the next, so that every one of them is crossed by
-two ``VDD`` straps. The top's drop on the new grid has not been measured.
+two ``VDD`` straps. On the new grid the top's drop is 0.98% on ``VDD`` and
+0.92% on ``VSS`` (run top-final-3, sign-off's ``ir`` check alone), which with
+the partition's 1.14% would give 2.12%. That sum has not been run by
+``make ir-sum``.
 
 Scan
 ----
@@ -605,11 +608,12 @@ below stands in the pending list with its figure.
      - -2.9 ps on one scan-chain hop into ``u_staging1.data_slot[201]``
    * - ``tcx`` slew, SS
      - 0.32 ns
-     - 0.709 ns on the test-mode inputs of six clock gates, one unbuffered net
+     - 0.357 ns on one repeater of a partition scan wire (top-final-3); the
+       clock gates' test-mode inputs now meet the limit
    * - ``tcx`` IR drop
      - 1.5%
-     - 2.04% on ``VDD`` and 2.02% on ``VSS``, grid changed since and not
-       measured
+     - 0.98% on ``VDD`` and 0.92% on ``VSS`` on the new grid (top-final-3),
+       met
    * - IR drop of both levels
      - 3%
      - 3.17% on ``VDD`` and 3.10% on ``VSS``

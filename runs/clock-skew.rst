@@ -105,3 +105,45 @@ limit, and the register-file lead is not met. A buffered spine along the band
 with balanced taps, the bank-gap leaves re-hung on the east branch, and the
 register-file buffers tapped from their own branch's measured arrival were
 considered and not tried in this pass.
+
+Attempts after the closure pass
+-------------------------------
+
+Three changes to the partition's clock stage were built to extraction. The
+partitions carry the scan pins at their chain ends, and figures are SS with
+the late derate, from the ``core_clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flip-flops, extracted
+     - Register files against the flip-flops' mean
+   * - ch-route-4
+     - none (flow of commit c8da019)
+     - 240 to 324 ps, mean 268.4 ps; 10 flip-flops at 322 to 324 ps on one
+       leaf that spans the gap between two register files
+     - 6 ps ahead to 12 ps late
+   * - ch-final-3
+     - register-file taps up to 80 um away, with delay buffers to a target
+       13 ps earlier than before (commit e6965a6)
+     - mean 284.6 ps
+     - 56 to 71 ps ahead
+   * - ch-final-4
+     - as ch-final-3 without the new taps, and every leaf whose flip-flops
+       part by more than 12 um split in two (26 leaves)
+     - 245 to 343 ps, mean 276.2 ps
+     - 2 ps ahead to 5 ps late
+
+A cluster diameter of 25 um in place of 40 um, reported by the tree builder
+(CTS-0029), left every leaf as it was (362 leaves, the widest spanning
+42.8 um). The far taps of ch-final-3 hung four register-file buffers on the
+root net, which slowed the whole band by 16 ps. The split leaves of
+ch-final-4 widened the spread. All three were rejected; commit ba703a2 keeps
+the taps of commit c8da019 and is not yet built. The leaf across the gap also
+gives the one clock slew miss of the partition (109.7 ps at TT on
+``u_dictionary.last_write_data[61]``, sign-off of ch-eco-1). What is left to
+try is a buffer of the leaf's own tree level on each side of such a gap, tapped
+from the leaf's parent and balanced to it, and register-file taps from one
+shared buffer on an upper branch.

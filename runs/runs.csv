@@ -44,3 +44,13 @@ top-clock-3,tcx,6_clock,8.1,0.0,5.6,not run,not run,4121.6,772f048,2026-12-23,29
 top-route-3,tcx,7_route,-754.6,-13131.4,-12.2,0,0,4121.6,772f048,2026-12-23,29408,54.1,not run
 ch-final-2,tcx_ch,8_final,-2.5,-2.5,-6.4,0,0,6725.1,9fa7431,2026-12-23,50874,64.2,not run
 top-final-2,tcx,8_final,-99.6,-1313.2,-2.9,0,0,4507.8,9fa7431,2026-12-23,41506,54.4,not run
+ch-route-4,tcx_ch,7_route,-56.5,-56.5,5.1,0,0,6689.9,c8da019,2026-12-23,49214,63.9,not run
+ch-eco-1,tcx_ch,7_eco,11.4,0.0,5.0,0,0,6745.5,uncommitted,2026-12-23,51086,64.4,not run
+ch-route-5,tcx_ch,7_route,5.1,0.0,-0.4,0,0,6681.0,e6965a6,2026-12-23,49191,63.9,not run
+ch-final-3,tcx_ch,8_final,-5.1,-16.7,1.5,0,0,6735.0,e6965a6,2026-12-23,51043,64.3,not run
+ch-route-6,tcx_ch,7_route,-0.4,-0.4,4.9,0,0,6688.5,uncommitted,2026-12-23,49173,63.9,not run
+ch-final-4,tcx_ch,8_final,-11.0,-18.4,-5.6,0,0,6742.5,uncommitted,2026-12-23,51025,64.4,not run
+top-place-10,tcx,5_place,-4.0,-4.0,11.9,not run,not run,3969.9,e6965a6,2026-12-23,29124,54.0,not run
+top-clock-4,tcx,6_clock,8.7,0.0,-4.6,not run,not run,4217.3,e6965a6,2026-12-23,30957,54.2,not run
+top-route-4,tcx,7_route,-520.3,-2540.2,5.0,0,0,4261.2,e6965a6,2026-12-23,31189,54.2,not run
+top-final-3,tcx,8_final,-231.0,-872.1,5.0,0,0,4581.7,e6965a6,2026-12-23,42132,54.5,not run

@@ -61,5 +61,32 @@ Changes
 Results
 -------
 
-Sign-off's figures on the rebuilt top are in the run table and the README's
-status table once the top has been rebuilt with these changes.
+The top was rebuilt with both changes (run top-final-3, flow of commit
+e6965a6, against a partition of the same flow) and judged by
+``signoff run signoff/tcx.toml --only ir,electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure pass (9fa7431)
+     - top-final-3
+   * - Top IR drop, VDD
+     - 2.04%
+     - 0.98%
+   * - Top IR drop, VSS
+     - 2.02%
+     - 0.92%
+   * - Worst VDD drop
+     - 14.3 mV
+     - 6.9 mV
+
+The ``ir`` check now fails only on its stale pending row, which was removed.
+With the partition's 1.14% of the closure pass, the two levels would add to
+2.12% against 3%; ``make ir-sum`` has not been run on these layouts, because
+the partition has not been signed off with them. The top's routing did not
+show a fault from the extra M7 straps (no router violations; the congestion
+estimate of the routed top peaks at 178% at (310.4, 121.7) um, among the
+staging macros), but the partition scan wires
+that now cross the partitions on M7 miss setup (run record of the scan
+ports).

@@ -15,11 +15,10 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-Neither level is signed off. Both levels were rebuilt in a closure pass, the
-partition to GDS first and the top against exactly its final views, with the
-flow of commit 9fa7431, and `signoff run --record` ran in full on each. The
-verdicts are FAIL at both levels only on pending rows that no longer failed,
-which were then removed (`signoff/pending`), so the open items are:
+Neither level is signed off. The last full sign-off of both levels is that
+of the closure pass (layouts of commit 9fa7431, `signoff run --record` on
+each), summarized below. The work after it rebuilt both levels in scratch
+builds without a full sign-off run, and its results are in the second table.
 
 | Target | Limit | Result, layouts of commit 9fa7431 |
 |---|---|---|
@@ -37,15 +36,21 @@ which were then removed (`signoff/pending`), so the open items are:
 | SLVT share | at most 32% | 4.04% (partition), 0.51% (top) |
 | Floorplan and scan checks | pass | pass at both levels |
 
-The layouts of commit 9fa7431 placed every partition scan pin at the east end
-of the south edge, because stitching passed the chain ends' positions in
-database units. The fix is in commit 533121b and has not been rebuilt, so the
-rx-chain scan outputs miss their function-mode budget at the top. The repair
-round after detailed routing is off in this pass (runs/eco-stage.rst), and the
-top's output registers still sit about 130 um short of their pins
-(runs/top-floorplan.rst). `make signoff` builds both levels, runs sign-off
-with `--record` on each, the project's checks and the hand-off views, and
-fails unless both levels give SIGNOFF PASS.
+| Run (commit) | What changed | Result |
+|---|---|---|
+| ch-eco-1 (flow of e6965a6 before its slew margin) | partition with scan pins at chain ends; ECO round with a full reroute after DRT-1231 | routed -72.0 ps SS to +11.4 ps, FF hold +5.0 ps, no router violations; `signoff run` without `--record`: slack passes (+3.0 ps setup, +5.0 ps hold), open: 8 pins at 0.329 ns slew, one clock leaf at 109.7 ps slew at TT |
+| ch-route-5, ch-final-3 (e6965a6) | scan-hop buffers, register-file taps up to 80 um with delay buffers | +5.1 ps at global route; the ECO reroute left 196 router violations and was dropped, so -5.1 ps SS; register files 56 to 71 ps ahead and flip-flops 16 ps later (rejected, ba703a2) |
+| ch-route-6, ch-final-4 (uncommitted) | leaves split across macro gaps | extracted flip-flop spread 245 to 343 ps, ECO dropped (80 violations), -11.0 ps (rejected) |
+| top-route-4, top-final-3 (e6965a6) | M7 straps every 5.4 um, staging macros on strap pairs, test_mode repaired at placement, ECO round | ECO routed clean; -231.0 ps SS on partition scan inputs reached over the partitions (runs/scan-ports.rst); `signoff --only ir,electrical`: clock-gate test-mode slew cleared, one repeater at 0.357 ns; IR 0.98% VDD and 0.92% VSS against 1.5% (was 2.04% and 2.02%) |
+
+Each open item has its row in `signoff/pending`. The partition's scan pins
+now sit at their chains' ends along its south edge, which the top cannot
+reach from its south pins in time, so the chains must end where the top
+reaches them before the top can close. `make signoff` builds both levels,
+runs sign-off with `--record` on each, the project's checks and the hand-off
+views, and fails unless both levels give SIGNOFF PASS. Its level steps did
+nothing before commit 8e37feb (make applies no pattern rule to a phony
+target), so no earlier `make signoff` result stands.
 
 ![Routed top level](runs/tcx_final.png)
 
