@@ -228,11 +228,14 @@ proc edge_of {bterm} {
     if {[$box yMin] <= [$die yMin]} { return south }
     return inside
 }
+# the last pattern that matches a pin gives its edge
 if {$level eq "tcx_ch"} {
     set sides {
         {^rx_} west
         {^(out_|cfg_|evt_|resync|active$|core_clk$|core_rst$)} east
         {^(scan_|test_mode$)} south
+        {^scan_(in|out)\[[0-3]\]$} west
+        {^scan_(in|out)\[([4-9]|1[01])\]$} east
     }
 } else {
     set sides {
@@ -240,6 +243,7 @@ if {$level eq "tcx_ch"} {
         {^rec_} east
         {^(s_axi_|ts_|core_clk$|axi_clk$|core_rst_n$|axi_rst_n$)} north
         {^(scan_|test_mode$)} south
+        {^scan_(in|out)\[(0|1|2|3|12|13|14|15|24|25|26|27|36|37|38|39)\]$} west
     }
 }
 set misplaced 0

@@ -185,3 +185,110 @@ proc attach_register_file_clocks {pins nets target reach cell buffer_delay} {
         puts [format "clock tree: %s at %.1f ps against %.1f" [pin_name $pin] [pin_arrival $pin] $target]
     }
 }
+
+# leaves across a macro
+# The tree builder clusters sinks by distance alone, so a leaf can hold flip-flops on both sides of a macro.
+# Its net then routes round the macro on the low layers that leaf nets get, and the far flip-flops come late
+# with a slow edge. Each such leaf is cut at the macro: the flip-flops on the side away from the leaf buffer
+# get a buffer of the same cell, driven from the leaf's own input net, so the two leaves stay at one tree
+# level, and the parent net crosses the macro on the clock layers above it. Returns the number of leaves cut.
+proc split_leaves_across_macros {halo prefix} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set units [$db getDbuPerMicron]
+    set pad [expr {int(round($halo * $units))}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set cut 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[regexp {^(SDFH|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $iterm
+            } else {
+                incr other
+            }
+        }
+        if {$driver eq "" || $other > 0 || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+        lassign [location_of $driver] driver_x driver_y
+        foreach macro $macros {
+            set box [$macro getBBox]
+            set x0 [expr {[$box xMin] - $pad}]
+            set x1 [expr {[$box xMax] + $pad}]
+            set y0 [expr {[$box yMin] - $pad}]
+            set y1 [expr {[$box yMax] + $pad}]
+            # sinks beside the macro, west and east of it within its rows, or south and north within its columns
+            set groups {west {} east {} south {} north {}}
+            foreach sink $sinks {
+                lassign [location_of [$sink getInst]] x y
+                if {$y > $y0 && $y < $y1} {
+                    if {$x <= $x0} { dict lappend groups west $sink }
+                    if {$x >= $x1} { dict lappend groups east $sink }
+                }
+                if {$x > $x0 && $x < $x1} {
+                    if {$y <= $y0} { dict lappend groups south $sink }
+                    if {$y >= $y1} { dict lappend groups north $sink }
+                }
+            }
+            set cx [expr {($x0 + $x1) / 2}]
+            set cy [expr {($y0 + $y1) / 2}]
+            if {[llength [dict get $groups west]] > 0 && [llength [dict get $groups east]] > 0} {
+                set horizontal 1
+                set far_side [expr {$driver_x <= $cx ? "east" : "west"}]
+            } elseif {[llength [dict get $groups south]] > 0 && [llength [dict get $groups north]] > 0} {
+                set horizontal 0
+                set far_side [expr {$driver_y <= $cy ? "north" : "south"}]
+            } else {
+                continue
+            }
+            set far [dict get $groups $far_side]
+            # the far flip-flops, and every other sink on their side of the macro's centre, move to a new leaf
+            set moving {}
+            lassign [location_of [[lindex $far 0] getInst]] fx fy
+            foreach sink $sinks {
+                lassign [location_of [$sink getInst]] x y
+                if {($horizontal && ($x - $cx) * ($fx - $cx) > 0) || (!$horizontal && ($y - $cy) * ($fy - $cy) > 0)} {
+                    lappend moving $sink
+                }
+            }
+            if {[llength $moving] == 0 || [llength $moving] == [llength $sinks]} continue
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach sink $moving {
+                lassign [location_of [$sink getInst]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set buffer [odb::dbInst_create $block [$driver getMaster] ${prefix}_$cut]
+            set leaf [odb::dbNet_create $block ${prefix}_net_$cut]
+            $leaf setSigType CLOCK
+            [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+            [$buffer findITerm Y] connect $leaf
+            foreach sink $moving {
+                $sink disconnect
+                $sink connect $leaf
+            }
+            place_cell_near $buffer [expr {$sum_x / [llength $moving] / $units}] [expr {$sum_y / [llength $moving] / $units}]
+            puts [format "clock tree: leaf [$net getName] cut at [$macro getName], %d of %d flip-flops to ${prefix}_$cut" \
+                [llength $moving] [llength $sinks]]
+            incr cut
+            break
+        }
+    }
+    return $cut
+}
+
+proc location_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

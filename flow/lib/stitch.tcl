@@ -1,8 +1,13 @@
 # scan chains by location
-# Each clock's scan flops are cut into as many vertical strips as that clock has chains, with equal counts.
-# A chain runs north through the west half of its strip and back south through the east half, so that both
-# of its ends sit at the south edge, where its scan pins are then placed. SDFH has only QN, so every flop of
-# a chain inverts the bit that it passes on.
+# Each clock's scan pins sit on the edge that the level's setup names for it (scan_sides), and both ends of
+# each of its chains lie at that edge, where its scan pins are then placed.
+# - left or right: the clock's scan flops are cut into as many horizontal bands as it has chains, with equal
+#   counts, north first, and a chain runs away from the edge through the north half of its band and back
+#   through the south half. A partition's chains end so beside the logic of the level above that reaches
+#   them, instead of behind the partition.
+# - bottom: the flops are cut into vertical strips, and a chain runs north through the west half of its
+#   strip and back south through the east half.
+# SDFH has only QN, so every flop of a chain inverts the bit that it passes on.
 
 proc trace_clock_sinks {block port} {
     set sinks {}
@@ -73,6 +78,90 @@ proc u_order {strip band} {
     return [concat [serpentine $west $band 1] [serpentine $east $band -1]]
 }
 
+# columns of the given width in x, taken in the given x direction, each walked in the other y direction from
+# the one before
+proc snake {insts band direction} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [location $inst] x y
+        set column [expr {$direction * ($x / $band)}]
+        set key [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $key $inst]
+    }
+    # lsort is stable, so the key sort goes first and the column sort second
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# away from the pin edge through the north half of a band, back through the south half
+proc h_order {band_insts width side} {
+    set by_y [lsort -integer -decreasing -index 0 [lmap inst $band_insts {list [lindex [location $inst] 1] $inst}]]
+    set half [expr {[llength $by_y] / 2}]
+    set north [lmap item [lrange $by_y 0 [expr {$half - 1}]] {lindex $item 1}]
+    set south [lmap item [lrange $by_y $half end] {lindex $item 1}]
+    set away [expr {$side eq "left" ? 1 : -1}]
+    return [concat [snake $north $width $away] [snake $south $width [expr {-$away}]]]
+}
+
+# pins on the west (left) or east (right) edge near given y positions, in um, each on a free track of the
+# horizontal pin layer at least two tracks from every other pin on that edge
+proc place_side_pins {side requests} {
+    set block [ord::get_db_block]
+    set units [[$block getDataBase] getDbuPerMicron]
+    set die [$block getDieArea]
+    set layer_name [lindex $::pin_layers 0]
+    set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "side pins: no track grid on $layer_name"
+    }
+    set tracks [lsort -integer [$grid getGridY]]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set spacing [expr {2 * $pitch}]
+    set edge_x [expr {$side eq "left" ? [$die xMin] : [$die xMax]}]
+    set moving [lmap request $requests {lindex $request 0}]
+    set taken {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] in $moving} continue
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            if {([$box xMin] == $edge_x || [$box xMax] == $edge_x) && [$bpin getPlacementStatus] ne "NONE"} {
+                lappend taken [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    set low [expr {[$die yMin] + $units}]
+    set high [expr {[$die yMax] - $units}]
+    set usable [lmap track $tracks {expr {$track >= $low && $track <= $high ? $track : [continue]}}]
+    foreach request [lsort -real -index 1 $requests] {
+        lassign $request name wanted
+        set wanted [expr {int(round($wanted * $units))}]
+        set best ""
+        foreach track $usable {
+            set clear 1
+            foreach other $taken {
+                if {abs($track - $other) < $spacing} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear && ($best eq "" || abs($track - $wanted) < abs($best - $wanted))} {
+                set best $track
+            }
+        }
+        if {$best eq ""} {
+            error "side pins: no free $layer_name track on the $side edge for $name"
+        }
+        set x [expr {$side eq "left" ? double([$die xMin]) / $units + 0.1 : double([$die xMax]) / $units - 0.1}]
+        place_pin -pin_name $name -layer $layer_name -location [list $x [expr {double($best) / $units}]] \
+            -pin_size {0.2 0.024} -force_to_die_boundary
+        lappend taken $best
+    }
+}
+
 # a port buffer beside the scan pin where stitching met none
 # an output buffer takes its input from the given net, else from the port's present driver
 proc add_port_buffer {block port {source ""}} {
@@ -109,14 +198,19 @@ proc add_port_buffer {block port {source ""}} {
     return $buffer
 }
 
-# the port buffer of a scan pin moves to the pin
+# the port buffer of a scan pin moves beside the pin, just inside the core
 proc move_port_buffer {block port} {
     set units [[$block getDataBase] getDbuPerMicron]
+    set die [$block getDieArea]
     set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+    set x [expr {min(max($x, double([$die xMin]) / $units + 1.5), double([$die xMax]) / $units - 2.0)}]
+    set y [expr {min(max($y, double([$die yMin]) / $units + 1.5), double([$die yMax]) / $units - 2.0)}]
     foreach iterm [[$port getNet] getITerms] {
         set inst [$iterm getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
-            place_cell_near $inst [expr {double([$box xMin]) / $units}] [expr {double([$box yMax]) / $units + 1.0}]
+            place_cell_near $inst $x $y
         }
     }
 }
@@ -126,34 +220,46 @@ set units [[$block getDataBase] getDbuPerMicron]
 set band [expr {int(round($scan_band * $units))}]
 set chain_report [open $build_dir/reports/scan_chains.txt w]
 set longest 0
-set south_pins {}
+set side_pins {}
 
 foreach {clock bits} $scan_chains {
     set flops [trace_clock_sinks $block $clock]
     set count [llength $flops]
     set chains [llength $bits]
 
-    # strips by x, and the chains' input pins by x
-    set by_x {}
+    set side [dict get $scan_sides $clock]
+    set axis [expr {$side eq "bottom" ? 0 : 1}]
+    set by_axis {}
     foreach inst $flops {
-        lappend by_x [list [lindex [location $inst] 0] $inst]
+        lappend by_axis [list [lindex [location $inst] $axis] $inst]
     }
-    set by_x [lsort -integer -index 0 $by_x]
-    set pins_by_x {}
-    foreach bit $bits {
-        set pin [lindex [[$block findBTerm "scan_in\[$bit\]"] getBPins] 0]
-        lappend pins_by_x [list [[$pin getBBox] xMin] $bit]
+    if {$side eq "bottom"} {
+        # strips west to east, and the chains' input bits by the x of their pins
+        set by_axis [lsort -integer -index 0 $by_axis]
+        set pins_by_x {}
+        foreach bit $bits {
+            set pin [lindex [[$block findBTerm "scan_in\[$bit\]"] getBPins] 0]
+            lappend pins_by_x [list [[$pin getBBox] xMin] $bit]
+        }
+        set chain_bits [lmap item [lsort -integer -index 0 $pins_by_x] {lindex $item 1}]
+    } else {
+        # bands north to south, and the chains' input bits in the setup's order
+        set by_axis [lsort -integer -decreasing -index 0 $by_axis]
+        set chain_bits $bits
     }
-    set pins_by_x [lsort -integer -index 0 $pins_by_x]
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $count / $chains}]
         set last [expr {($chain + 1) * $count / $chains - 1}]
-        set strip {}
-        foreach item [lrange $by_x $first $last] {
-            lappend strip [lindex $item 1]
+        set members {}
+        foreach item [lrange $by_axis $first $last] {
+            lappend members [lindex $item 1]
         }
-        set order [u_order $strip $band]
+        if {$side eq "bottom"} {
+            set order [u_order $members $band]
+        } else {
+            set order [h_order $members $band $side]
+        }
 
         # a chain never ends on a synchronizer's first stage
         set end [expr {[llength $order] - 1}]
@@ -170,7 +276,7 @@ foreach {clock bits} $scan_chains {
         }
 
         # chain wiring
-        set bit [lindex $pins_by_x $chain 1]
+        set bit [lindex $chain_bits $chain]
         set input_port [$block findBTerm "scan_in\[$bit\]"]
         if {[inner_net $block "scan_in\[$bit\]"] eq [$input_port getNet]} {
             add_port_buffer $block $input_port
@@ -206,9 +312,10 @@ foreach {clock bits} $scan_chains {
             add_port_buffer $block $port $chain_end
         }
 
-        # scan pins at the chain's two ends
-        lappend south_pins [list "scan_in\[$bit\]" [expr {double([lindex [location [lindex $order 0]] 0]) / $units}]]
-        lappend south_pins [list "scan_out\[$bit\]" [expr {double([lindex [location $last_flop] 0]) / $units}]]
+        # scan pins on the clock's edge, level with the chain's two ends
+        set along [expr {$side eq "bottom" ? 0 : 1}]
+        dict lappend side_pins $side [list "scan_in\[$bit\]" [expr {double([lindex [location [lindex $order 0]] $along]) / $units}]]
+        dict lappend side_pins $side [list "scan_out\[$bit\]" [expr {double([lindex [location $last_flop] $along]) / $units}]]
 
         # a tie left without loads goes
         if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
@@ -229,9 +336,15 @@ foreach {clock bits} $scan_chains {
 }
 close $chain_report
 
-place_south_pins $south_pins
-foreach request $south_pins {
-    move_port_buffer $block [$block findBTerm [lindex $request 0]]
+dict for {side requests} $side_pins {
+    if {$side eq "bottom"} {
+        place_south_pins $requests
+    } else {
+        place_side_pins $side $requests
+    }
+    foreach request $requests {
+        move_port_buffer $block [$block findBTerm [lindex $request 0]]
+    }
 }
 
 # A net that keeps a port's name after its port moved to a chain's end would be joined to the port by the

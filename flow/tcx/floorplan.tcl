@@ -144,13 +144,21 @@ foreach pin $record_pins {
 }
 
 # partition scan pins
-# each scan pin that only passes a partition's chain through sits on the south edge below that partition pin
+# A scan pin that only passes a partition's chain through sits level with that partition pin on the west
+# edge when the partition has it on its west edge (the rx chains, beside the rx pins), and otherwise on the
+# south edge below it (the core chains, which end at the partition's east edge facing the spine).
 set requests {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_(in|out)\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
     foreach iterm [[$bterm getNet] getITerms] {
-        if {[[$iterm getInst] getMaster] eq $partition} {
-            set box [$iterm getBBox]
+        set inst [$iterm getInst]
+        if {[$inst getMaster] ne $partition} continue
+        set box [$iterm getBBox]
+        if {[$box xMin] <= [[$inst getBBox] xMin]} {
+            set y [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+            place_pin -pin_name [$bterm getName] -layer [lindex $pin_layers 0] -location [list 0.1 $y] \
+                -pin_size {0.2 0.024} -force_to_die_boundary
+        } else {
             lappend requests [list [$bterm getName] [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]]
         }
     }

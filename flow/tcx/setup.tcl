@@ -38,5 +38,10 @@ set scan_chains {
     core_clk {48 49 50 51 52 53 54}
     axi_clk {55}
 }
+# the top's own chains end on the south edge, beside its other scan pins
+set scan_sides {
+    core_clk bottom
+    axi_clk bottom
+}
 set scan_band 2.16
 set scan_chain_limit 800

@@ -89,6 +89,12 @@ set gated_net [[$gate findITerm GCLK] getNet]
 set rx_net [[$block findBTerm rx_clk] getNet]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -clk_nets [list [$gated_net getName] [$ungated_net getName] [$rx_net getName]] {*}$clock_tree_options
+
+# leaves across a register file
+# One leaf that held flip-flops on both sides of a register file routed round it and gave 109.7 ps of
+# clock slew at TT and a tail 55 ps behind the flip-flops' mean on extracted wires (run record of the
+# clock skew); such leaves are cut at the macro.
+puts "clock tree: [split_leaves_across_macros $macro_halo clock_leaf_split] leaves cut at register files"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -35,5 +35,11 @@ set scan_chains {
     rx_clk {0 1 2 3}
     core_clk {4 5 6 7 8 9 10 11}
 }
+# the edge where each clock's chains begin and end: the rx chains beside the rx pins, the core chains facing
+# the top's spine
+set scan_sides {
+    rx_clk left
+    core_clk right
+}
 set scan_band 2.16
 set scan_chain_limit 800
