@@ -1,9 +1,9 @@
 source flow/lib/common.tcl
 
 # The round repairs on the routed database's own extraction. Where the incremental detailed route stops on a
-# pin that it finds no access point for (DRT-1231), every signal wire is destroyed and routed again along the
-# kept guides, because rerouting the named net alone (a scan enable of every flip-flop) left 95 router
-# violations in the closure pass.
+# pin that it finds no access point for (DRT-1231), every signal wire is destroyed and the level is routed
+# again from a new global route, because rerouting the named net alone (a scan enable of every flip-flop)
+# left 95 router violations in the closure pass.
 set eco_repair 1
 set eco_hold_margin 5
 set eco_setup_margin 5
@@ -196,7 +196,13 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
                 incr destroyed
             }
         }
-        puts "stage $stage: DRT-1231 at $pin, wires of $destroyed nets destroyed, routed again along the guides"
+        # The guides of the incremental global route, taken with congestion allowed, left 196 and 80 router
+        # violations on two partitions (run record of the ECO stage), where the route stage's own global route
+        # converged on the same placements. The whole level is therefore routed globally again as that stage
+        # does before the detailed route.
+        puts "stage $stage: DRT-1231 at $pin, wires of $destroyed nets destroyed, global and detailed route again"
+        set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+        global_route -congestion_report_file $build_dir/reports/$stage.congestion.rpt
         detailed_route -output_drc $build_dir/reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
     }
 
