@@ -9,17 +9,19 @@ set_wire_rc -clock {*}$clock_wire_rc
 estimate_parasitics -placement
 
 # tree settings
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# The tree is built of SLVT cells. In LVT the flip-flops landed 255 ps after the partition's clock pin, where
+# the trunk plan gives region R 220 ps.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_tree_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 80}
-set clock_gate_cell ICGx5_ASAP7_75t_L
-set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_gate_cell ICGx5_ASAP7_75t_SL
+set clock_pad_buffer BUFx4_ASAP7_75t_SL
 set clock_pad_step 15
 set clock_insertion 220
 set register_file_lead 25
 set register_file_reach 40
-set register_file_buffer BUFx8_ASAP7_75t_L
-set register_file_buffer_delay 56
+set register_file_buffer BUFx8_ASAP7_75t_SL
+set register_file_buffer_delay 45
 set hold_margin 10
 
 set block [ord::get_db_block]
@@ -87,6 +89,7 @@ puts "clock tree: $hop scan hops out of ungated flip-flops buffered"
 # trees below the gate, beside it, and on rx_clk
 set gated_net [[$gate findITerm GCLK] getNet]
 set rx_net [[$block findBTerm rx_clk] getNet]
+unset_dont_use [concat $clock_buffers $clock_root_buffer]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -clk_nets [list [$gated_net getName] [$ungated_net getName] [$rx_net getName]] {*}$clock_tree_options
 
@@ -94,6 +97,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # One leaf that held flip-flops on both sides of a register file routed round it and gave 109.7 ps of
 # clock slew at TT and a tail 55 ps behind the flip-flops' mean on extracted wires (run record of the
 # clock skew); such leaves are cut at the macro.
+restrict_cells
 puts "clock tree: [split_leaves_across_macros $macro_halo clock_leaf_split] leaves cut at register files"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
