@@ -62,7 +62,9 @@ only by the plan's arithmetic and the floorplan check for now.
      - Four channels and a time slot reach the arbiter together, and the last
        slot waits two cycles, giving 19 cycles of latency against 18.
      - medium
-     - Staging bypass when empty, and the budget restated as 12 + 2 + 2 = 16.
+     - Staging bypass when empty, which puts the output register 11 cycles
+       after the read. With the age limit of 2 and 2 cycles of arbitration the
+       bound is 11 + 2 + 2 = 15 (Design plan, Budgets).
      - ``+test=latency`` (largest latency, four channels starting together)
        and ``+test=time_wrap``
    * - 6

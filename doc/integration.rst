@@ -74,8 +74,8 @@ the north and south edges are on M5.
      - Placement
    * - West
      - ``rx_clk<n>``, ``rx<n>_rst_n``, ``rx<n>_data``, ``rx<n>_flags``,
-       ``rx<n>_valid``
-     - 4 x 275 = 1,100
+       ``rx<n>_valid``, and ``scan_in`` and ``scan_out`` bits 12n to 12n+3
+     - 4 x 275 + 4 x 8 = 1,132
      - each pin level with the partition pin that it feeds, so the pins of
        channel n lie within the band of ``u_ch<n>``
    * - East
@@ -89,9 +89,11 @@ the north and south edges are on M5.
      - east of the partition column, ``core_clk`` over the trunk spine at
        263.03 um from the west edge
    * - South
-     - ``test_mode``, ``scan_en``, ``scan_in[55:0]``, ``scan_out[55:0]``
-     - 114
-     - scan pins at the ends of their chains
+     - ``test_mode``, ``scan_en``, and the other 40 bits of ``scan_in`` and
+       ``scan_out``
+     - 82
+     - below the spine for the partitions' ``core_clk`` chains, at the chain
+       ends for the top's own chains
 
 The record pins run down the east edge at a pitch of about 0.42 um in the
 order in which the arbiter builds the word. Bit ``b`` of ``rec_data`` sits
@@ -118,24 +120,29 @@ the middle, between ``rec_data[383]`` and ``rec_data[128]``.
      - ``core_clk`` half way up the edge, where the trunk taps the band, and
        the rest facing the staging
    * - South
-     - ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
-     - 26
-     - scan pins at the ends of their chains
+     - ``test_mode``, ``scan_en``
+     - 2
+     - near the west end
+   * - West, scan
+     - ``scan_in[3:0]``, ``scan_out[3:0]`` (``rx_clk`` chains)
+     - 8
+     - at the ends of their chains, among the capture pins
+   * - East, scan
+     - ``scan_in[11:4]``, ``scan_out[11:4]`` (``core_clk`` chains)
+     - 16
+     - at the ends of their chains, among the east pins
 
-Each scan chain runs north through the west half of its strip of flip-flops
-and back south through the east half, so both of its ends lie at the south
-edge. Stitching places the chain's ``scan_in`` and ``scan_out`` pins on the
-south edge below its first and last flip-flop, at least 0.576 um from any
-other pin, with a port buffer beside each. The top places each scan pin that
-only passes a partition's chain through on its own south edge, directly below
-the partition pin that it serves, and the pins of its own chains at their ends
-in the same way.
-
-The layouts of commit 9fa7431 do not show this for the partition. Their
-stitching passed the chain ends' positions in database units, so every
-partition scan pin sits at the east end of the south edge. The fix (commit
-533121b) has not been rebuilt, and views written from those layouts keep the
-old positions.
+Both ends of every partition chain lie at the edge that the top reaches from
+its own logic. The scan flip-flops of each clock are cut by height into bands
+of equal count, one a chain, and a chain runs away from its edge through the
+north half of its band and back through the south half. Stitching places the
+chain's ``scan_in`` and ``scan_out`` pins on that edge level with its first
+and last flip-flop, on a free M4 track at least two tracks from any other pin,
+with a port buffer beside each. The top places each scan pin that only passes
+a partition's chain through on its west edge level with the partition pin for
+an ``rx_clk`` chain, and on its south edge below the spine for a ``core_clk``
+chain. The top's own chains run north and back south through strips of its
+flip-flops and end at its south edge.
 
 Clocks
 ------

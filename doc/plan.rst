@@ -456,8 +456,13 @@ so it never buffers the trunk again. A segment that comes out shorter than
 planned is padded with delay buffers ahead of its loads. A segment that comes
 out longer cannot be shortened, and the trunk report gives its figure.
 
-Inside the partition the regional gate is an ``ICGx5_ASAP7_75t_L`` (the
-wrapper's ``ICGx2`` drove the band's root wire with a 194 ps slew), the eight
+Inside the partition the tree is built of SLVT cells, since in LVT the band's
+flip-flops landed 35 ps later than the 220 ps of R. The regional gate is an
+``ICGx5_ASAP7_75t_SL`` (the wrapper's ``ICGx2`` drove the band's root wire
+with a 194 ps slew). A leaf that the tree builder forms across a register file
+is cut at the macro, and the flip-flops beyond it get a leaf buffer of their
+own on the same parent net, because such a leaf routes round the macro on the
+low layers and gave a clock slew of 110 ps at TT. The eight
 ungated flip-flops hang on a buffer of their own and are padded to the band's
 mean, and each register-file clock pin has a buffer of its own, whose input
 taps the tree where the estimate puts the macro 25 ps ahead of the
@@ -537,8 +542,9 @@ pins, and the ``ts_value`` register under its pins.
      - Count
      - Layers
    * - West
-     - capture streams, each channel within its own band
-     - 4 x 275 = 1,100
+     - capture streams, each channel within its own band, and the scan ports
+       of the partitions' ``rx_clk`` chains beside them
+     - 4 x 275 + 4 x 8 = 1,132
      - M4, M6
    * - East
      - ``rec_data``, ``rec_valid``, ``rec_ready``
@@ -549,8 +555,9 @@ pins, and the ``ts_value`` register under its pins.
      - 4 + 106 + 64 = 174
      - M5, M7
    * - South
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 114
+     - ``test_mode``, ``scan_en``, and the scan ports of the partitions'
+       ``core_clk`` chains and of the top's own chains
+     - 82
      - M5, M7
 
 A band's 275 capture pins share 40 um, 0.145 um apart on average, so they
@@ -658,17 +665,27 @@ Every chain holds at most 800 flip-flops. The top's ports are
 synchronizer's first stage, and are flushed by the project's scan shift
 simulation.
 
-``flow/lib/stitch.tcl`` stitches after global placement. Each clock's scan
-flip-flops are sorted by x and cut into as many strips of equal count as that
-clock has chains, the strips are matched to the chains' ``scan_in`` pins in x
-order, and each strip is walked in a serpentine of 2.16 um bands from the
-south. A chain that would end on a synchronizer's first stage takes another
-flip-flop as its last. Each chain's order goes to
+``flow/lib/stitch.tcl`` stitches after global placement, and both ends of
+every chain lie at the edge where the level above reaches its scan pins. In
+the partition the ``rx_clk`` chains end at the west edge beside the capture
+pins, and the ``core_clk`` chains at the east edge, which faces the top's
+spine. Each clock's scan flip-flops are cut by height into as many bands of
+equal count as the clock has chains, the northern band taking the lowest
+``scan_in`` bit. A chain runs away from its edge through the north half of its
+band and back through the south half, each half walked in 2.16 um columns.
+The top's own chains end at its south edge. Their flip-flops are cut by x into
+strips, and each strip is walked north through its west half and back south
+through its east half. A chain that would end on a synchronizer's first stage
+takes another flip-flop as its last. Each chain's order goes to
 ``build/LEVEL/reports/scan_chains.txt``, which the scan shift simulation
-checks. Because a chain ends at the north of its strip, its ``scan_out`` wire
-runs back across the band, and at the top the partitions' scan outputs miss
-the function mode's 400 ps output delay on their way to the south pins (run
-record First full pass to GDS).
+checks.
+
+A scan port of the top that only passes a partition's chain through sits on
+the die's west edge level with the partition pin for an ``rx_clk`` chain, and
+on the south edge below the spine for a ``core_clk`` chain. With the chains'
+ends at the partition's south edge, the top could reach the northern
+partitions' pins only over the other partitions, and missed setup by up to
+520 ps at global route (run record Scan ports, chain ends and capture hold).
 
 Measured sizes
 --------------

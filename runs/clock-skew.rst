@@ -147,3 +147,57 @@ gives the one clock slew miss of the partition (109.7 ps at TT on
 try is a buffer of the leaf's own tree level on each side of such a gap, tapped
 from the leaf's parent and balanced to it, and register-file taps from one
 shared buffer on an upper branch.
+
+SLVT tree and leaves cut at the register files
+----------------------------------------------
+
+Two changes went into the partition's clock stage (commits 2e9e90a and
+2132a61). A leaf that holds flip-flops on both sides of a register file is cut
+at the macro, and the flip-flops beyond it get a leaf buffer of the same cell
+on the same parent net. On the clock database of commit ba703a2 this cut 12
+leaves, among them ``clknet_leaf_36_gated_clk``, the leaf of the 109.7 ps
+clock slew. The tree, the gate, the pads and the register-file taps are SLVT
+cells, because the LVT tree put the flip-flops 255 ps after the partition pin
+where region R plans 220 ps. The clock stage then estimated 209.8 to 236.7 ps
+with a mean of 219.0 ps.
+
+Two builds of the same clock stage were routed. ch-route-7 is the build of
+commit 2132a61 at the pinned 8 threads. ch-exp-slvt ran the same stage at 6
+threads with the LVT register-file buffer of the commit before, in a scratch
+build, and stands only as a comparison. Extracted, SS with the late derate,
+from the ``core_clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ch-route-4 (LVT, before)
+     - ch-exp-slvt
+     - ch-route-7
+   * - flip-flops
+     - 240 to 324 ps, mean 268.4
+     - 209.2 to 266.3 ps
+     - 228.3 to 293.5 ps, mean 254.9
+   * - spread
+     - 84 ps
+     - 57 ps
+     - 65 ps
+   * - register files
+     - 6 ps ahead to 12 ps late
+     - 239 to 263 ps
+     - 251 to 265 ps
+   * - ``rx_clk`` flip-flops
+     - 160.9 to 186.9 ps
+     - 140.6 to 157.4 ps
+     - 137.6 to 158.9 ps
+
+The tail of the gap leaf is gone in both, and the spread is inside the 80 ps
+of a level. The two builds part on one net. The root net below the gate,
+``clknet_0_gated_clk``, extracts at 37.9 fF and 6.2 kohm in ch-route-7 against
+26.8 fF and 4.1 kohm in ch-exp-slvt, and the level below it takes 80.3 ps
+against 55.8 ps. Every gated flip-flop therefore lands about 25 ps later in
+ch-route-7. This is the root-net detour that the closure pass found, and the
+clock stage cannot see it. Region R, which wants the flip-flops within 25 ps
+of 220 ps from the partition pin, stays unmet. Holding the root net's route
+(its own guide on M6, or routing the tree's upper nets ahead of the signal
+nets) was not tried.

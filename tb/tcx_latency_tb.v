@@ -612,13 +612,13 @@ module tcx_latency_tb;
             end
         end
 
-        // a lone record is expected after 12 edges to the output register plus the age limit that it waits
+        // a lone record is expected within 11 edges to the output register plus the age limit that it waits
         $display("");
         $display("channel  age limit  min  max  last slot max  plan  limit");
         for (lane_number = 0; lane_number < 4; lane_number = lane_number + 1)
             for (pass = 0; pass < 2; pass = pass + 1)
                 $display("%7d  %9d  %3d  %3d  %13d  %4d  %5d", lane_number, pass ? 4 : 2, minimum[lane_number][pass],
-                         maximum[lane_number][pass], last_maximum[lane_number][pass], pass ? 16 : 14, LIMIT_CYCLES);
+                         maximum[lane_number][pass], last_maximum[lane_number][pass], pass ? 15 : 13, LIMIT_CYCLES);
         $display("%0d TLPs measured", measured);
 
         if (failures != 0 || measured != 64)
