@@ -54,3 +54,7 @@ top-place-10,tcx,5_place,-4.0,-4.0,11.9,not run,not run,3969.9,e6965a6,2026-12-2
 top-clock-4,tcx,6_clock,8.7,0.0,-4.6,not run,not run,4217.3,e6965a6,2026-12-23,30957,54.2,not run
 top-route-4,tcx,7_route,-520.3,-2540.2,5.0,0,0,4261.2,e6965a6,2026-12-23,31189,54.2,not run
 top-final-3,tcx,8_final,-231.0,-872.1,5.0,0,0,4581.7,e6965a6,2026-12-23,42132,54.5,not run
+ch-place-10,tcx_ch,5_place,11.8,0.0,8.0,not run,not run,6180.5,2e9e90a,2026-12-23,44655,59.8,not run
+ch-clock-3,tcx_ch,6_clock,9.7,0.0,6.1,not run,not run,6609.8,2132a61,2026-12-23,48215,63.3,not run
+ch-exp-slvt,tcx_ch,7_route,0.6,0.0,5.0,0,0,6643.2,uncommitted,2026-12-23,48489,63.6,not run
+ch-route-7,tcx_ch,7_route,-25.6,-458.2,-9.0,0,0,6677.7,2132a61,2026-12-23,48791,63.8,not run

@@ -69,8 +69,7 @@ proc net_pins {net} {
 }
 
 # repair round
-# Only cells that repair adds or resizes move, and only the nets whose pins change are routed again. The
-# rows are filled again afterwards.
+# Only cells that repair adds or resizes move, and only the nets whose pins change are routed again.
 if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
     set block [ord::get_db_block]
     remove_fillers
@@ -174,6 +173,12 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
     }
     puts "stage $stage: cells added $added resized $resized removed $removed, nets routed again $changed_nets"
 
+    # The rows are filled before the detailed route, as in the route stage. Routed into empty rows and filled
+    # afterwards, the full reroute after DRT-1231 left 367 router violations spread over the whole partition.
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+
     global_route -end_incremental -allow_congestion
     write_db $build_dir/${stage}_placed.odb
 
@@ -225,9 +230,6 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
         exit
     }
 
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-    global_connect
 }
 save_stage
 
