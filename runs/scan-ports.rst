@@ -88,3 +88,47 @@ beside the spine, where the top buffers them. The chains therefore have to
 end where the top can reach them, for example turned so that both ends of
 every chain lie at the partition's east end, or with the scan pins on its east
 edge facing the spine. Neither was built in this session.
+
+Chains ending at the partition's west and east edges
+----------------------------------------------------
+
+Stitching now cuts each clock's scan flip-flops by height into bands, one a
+chain, and runs each chain away from its edge through the north half of its
+band and back through the south half (commit 2e9e90a). The ``rx_clk`` chains
+end at the partition's west edge among the capture pins, and the ``core_clk``
+chains at its east edge, which faces the spine. The top places the
+pass-through pins of the ``rx_clk`` chains on its west edge level with the
+partition pins, and those of the ``core_clk`` chains on its south edge below
+the spine.
+
+On the partition (run ch-place-10) the chains hold 483 or 484 flip-flops on
+``rx_clk`` and 662 or 663 on ``core_clk``, the floorplan check passes with
+581 pins on their edges, and placement closes at +11.8 ps. The top was then
+built in a scratch build against the partition views of that partition's
+routed database (6 threads, flow of commit b5699af). Its function-mode slack on
+the scan ports, SS, propagated clocks, placement parasitics of its clock
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - top-route-4 (chain ends on the south edge)
+     - This build, clock stage
+   * - ``u_ch0/scan_in[5]``
+     - -520.3 ps (global route)
+     - +17.7 ps
+   * - worst partition ``scan_in``
+     - -520.3 ps
+     - +5.1 ps (``u_ch0/scan_in[4]``)
+   * - worst ``core_clk`` ``scan_out``
+     - -131.9 ps (``scan_out[5]``)
+     - +293.6 ps (``scan_out[4]``)
+   * - worst ``rx_clk`` ``scan_out``
+     - -99.6 ps (closure pass)
+     - +173.2 ps
+
+The top's stage figures were +5.5 ps at placement and +11.6 ps setup,
++4.8 ps hold at its clock stage. The top's routing, its sign-off and a build
+against the partition's final views were not finished at the time of this
+record.

@@ -20,16 +20,16 @@ tcx_ch,bench_beats_per_kcycle,999
 tcx_ch,bench_cycles,4390
 tcx_ch,bench_latency_cycles,22
 tcx_ch,bench_latency_empty_cycles,20
-tcx_ch,cell_area_um2,6671.08
+tcx_ch,cell_area_um2,6677.65
 tcx_ch,core_area_um2,12221.1
 tcx_ch,die_area_um2,12871.5
 tcx_ch,excepted_endpoints,1152
 tcx_ch,exceptions,11
-tcx_ch,hold_slack_ns,-0.006359
+tcx_ch,hold_slack_ns,-0.007497
 tcx_ch,max_delays_ns,1
 tcx_ch,period_ns,1
-tcx_ch,power_mw,64.8701
-tcx_ch,setup_slack_ns,-0.004862
+tcx_ch,power_mw,67.4663
+tcx_ch,setup_slack_ns,-0.004211
 tcx_ch,synth_cells,45459
 tcx_ch,timed_endpoints,37346
-tcx_ch,wire_length_um,316922
+tcx_ch,wire_length_um,312588
