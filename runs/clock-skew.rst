@@ -201,3 +201,14 @@ clock stage cannot see it. Region R, which wants the flip-flops within 25 ps
 of 220 ps from the partition pin, stays unmet. Holding the root net's route
 (its own guide on M6, or routing the tree's upper nets ahead of the signal
 nets) was not tried.
+
+The routed nets of ch-route-7 show where the late subtree comes from. The
+root net routes 297 um (30 um of it on M4) for the 219 um that ch-exp-slvt
+needed on M5 and M6, over a 134 um by 17 um box. Below it,
+``clknet_3_1_0_gated_clk`` carries all eight register-file buffers besides
+its four tree buffers, because the register-file taps are chosen by arrival
+within 40 um and that net is the one that fits. Its buffer takes 80.3 ps
+where its sibling levels take about 42 ps, so the quarter of the band below it
+forms the late half of the two-peaked spread (240 to 250 ps and 260 to
+270 ps). Driving the register-file buffers from one shared buffer, so that
+the tree net sees one load, was not built in this pass.

@@ -1,9 +1,9 @@
 source flow/lib/common.tcl
 
 # The round repairs on the routed database's own extraction. Where the incremental detailed route stops on a
-# pin that it finds no access point for (DRT-1231), every signal wire is destroyed and the level is routed
-# again from a new global route, because rerouting the named net alone (a scan enable of every flip-flop)
-# left 95 router violations in the closure pass.
+# pin that it finds no access point for (DRT-1231), the level is routed again in full (flow/lib/reroute.tcl),
+# because rerouting the named net alone (a scan enable of every flip-flop) left 95 router violations in the
+# closure pass.
 set eco_repair 1
 set eco_hold_margin 5
 set eco_setup_margin 5
@@ -173,8 +173,7 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
     }
     puts "stage $stage: cells added $added resized $resized removed $removed, nets routed again $changed_nets"
 
-    # The rows are filled before the detailed route, as in the route stage. Routed into empty rows and filled
-    # afterwards, the full reroute after DRT-1231 left 367 router violations spread over the whole partition.
+    # rows filled before the detailed route, as in the route stage
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
@@ -183,32 +182,18 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
     write_db $build_dir/${stage}_placed.odb
 
     # The incremental router can stop on a pin of an untouched net that it finds no access point for
-    # (DRT-1231). Every signal wire is then destroyed, the guides are kept, and the route runs again.
+    # (DRT-1231). Every signal wire is then destroyed and the level is routed again from a new global route,
+    # in a session of its own: routed again in this session, after the failed run, the same placement came
+    # out with 367 router violations twice, with and without filled rows.
     set failed [catch {tee -variable route_log [list detailed_route -output_drc $build_dir/reports/$stage.drc.rpt \
         -droute_end_iter 64 -verbose 1]} message]
     if {$failed} {
         if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
             error "detailed route: $message"
         }
-        set destroyed 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr destroyed
-            }
-        }
-        # The guides of the incremental global route, taken with congestion allowed, left 196 and 80 router
-        # violations on two partitions (run record of the ECO stage), where the route stage's own global route
-        # converged on the same placements. The whole level is therefore routed globally again as that stage
-        # does before the detailed route.
-        puts "stage $stage: DRT-1231 at $pin, wires of $destroyed nets destroyed, global and detailed route again"
-        set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
-        global_route -congestion_report_file $build_dir/reports/$stage.congestion.rpt
-        detailed_route -output_drc $build_dir/reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+        puts "stage $stage: DRT-1231 at $pin"
+        exec openroad -no_init -threads $::env(THREADS) -exit flow/lib/reroute.tcl >@ stdout 2>@ stderr
+        exit
     }
 
     set violations 0
