@@ -94,7 +94,12 @@ build/%/$(1).stamp: $(2) $$$$(ABSTRACT_$$$$*) FORCE
 
 build/%/$(1).odb: build/%/$(1).stamp
 	@mkdir -p build/$$*/logs build/$$*/reports
+	@rm -f build/$$*/$(1).reroute
 	LEVEL=$$* STAGE=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/$(3).tcl 2>&1 | tee build/$$*/logs/$(1).log > /dev/null
+	@# an ECO round whose incremental route stopped on DRT-1231 is routed again in a session of its own
+	@if [ -f build/$$*/$(1).reroute ]; then \
+	  LEVEL=$$* STAGE=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/reroute.tcl 2>&1 | tee -a build/$$*/logs/$(1).log > /dev/null; \
+	  rm build/$$*/$(1).reroute; fi
 	@grep -h "^stage " build/$$*/logs/$(1).log || true
 	@# a stage that keeps its input database copies it with the input's date
 	@touch $$@

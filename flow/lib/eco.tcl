@@ -183,16 +183,17 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
 
     # The incremental router can stop on a pin of an untouched net that it finds no access point for
     # (DRT-1231). Every signal wire is then destroyed and the level is routed again from a new global route,
-    # in a session of its own: routed again in this session, after the failed run, the same placement came
-    # out with 367 router violations twice, with and without filled rows.
+    # in a session of its own that make starts on the marker left here: routed again in this session, after
+    # the failed run, the same placement came out with 367 router violations twice, with and without filled
+    # rows, and a session started from here would hold this one's memory as well.
     set failed [catch {tee -variable route_log [list detailed_route -output_drc $build_dir/reports/$stage.drc.rpt \
         -droute_end_iter 64 -verbose 1]} message]
     if {$failed} {
         if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
             error "detailed route: $message"
         }
-        puts "stage $stage: DRT-1231 at $pin"
-        exec openroad -no_init -threads $::env(THREADS) -exit flow/lib/reroute.tcl >@ stdout 2>@ stderr
+        puts "stage $stage: DRT-1231 at $pin, routed again in full"
+        close [open $build_dir/$stage.reroute w]
         exit
     }
 
