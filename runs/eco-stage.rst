@@ -159,3 +159,41 @@ of one leaf at 109.7 ps at TT, which the ECO round does not touch. The 196
 violations of the other trials (119 shorts, 45 end-of-line keep-out, 20 metal
 spacing) lie along the west edge of the partition. Why the same reroute
 converges on one layout and not on the other was not found.
+
+Reroute in a session of its own
+-------------------------------
+
+On the partition of commit 2132a61 (SLVT tree, chains at the west and east
+edges) the round added 29 cells, resized 5 and changed 77 nets, and the
+incremental route stopped on DRT-1231 at ``u_aligner.previous_beat[35]`` SE,
+a pin of an untouched flip-flop with no new cell beside it. Routed again in
+the same session, the level came out with 367 router violations after 64
+iterations, once from the kept guides with empty rows (ch-eco-2) and once from
+a new global route with the rows filled (ch-eco-3), so the round was dropped
+both times. The same placed database (the round's ``7_eco_placed.odb``) routed
+again in a fresh session, with every signal wire destroyed, a new global route
+and the same router settings, came out clean:
+
+.. code-block:: text
+
+   Completing 100% with 13933 violations.
+   Completing 100% with 2632 violations.
+   ...
+   Completing 100% with 0 violations.
+
+The router keeps the state of the failed run, which is the likely cause of
+the 196 and 80 violations of the earlier trials as well. The reroute after
+DRT-1231 is therefore its own step (``flow/lib/reroute.tcl``), which make
+starts on a marker that the ECO session leaves, so that the failed session's
+memory is freed first (commit b316319). The rows are filled before the ECO's
+detailed route, as in the route stage.
+
+Sign-off of that layout (run ch-final-6, ``signoff run`` without ``--record``
+in a scratch build) passed clocks, lvs, equiv, macros and every other check
+that finished, and left slack and electrical open: -6.2 ps setup at SS on 3
+endpoints, -6.8 ps hold at FF on 18 endpoints, and 17 pins at 0.342 ns slew.
+The routed database before the round read -9.8 ps and -7.5 ps. The full
+reroute moved the wires that the round had repaired, so a second round on
+the rerouted wires is needed, and it was not run in this pass. The cell count
+and area of ch-final-6 in the run table include the 128,938 filler cells that
+the round placed before its route.

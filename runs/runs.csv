@@ -58,3 +58,6 @@ ch-place-10,tcx_ch,5_place,11.8,0.0,8.0,not run,not run,6180.5,2e9e90a,2026-12-2
 ch-clock-3,tcx_ch,6_clock,9.7,0.0,6.1,not run,not run,6609.8,2132a61,2026-12-23,48215,63.3,not run
 ch-exp-slvt,tcx_ch,7_route,0.6,0.0,5.0,0,0,6643.2,uncommitted,2026-12-23,48489,63.6,not run
 ch-route-7,tcx_ch,7_route,-25.6,-458.2,-9.0,0,0,6677.7,2132a61,2026-12-23,48791,63.8,not run
+ch-eco-2,tcx_ch,7_eco,-9.8,-23.6,-7.5,0,367,6677.7,6148978,2026-12-23,48791,63.8,not run
+ch-eco-3,tcx_ch,7_eco,-9.8,-23.6,-7.5,0,367,6677.7,b5699af,2026-12-23,48791,63.8,not run
+ch-final-6,tcx_ch,8_final,-10.6,-37.9,-6.8,0,0,10228.5,b316319,2026-12-23,177758,92.9,not run

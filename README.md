@@ -43,14 +43,16 @@ builds without a full sign-off run, and its results are in the second table.
 | ch-route-6, ch-final-4 (uncommitted) | leaves split across macro gaps | extracted flip-flop spread 245 to 343 ps, ECO dropped (80 violations), -11.0 ps (rejected) |
 | top-route-4, top-final-3 (e6965a6) | M7 straps every 5.4 um, staging macros on strap pairs, test_mode repaired at placement, ECO round | ECO routed clean; -231.0 ps SS on partition scan inputs reached over the partitions (runs/scan-ports.rst); `signoff --only ir,electrical`: clock-gate test-mode slew cleared, one repeater at 0.357 ns; IR 0.98% VDD and 0.92% VSS against 1.5% (was 2.04% and 2.02%) |
 | ch-place-10, ch-clock-3, ch-route-7 (2e9e90a, 2132a61) | partition chains end at its west (rx) and east (core) edges; leaves across register files cut (12); SLVT partition tree | placement +11.8 ps; clock stage +9.7 ps, hold +6.1 ps, flip-flops 209.8 to 236.7 ps estimated; routed -25.6 ps SS at global route, extracted flip-flops 228.3 to 293.5 ps (65 ps spread, no gap-leaf tail), about 25 ps late from a root-net detour (runs/clock-skew.rst) |
-| ch-eco-2 (6148978), ch-eco-3 (b5699af) | full reroute after DRT-1231 from a new global route; rows filled before the ECO's detailed route | ch-eco-2 left 367 router violations with empty rows and was dropped; ch-eco-3 was still routing at this status |
+| ch-eco-2 (6148978), ch-eco-3 (b5699af), ch-eco-4 (b316319, scratch) | full reroute after DRT-1231 from a new global route; rows filled; then the reroute in a session of its own | ch-eco-2 and ch-eco-3 left 367 router violations each and were dropped; the same placement rerouted in a fresh session routed clean (runs/eco-stage.rst). `signoff run` without `--record` on that layout (ch-final-6): clocks, lvs, equiv, macros and the rest pass; open: slack -6.2 ps setup SS (3 endpoints), -6.8 ps hold FF (18 endpoints), electrical 17 pins at 0.342 ns, since the full reroute moved the wires that the round had repaired |
 | top scratch build (b5699af flow, partition views of ch-route-7) | top against the new partition pins | placement +5.5 ps, clock stage +11.6 ps, hold +4.8 ps; partition scan inputs +5.1 ps worst (was -520.3 ps), scan outputs +173.2 ps worst (runs/scan-ports.rst); not routed at this status |
 
 Each open item has its row in `signoff/pending`. The partition's scan chains
 now end at the edges that the top reaches from its own logic, which cleared the
 top's scan-port misses at placement and clock stage. The partition's ECO round
-has not yet routed clean on a rebuilt partition, so both levels still stand on
-their last signed-off figures above. `make signoff` builds both levels,
+now routes clean, but a full reroute after DRT-1231 moves the wires that the
+round repaired, so the partition needs a second round on the rerouted wires
+before its slack and slew can pass. Both levels still stand on their last
+signed-off figures above. `make signoff` builds both levels,
 runs sign-off with `--record` on each, the project's checks and the hand-off
 views, and fails unless both levels give SIGNOFF PASS. Its level steps did
 nothing before commit 8e37feb (make applies no pattern rule to a phony
