@@ -3,27 +3,42 @@
 # runs on each level with --record, then the project's own checks and the hand-off views. Every step runs
 # even after one fails, and the target fails at the end unless both levels give SIGNOFF PASS and every
 # check passes.
-SIGNOFF_JOBS ?= 8
+# The partition's sign-off runs beside the top's build, which reads only the partition's views; the top's
+# sign-off follows once the top is built. Thread counts are pinned: 8 for the top's stages and its sign-off,
+# 4 for the partition's sign-off beside them.
+SIGNOFF_JOBS_tcx_ch ?= 4
+SIGNOFF_JOBS_tcx ?= 8
 SIGNOFF_LOGS ?= build/signoff_logs
 PROJECT_CHECKS := scan-shift sim-fourstate sim-latency flat-timing clock-report cell-share check-floorplan ir-sum gds-layers
 
 .PHONY: signoff signoff-tcx_ch signoff-tcx project-checks
-signoff: all
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.pass
 	@failed=""; \
-	for step in signoff-tcx_ch signoff-tcx $(PROJECT_CHECKS) handoff; do \
+	$(MAKE) -k -j2 --no-print-directory $(SIGNOFF_LOGS)/tcx_ch.pass all || true; \
+	if [ -f $(SIGNOFF_LOGS)/tcx_ch.pass ]; then echo "signoff: signoff-tcx_ch passed"; \
+	else echo "signoff: signoff-tcx_ch FAILED"; failed="$$failed signoff-tcx_ch"; fi; \
+	for step in $(SIGNOFF_LOGS)/tcx.pass $(PROJECT_CHECKS) handoff; do \
 	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
 	  else echo "signoff: $$step FAILED"; failed="$$failed $$step"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels signed off and every check passed"
 
-# a level passes only on SIGNOFF PASS; OPEN and PARTIAL leave it unsigned
-# a static pattern, since make looks up no pattern rule for a phony target
-$(addprefix signoff-,$(LEVELS)): signoff-%:
-	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/$*.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
+# a level passes only on SIGNOFF PASS; OPEN and PARTIAL leave it unsigned, and leave no .pass file
+$(SIGNOFF_LOGS)/tcx_ch.pass: build/tcx_ch/8_final.gds $(ABSTRACT)
+$(SIGNOFF_LOGS)/tcx.pass: build/tcx/8_final.gds
+$(SIGNOFF_LOGS)/%.pass:
+	@mkdir -p $(@D)
+	signoff run signoff/$*.toml --record -j $(SIGNOFF_JOBS_$*) 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
 	@tail -n 1 $(SIGNOFF_LOGS)/$*.log | grep -q "^SIGNOFF PASS" || { echo "$*: $$(tail -n 1 $(SIGNOFF_LOGS)/$*.log)"; exit 1; }
+	@touch $@
+
+# one level's sign-off, run again whatever ran before
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@rm -f $(SIGNOFF_LOGS)/$*.pass
+	@$(MAKE) --no-print-directory $(SIGNOFF_LOGS)/$*.pass
 
 project-checks:
 	@failed=""; \

@@ -139,6 +139,38 @@ if {[dict size $crossing]} {
     pass "top supply crosses the partitions on M7 only"
 }
 
+# sign-off's IR solver feeds each partition's current into the middle of each of its M6 rails, so that
+# middle must lie halfway between a VSS and a VDD M7 strap (within 0.1 um), not beside one net's strap
+set strap_tolerance 0.1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hard_blocks} continue
+    set part [$inst getBBox]
+    set middle [expr {([$part xMin] + [$part xMax]) / 2.0 / $units}]
+    set nearest {}
+    foreach name {VDD VSS} {
+        set best ""
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                if {[$box yMax] < [$part yMin] || [$box yMin] > [$part yMax]} continue
+                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $units - $middle)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                }
+            }
+        }
+        dict set nearest $name $best
+    }
+    if {[dict get $nearest VDD] eq "" || [dict get $nearest VSS] eq ""} {
+        fail "[$inst getName]: no M7 strap of both supplies crosses it"
+    } elseif {abs([dict get $nearest VDD] - [dict get $nearest VSS]) > 2 * $strap_tolerance} {
+        fail [format "[$inst getName]: middle %.3f um from the nearest VDD M7 strap and %.3f um from the nearest VSS one" \
+            [dict get $nearest VDD] [dict get $nearest VSS]]
+    } else {
+        pass [format "[$inst getName]: middle %.3f um from VDD and %.3f um from VSS M7 straps" [dict get $nearest VDD] [dict get $nearest VSS]]
+    }
+}
+
 # macros and their halos
 set macros {}
 foreach inst [$block getInsts] {

@@ -17,6 +17,8 @@ set register_file_reach 40
 set register_file_buffer BUFx8_ASAP7_75t_L
 set register_file_buffer_delay 65
 set hold_margin 10
+# the output region's tree root is split in this many roots
+set output_root_count 3
 
 # trunk
 set trunk_root_buffer BUFx24_ASAP7_75t_L
@@ -155,6 +157,168 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $region_nets {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+
+# output region: branch buffers back among their loads
+# The output region's flip-flops lie in the gaps between the staging macros' rows and east of them. The tree
+# builder put branch points of its tree on the macros and moved those buffers off them as far as the spine,
+# so branches ran 60 um west and 100 um back east: the region's flip-flops spread from 360 to 462 ps at the
+# tree stage and from 310 to 432 ps extracted, and its output registers missed the 50 ps port-register
+# spread by 22 ps (run top-final-4). Each buffer of the region's tree, deepest first, is moved to the middle
+# of its loads, or onto its nearest load where that middle lies on a macro; legalisation follows.
+proc macro_at {x y} {
+    foreach box $::macro_keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+proc centre_tree_buffers {net} {
+    set levels {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set level {}
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+                    lappend level $inst
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        if {[llength $level] > 0} {
+            lappend levels $level
+        }
+        set nets $next
+    }
+    set moved 0
+    foreach level [lreverse $levels] {
+        foreach inst $level {
+            # dummy loads of the tree builder drive nothing
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL"} continue
+            set loads [net_loads $net]
+            if {[llength $loads] == 0} continue
+            set points [lmap iterm $loads {pin_center $iterm}]
+            set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+            if {[macro_at $x $y]} {
+                lassign [lindex [lsort -real -index 2 [lmap point $points {
+                    list {*}$point [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+                }]] 0] x y
+            }
+            lassign [pin_center [$inst findITerm A]] old_x old_y
+            if {hypot($x - $old_x, $y - $old_y) > 10.0} {
+                incr moved
+            }
+            set box [$inst getBBox]
+            $inst setLocation [expr {int(round($x * $::units - [$box getDX] / 2.0))}] [expr {int(round($y * $::units - [$box getDY] / 2.0))}]
+        }
+    }
+    return $moved
+}
+set macro_keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_keepouts [list [expr {double([$box xMin]) / $units - $macro_halo}] [expr {double([$box yMin]) / $units - $macro_halo}] \
+            [expr {double([$box xMax]) / $units + $macro_halo}] [expr {double([$box yMax]) / $units + $macro_halo}]]
+    }
+}
+set output_clock_net [[[$output_gate getInst] findITerm GCLK] getNet]
+puts "clock tree: [centre_tree_buffers $output_clock_net] output region buffers moved over 10 um to the middle of their loads"
+
+# The tree's root net then fans out to its branch buffers across the whole region, and its far branches
+# came 70 ps after its near ones at the tree stage. The root is split into compact groups of branches, each
+# root at the middle of its group, and the branches are padded to the latest one once the tree is measured.
+proc kmeans_groups {points count} {
+    # points: list of {x y item}; deterministic start from points spread along y, then x
+    set sorted [lsort -real -index 1 [lsort -real -index 0 $points]]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+        set point [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]]
+        lappend centres [lrange $point 0 1]
+    }
+    for {set round 0} {$round < 25} {incr round} {
+        set groups [lrepeat $count {}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance ""
+            for {set k 0} {$k < $count} {incr k} {
+                lassign [lindex $centres $k] cx cy
+                set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $k
+                    set best_distance $distance
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $point]]
+        }
+        set moved 0
+        for {set k 0} {$k < $count} {incr k} {
+            set members [lindex $groups $k]
+            if {[llength $members] == 0} continue
+            set sx 0.0
+            set sy 0.0
+            foreach point $members {
+                set sx [expr {$sx + [lindex $point 0]}]
+                set sy [expr {$sy + [lindex $point 1]}]
+            }
+            set centre [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+            if {$centre ne [lindex $centres $k]} {
+                set moved 1
+            }
+            lset centres $k $centre
+        }
+        if {!$moved} break
+    }
+    return $groups
+}
+
+set output_roots [net_loads $output_clock_net]
+if {[llength $output_roots] != 1} {
+    error "clock tree: the output gate drives [llength $output_roots] loads, expected the tree's root alone"
+}
+set output_root [[lindex $output_roots 0] getInst]
+set branch_points {}
+foreach iterm [net_loads [[$output_root findITerm Y] getNet]] {
+    lassign [pin_center $iterm] x y
+    lappend branch_points [list $x $y $iterm]
+}
+set root_index 0
+foreach members [kmeans_groups $branch_points $output_root_count] {
+    if {[llength $members] == 0} continue
+    if {$root_index == 0} {
+        set root $output_root
+    } else {
+        set root [odb::dbInst_create $block [$output_root getMaster] output_root$root_index]
+        [$root findITerm A] connect $output_clock_net
+        set root_net [odb::dbNet_create $block output_root${root_index}_net]
+        $root_net setSigType CLOCK
+        [$root findITerm Y] connect $root_net
+        move_loads [lmap point $members {lindex $point 2}] $root_net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
+    if {[macro_at $x $y]} {
+        lassign [lindex [lsort -real -index 3 [lmap point $members {
+            list {*}$point [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+        }]] 0] x y
+    }
+    set box [$root getBBox]
+    $root setLocation [expr {int(round($x * $units - [$box getDX] / 2.0))}] [expr {int(round($y * $units - [$box getDY] / 2.0))}]
+    $root setPlacementStatus PLACED
+    puts [format "clock tree: output root %d at (%.1f, %.1f) drives %d branches" $root_index $x $y [llength $members]]
+    incr root_index
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # long ungated leaves
@@ -193,6 +357,27 @@ foreach channel {0 1 2 3} {
     pad_loads $loads $loads [expr {$trunk_t0 + $trunk_t1 + $trunk_t2}] $clock_pad_buffer trunk_tap${channel}_pad
 }
 pad_loads [list $output_gate] [list $output_gate] [expr {$trunk_t0 + $trunk_t3}] $clock_pad_buffer trunk_east_pad
+
+# output branches
+# each branch below the output roots is padded until its flip-flops' mean comes within a pad of the latest
+set output_branches {}
+foreach root [net_loads $output_clock_net] {
+    foreach iterm [net_loads [[[$root getInst] findITerm Y] getNet]] {
+        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            lappend output_branches [$iterm getInst]
+        }
+    }
+}
+set latest_branch 0.0
+foreach branch $output_branches {
+    set latest_branch [expr {max($latest_branch, [mean_arrival [sinks_below [[$branch findITerm Y] getNet]]])}]
+}
+set padded 0
+foreach branch $output_branches {
+    incr padded [pad_loads [list [$branch findITerm A]] [sinks_below [[$branch findITerm Y] getNet]] $latest_branch \
+        $clock_pad_buffer [$branch getName]_pad]
+}
+puts [format "clock tree: %d output branches padded by %d buffers towards %.1f ps" [llength $output_branches] $padded $latest_branch]
 
 # regions
 # each region is delayed below its gate until its flip-flops sit where the partitions' do, the band taps'

@@ -30,8 +30,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 # partitions
-# a column on the west edge, ch0 north, with a strip for the rx port buffers between die and partitions
+# a column on the west edge, ch0 north, with a strip for the rx port buffers between die and partitions.
+# Sign-off's IR solver feeds each partition's current into the middle of each of its M6 supply rails, so
+# the drop it reads there grows with the M6 run from that point to the nearest M7 strap of the same net.
+# With the partitions' middle 0.9 um from a VDD strap and 0.14 um from a VSS strap, it read 1.82% on VDD
+# and 0.4% on VSS at that point (run top-final-4). The strip is widened until the partitions' middle lies
+# halfway between a VSS strap and the VDD strap east of it (grid stage: VSS first, 0.768 um apart).
+set strap_middle [expr {$margin + $top_strap_offset + $top_strap_pair / 2}]
 set partition_x [expr {$margin + $buffer_strip}]
+set partition_x [expr {$partition_x + fmod($strap_middle - $partition_x - $partition_width / 2 + 100 * $top_strap_pitch, $top_strap_pitch)}]
 set column_top [expr {$margin + ($core_height + $column) / 2}]
 foreach channel {0 1 2 3} {
     set y [expr {$column_top - ($channel + 1) * $partition_height - $channel * $partition_channel}]

@@ -21,6 +21,9 @@ set strap_pitch 5.4
 # M7 straps every 5.4 um: at 10.8 um, M6 carried about 0.85 of the 2.04% drop in sign-off, between the M7
 # straps and the partitions' M6 supply pins and the register files' straps (ideal-M6 analysis of that run)
 set top_strap_pitch 5.4
+# the grid stage's M7 straps: the first VSS strap's centre past the core edge, and VSS to VDD centre
+set top_strap_offset 1.0
+set top_strap_pair 0.768
 
 # placement
 set place_density 0.62
