@@ -90,3 +90,43 @@ estimate of the routed top peaks at 178% at (310.4, 121.7) um, among the
 staging macros), but the partition scan wires
 that now cross the partitions on M7 miss setup (run record of the scan
 ports).
+
+The partitions' feed point (top-final-4)
+----------------------------------------
+
+The top of commit 946a9de, built against the signed-off partition (run
+top-final-4), read 1.82% on VDD against the locked 1.5%:
+
+.. code-block:: text
+
+   ir  drop/VDD  1.8231 % (at most 1.5), 12.8 mV at u_ch3 (131.541, 28.041)
+
+VSS passed (worst 6.4 mV at the staging macros). All four partitions read
+the same voltage at the same point of their outline. Sign-off's current file
+(its ``ir/VDD.current.csv``) shows where the partitions' current enters: each
+partition's 96 mA is fed into one node on each of its M6 supply rails, at the
+middle of the rail (x = 131.541 um), 8.6 mA a rail on VDD and 9.9 mA on VSS:
+
+.. code-block:: text
+
+   M6,131.5410,28.0410,M6,132.4480,28.0410,8.625e-03      (VDD: 0.907 um of M6 to the M7 strap)
+   M6,131.5410,27.6570,M7,131.6800,27.6310,9.895e-03      (VSS: straight up a via)
+
+At that point the nearest VSS M7 strap was 0.14 um away, the nearest VDD one
+0.91 um, and 0.91 um of 0.288 um M6 (about 1.2 ohm) carried the rail's
+current: about 10 mV of the 12.8 mV. The point moves with the partitions'
+place against the M7 pattern, which is why top-final-3 read 0.98% with a
+partition of another build.
+
+Fix: the top's floorplan widens the strip west of the partitions until their
+middle lies halfway between a VSS strap and the VDD strap east of it
+(``flow/tcx/floorplan.tcl``; the partitions moved 0.528 um east, the staging
+macros did not move), and ``make check-floorplan`` fails when a partition's
+middle lies more than 0.1 um off that point (it fails on the top-final-4
+grid: 0.907 um from VDD, 0.139 um from VSS; it passes the new grid: 0.379 and
+0.389 um).
+
+Sign-off's own VDD solver script, rerun on the new top's placed database
+(commit 218c8f8, scratch build, same instance powers and sources), read
+1.07% (7.5 mV) at the partitions' feed point; the sign-off run of the rebuilt
+top is in the run table.
