@@ -775,6 +775,17 @@ which asserts asynchronously, so no transfer is offered or accepted at an edge
 where the register block is already in reset. After the change the partition's
 gate-level runs pass on both netlists, and the bench passes at the top.
 
+A second change of the same class followed in the output stage, after release
+1.0. Gate-level simulation of the released top's final netlist (run
+top-final-5) failed every test from one of its three random starts with
+``rec_valid`` high at the second edge of the core reset. The output register
+takes the synchronous reset only at an edge of the gated output clock, whose
+enable is itself registered, so from a random start it can hold its start
+value for two edges of the reset. The ``rec_valid`` output is now gated by the
+core reset synchronizer's output, which asserts asynchronously; the register
+and the logic behind it are unchanged. Release 1.0 was built before this
+change and does not hold it.
+
 The top's die is 474.66 um by 237.33 um, 112,651 um², the outline that 53%
 starting utilization gives with the partitions counted as macros (run
 top-place-9). The locked limits of both levels hold it as a goal on

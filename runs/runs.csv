@@ -74,3 +74,18 @@ top-route-5,tcx,7_route,6.2,0.0,5.0,0,0,4248.4,946a9de,2026-12-24,31519,54.2,not
 top-eco-1,tcx,7_eco,-15.4,-38.1,-26.8,0,0,45924.6,946a9de,2026-12-24,1467161,91.7,not run
 top-eco2-1,tcx,7_eco2,6.2,0.0,-0.9,0,0,45924.6,946a9de,2026-12-24,1466888,91.7,not run
 top-final-4,tcx,8_final,6.2,0.0,-0.9,0,0,45924.6,946a9de,2026-12-24,1466888,91.7,not run
+top-clock-6a,tcx,6_clock,not recorded,not recorded,not recorded,not run,not run,not recorded,uncommitted,2026-12-24,not recorded,not recorded,not run
+top-clock-6b,tcx,6_clock,-6.5,-7.5,-0.5,not run,not run,4409.5,uncommitted,2026-12-24,33969,54.3,not run
+top-clock-6c,tcx,6_clock,12.1,0.0,5.8,not run,not run,4166.4,uncommitted,2026-12-24,30452,54.1,not run
+ch-place-11,tcx_ch,5_place,11.8,0.0,8.0,not run,not run,6180.5,218c8f8,2026-12-24,44655,59.8,not run
+ch-clock-5,tcx_ch,6_clock,8.0,0.0,6.1,not run,not run,6610.7,218c8f8,2026-12-24,48216,63.3,not run
+ch-route-9,tcx_ch,7_route,3.1,0.0,5.1,0,0,6640.9,218c8f8,2026-12-24,48469,63.5,not run
+ch-eco-6,tcx_ch,7_eco,5.8,0.0,4.6,0,0,10228.5,218c8f8,2026-12-24,178682,92.9,not run
+ch-eco2-2,tcx_ch,7_eco2,5.8,0.0,4.6,0,0,10228.5,218c8f8,2026-12-24,178682,92.9,not run
+ch-final-8,tcx_ch,8_final,5.8,0.0,4.6,0,0,10228.5,218c8f8,2026-12-24,178682,92.9,not run
+top-place-12,tcx,5_place,9.6,0.0,12.1,not run,not run,3936.2,218c8f8,2026-12-24,28875,53.9,not run
+top-clock-6,tcx,6_clock,9.9,0.0,4.9,not run,not run,4186.6,218c8f8,2026-12-24,30713,54.1,not run
+top-route-6,tcx,7_route,6.7,0.0,5.6,0,0,4188.7,218c8f8,2026-12-24,30735,54.1,not run
+top-eco-2,tcx,7_eco,1.6,0.0,-4.8,0,0,45924.6,218c8f8,2026-12-24,1468255,91.7,not run
+top-eco2-2,tcx,7_eco2,6.8,0.0,5.0,0,0,45924.6,218c8f8,2026-12-24,1468236,91.7,not run
+top-final-5,tcx,8_final,6.8,0.0,5.0,0,0,45924.6,218c8f8,2026-12-24,1468236,91.7,not run

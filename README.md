@@ -15,78 +15,92 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 has not been made, and the block is not signed off.
+**Release 1.0: commit a41248d. The partition `tcx_ch` is signed off; the top
+`tcx`, and so the block, is not.** Release 1.0 is the layout of that commit's
+`make signoff` and its hand-off views, made from the best routed database of
+each level.
 
-- The partition `tcx_ch` gives SIGNOFF PASS in run ch-final-7: `signoff run
-  signoff/tcx_ch.toml` (without `--record`) on the partition built by make at
-  commit 946a9de. Its stages up to placement were taken from a build of a
-  clean clone of commit 944157c, whose inputs for those stages are the same
-  by content; the clock tree, routes, ECO rounds, final views and GDS were
-  built in the checkout of 946a9de.
-- The top `tcx` has not been judged by sign-off on a layout built against
-  that partition. Its last full sign-off is that of the closure pass
-  (layouts of commit 9fa7431), which left it OPEN. A top built against the
-  ch-final-7 views (commit 946a9de) routed clean at +6.2 ps setup and +5.0 ps
-  hold by the global-route estimate (run top-route-5), read -56.9 ps setup
-  at SS once extracted, and after its first ECO round and the full reroute
-  that DRT-1231 forced read -15.4 ps setup at SS and -26.8 ps hold at FF (run
-  top-eco-1). Its second ECO round brought it to +6.2 ps setup at SS and
-  -0.9 ps hold at FF in the stage's own timing, with no router violation
-  (run top-eco2-1, runs/eco-stage.rst). Its sign-off run (top-final-4,
-  without `--record`) gave SIGNOFF FAIL with 24 checks passed; the table
-  gives what failed.
-- No `make signoff` from a clean clone has completed. The partition takes
-  about two hours and twenty minutes to build at the pinned 8 threads and
-  its sign-off about half an hour; the top takes longer.
+- `make signoff THREADS=8` ran once in a clean clone with an empty build
+  folder, started at commit 7b51521 (partition stages) and fast-forwarded to
+  218c8f8 before its top stages; the partition's inputs are the same by
+  content at both commits, and no partition stage ran twice. It built both
+  levels to GDS with their ECO rounds, ran `signoff run --record` on both,
+  every project check and the hand-off views. Commit a41248d changes only
+  `signoff/pending`, run records and `runs/signoff.csv` (the `--record`
+  figures of that run), and `signoff run --release` ran on it at both levels
+  in the same clone.
+- `tcx_ch`: **SIGNOFF PASS** with `--record` (run ch-final-8, 28 passed) and
+  with `--release` (29 passed).
+- `tcx`: **SIGNOFF FAIL** with `--release` (29 passed, failed: gatesim). The
+  one open check is gate-level simulation of the final netlist: from one of
+  its three random starts, `rec_valid` is high at the second edge of the core
+  reset (all 12 tests on that start). Its `--record` run (top-final-5) failed
+  the same check and four pending rows that no longer had anything under
+  them (hold, IR, port-register spread, levels), since removed. The cause is
+  in the RTL (the output register takes its reset only at an edge of the
+  gated output clock, whose enable is registered); the fix, gating
+  `rec_valid` with the core reset synchronizer's output as was done for the
+  AXI handshake outputs, was committed after the release and is not in it.
+- Project checks of the release run: scan shift (12 and 56 chains), four-state
+  and latency simulations, SLVT share, floorplan checks, IR sum and GDS layer
+  counts pass; `make flat-timing` fails on one scan-shift hold hop at FF
+  (-1.0 ps) and `make clock-report` on region R inside the partitions, trunk
+  T0 and the axi_clk offset (table).
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | ch-final-7 (946a9de) |
-| `tcx_ch` IR drop | at most 1.5% | 1.14% VDD, 1.09% VSS | ch-final-7 (946a9de) |
-| `tcx_ch` setup, SS / hold, FF | 0 ps | +0.9 ps / +4.6 ps | ch-final-7 (946a9de) |
-| `tcx_ch` slew, capacitance, fanout | limits of the specification | met | ch-final-7 (946a9de) |
-| `tcx_ch` scan shift | every chain | 12 of 12 (483 to 663 flip-flops) | `make scan-shift-tcx_ch` on ch-final-7 |
-| `tcx_ch` SLVT share | at most 32% | 7.13% | `make cell-share-tcx_ch` on ch-final-7 |
-| `tcx_ch` `core_clk` spread, extracted | 80 ps | 62.7 ps (213.1 to 275.8 ps from the pin) | ch-route-8 (946a9de), a probe of the routed database, not `make clock-report` |
-| Region segment R in the partition | 220 +/- 25 ps from the pin | missed: 3,266 of 5,303 flip-flops inside, the latest at 275.8 ps | ch-route-8 (946a9de), the same probe |
-| `tcx` sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed; failed: ir, slack, clocks, electrical, levels, record (electrical and part of slack only on pending rows that no longer had anything under them, since removed; record because the run was not recorded): setup, output budgets and slew pass, hold -0.9 ps at FF on 2 endpoints, IR 1.82% VDD against 1.5%, port-register clock spread 72 ps against 50 ps on the output registers; lvs, drc, gatesim, equiv, macros, grid, power, mutants pass | top-final-4 (946a9de), `signoff run` without `--record` |
-| Trunk T0 to T3 | 90, 45, 35, 80 ps +/- 10 | 92.4, 45.5 to 51.7, 32.8 to 35.7, 71.8: met | `make clock-report`, closure pass (9fa7431) |
-| `core_clk` insertion | at most 595 ps | 482.1 ps | `make clock-report`, closure pass (9fa7431) |
-| `core_clk` skew | 80 ps a level, 100 ps block-wide | 83.8 partition, 84.3 top, 110.7 block-wide: missed | `make clock-report`, closure pass (9fa7431) |
-| Flat timing, function SS | 0 ps | -37.0 ps setup; scan mode not completed | closure pass (9fa7431) |
-| IR drop, both levels | at most 3% | 3.17% VDD, 3.10% VSS: missed | `make ir-sum`, closure pass (9fa7431) |
-| Bench, coverage, mutants | pass | pass at the partition (ch-final-7); top: closure pass | ch-final-7, closure pass |
+| `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`), 29 passed (`--release`) | ch-final-8 (218c8f8; `--release` on a41248d) |
+| `tcx` sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, failed gatesim (`rec_valid` from one random start) | top-final-5 (218c8f8; `--release` on a41248d) |
+| Setup SS / hold FF, `tcx_ch` | 0 ps | +0.9 ps / +4.6 ps | ch-final-8 |
+| Setup SS / hold FF, `tcx` | 0 ps | +6.8 ps / +4.9 ps | top-final-5 |
+| IR drop, `tcx_ch` / `tcx` | at most 1.5% | 1.14% / 1.09% (worst rail) | ch-final-8, top-final-5 |
+| IR drop, both levels | at most 3% | 2.21% VDD, 2.18% VSS | `make ir-sum`, release run |
+| Port-register clock spread, `tcx` | 50 ps | 42.2 ps | top-final-5 |
+| Power, workload | | 67.3 mW a partition, 439.1 mW block (register files from Liberty and 4 mW each: an estimate) | ch-final-8, top-final-5 |
+| `core_clk` skew | 80 ps a level, 100 ps block-wide | 67.4 ps each partition, 70.6 ps top, 93.6 ps block-wide: met | `make clock-report`, release run |
+| `core_clk` insertion | at most 595 ps | 436.8 ps | `make clock-report`, release run |
+| Trunk T0 / T1 / T2 / T3 | 90, 45, 35, 80 ps +/- 10 | 105.5 (missed) / 43.8 to 44.9 / 28.6 to 35.6 / 71.9 | `make clock-report`, release run |
+| Region segment R, flip-flops | 390 +/- 25 ps | output and staging regions met; 327 to 439 of 5,295 flip-flops of each partition late (up to 436.8 ps), 48 of 103 ungated top flip-flops outside: missed | `make clock-report`, release run |
+| Region segment R, register files | 365 +/- 25 ps | 1 to 7 of each staging region's 8 clock pins outside: missed | `make clock-report`, release run |
+| axi_clk against the output region | 0 +/- 25 ps | -35.3 ps: missed | `make clock-report`, release run |
+| Flat timing, both modes, SS and FF | 0 ps | met except -1.0 ps hold at FF in scan shift on one hop, scan_in[47] into u_ch3 | `make flat-timing`, release run |
+| Scan shift | every chain | 12 of 12 partition chains, 56 of 56 top chains | `make scan-shift`, release run |
+| SLVT share | at most 32% | 7.13% partition, 0.44% top | `make cell-share`, release run |
+| Bench, coverage, mutants | pass | pass at both levels (top: 100% lines, 99.26% branches, mutants 86.7%, control 100%) | ch-final-8, top-final-5 |
+| LVS, DRC, equivalence, crossings | pass | pass at both levels | ch-final-8, top-final-5 |
 
-Each open item has its row in `signoff/pending`. Figures of the closure pass
-stand for the top until a top built against the ch-final-7 partition is
-judged. The run table `runs/runs.csv` holds every run, and the records in
-`runs/` give the causes, fixes and figures before and after: `runs/eco-stage.rst`
-(the ECO stage, now in two rounds), `runs/clock-skew.rst` (the partition's
-tree, its register-file taps and region R) and `runs/scan-ports.rst` (chain
-ends at the ports) and `runs/partition-signoff.rst` (the lines of run
-ch-final-7).
+Each open item has its row in `signoff/pending`. Timing of the top rests on
+the partition abstract and the register files' typical-only model, so its
+figures, and every path through a register file, are estimates; flat timing
+runs on both netlists. The run table `runs/runs.csv` holds every run, and the
+records in `runs/` give causes, fixes and figures before and after:
+`runs/top-output-clock.rst` (the output region's tree and the port-register
+spread), `runs/top-ir.rst` (the partitions' feed point in the IR solver),
+`runs/eco-stage.rst`, `runs/clock-skew.rst`, `runs/scan-ports.rst`,
+`runs/partition-signoff.rst`, and the excerpts `runs/tcx_clock_SS.rpt`
+(trunk report) and `runs/tcx_flat_timing.rpt` of the release run.
 
-What changed the partition's result in this work: the register-file clock
-buffers had all tapped one tree net, whose buffer then took 80 ps against
-about 42 ps for its siblings. Spread over nets of their own (commit 946a9de),
-the routed partition moved from -25.6 ps to +3.1 ps setup at global route,
-its ECO round routed clean without DRT-1231, and the flip-flops' extracted
-mean came down 17 ps. The ECO stage's second round (commit 944157c) found
-nothing left to repair on that layout.
+What changed the top's result in the release: the output region's clock tree
+had put branch buffers beside the staging macros' halo, 60 to 100 um from
+their leaves; each tree buffer now stands at the middle of its loads, the
+region's root is split in three and its branches are padded to the latest
+(port-register spread 71.5 ps to 42.2 ps, top skew within 70.6 ps). The
+partitions now stand halfway between a VSS and a VDD M7 strap, the point
+where sign-off's solver feeds their current (top IR 1.82% to 1.09%).
 
-`make signoff` builds both levels, runs sign-off with `--record` on each,
-the project's checks and the hand-off views, and fails unless both levels
-give SIGNOFF PASS.
+`make signoff` builds both levels, runs the partition's sign-off beside the
+top's build and the top's after it, both with `--record`, then the project's
+checks and the hand-off views (`build/handoff`, with a manifest of commit,
+sizes and SHA-256), and fails unless both levels give SIGNOFF PASS. A full run
+takes about three hours at the pinned thread counts.
 
-![Routed partition, ch-final-7](runs/tcx_ch_final.png)
+![Routed partition, ch-final-7 (the same layout as ch-final-8)](runs/tcx_ch_final.png)
 
-The routed top below is run top-final-4 (commit 946a9de), not yet judged
-by sign-off. Its congestion map (from the router's final grid) puts 6,930 of
-174,424 bins outside the macros over 100%, peaking at 183% in the arbiter
-region east of the staging macros, where the worst setup paths of the top
-also lie.
+The routed top of the release (top-final-5). Its congestion map from the
+router's final grid puts 6,188 of 174,066 bins outside the macros over 100%,
+peaking at 187% at (332.0, 93.2) um in the arbiter region.
 
-![Routed top level](runs/tcx_final.png)
+![Routed top level, top-final-5](runs/tcx_final.png)
 
 ## Tools
 
