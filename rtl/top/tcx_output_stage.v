@@ -6,9 +6,15 @@ module tcx_output_stage (
     input  wire         word_loading,
     output reg          arbiter_ready,
     output reg  [511:0] rec_data,
-    output reg          rec_valid,
+    output wire         rec_valid,
     input  wire         rec_ready
 );
+
+    // rec_valid drops as soon as the core reset synchronizer asserts, which is asynchronous. Its register
+    // takes the synchronous reset only at an edge of the gated output clock, whose enable is registered,
+    // so from a random start it could offer a record for two edges of the reset.
+    reg          rec_valid_q;
+    assign rec_valid = rec_valid_q & !reset;
 
     reg  [511:0] skid_entry0;
     reg  [511:0] skid_entry1;
@@ -18,12 +24,12 @@ module tcx_output_stage (
 
     // rec_ready from the pin drives only the load enable and the skid counters
     wire         skid_occupied = (skid_count != 2'd0);
-    wire         load = !rec_valid | rec_ready;
+    wire         load = !rec_valid_q | rec_ready;
     wire [511:0] skid_word = skid_head ? skid_entry1 : skid_entry0;
     wire [511:0] next_word = skid_occupied ? skid_word : word;
     wire         push = word_valid & (skid_occupied | !load);
     wire         pop = load & skid_occupied;
-    wire         delivered = rec_valid & rec_ready;
+    wire         delivered = rec_valid_q & rec_ready;
 
     // output register
     always @(posedge clk) begin
@@ -34,9 +40,9 @@ module tcx_output_stage (
 
     always @(posedge clk) begin
         if (reset) begin
-            rec_valid <= 1'b0;
+            rec_valid_q <= 1'b0;
         end else if (load) begin
-            rec_valid <= skid_occupied | word_valid;
+            rec_valid_q <= skid_occupied | word_valid;
         end
     end
 
@@ -73,7 +79,7 @@ module tcx_output_stage (
 
     // registered ready to the arbiter
     // a word is loaded only when it will find room even if the controller stalls
-    wire [2:0] held_next = {2'd0, rec_valid} + {1'd0, skid_count} + {2'd0, word_valid} - {2'd0, delivered};
+    wire [2:0] held_next = {2'd0, rec_valid_q} + {1'd0, skid_count} + {2'd0, word_valid} - {2'd0, delivered};
     wire [2:0] committed_next = held_next + {2'd0, word_loading};
 
     always @(posedge clk) begin
