@@ -9,11 +9,12 @@ core and register clocks and resets, the register port and the time base enter
 on the north edge. What is seen at the ports is specified in the Interface
 specification, and the floorplan and clocking in the Design plan.
 
-The partition ``tcx_ch`` is signed off: run ch-final-7 (``signoff run`` on the
-layout of commit 946a9de) gives SIGNOFF PASS. The top ``tcx`` is not signed
-off, and its figures here are those of the closure pass (run top-final-2,
-layouts of commit 9fa7431) unless another run is named. What is not yet met
-is listed under Open items.
+This note describes release 1.0 (commit a41248d), whose layouts and views
+come from one ``make signoff`` in a clean clone (runs ch-final-8 and
+top-final-5, layouts of commit 218c8f8). The partition ``tcx_ch`` is signed
+off (SIGNOFF PASS). The top ``tcx`` is not: it fails gate-level simulation
+from one random start. Figures are those of the release run unless another
+run is named. What is not yet met is listed under Open items.
 
 Outline and floorplan
 ---------------------
@@ -51,8 +52,10 @@ The die area goals are part of the locked sign-off limits of each level.
 
 The four partitions form a column at the west edge in orientation R0,
 ``u_ch0`` at the north and ``u_ch3`` at the south, 8.1 um apart and centred
-on the core height. A 4.32 um strip between the die edge and the column holds
-the port buffers of the capture inputs. The ``core_clk`` trunk spine runs
+on the core height. A strip of at least 4.32 um (4.85 um as built) between the
+die edge and the column holds the port buffers of the capture inputs; its
+width sets each partition's middle halfway between a ``VSS`` and a ``VDD`` M7
+strap of the top (see Supplies and IR drop). The ``core_clk`` trunk spine runs
 north to south in a 10.8 um strip east of the column. East of the spine, the
 four staging register files of each channel stand in a row in that channel's
 band with their pins facing west. The arbiter, the counters and the output
@@ -207,7 +210,7 @@ trunk and gating). A segment T0 to T3 meets its plan when it lies within
 flip-flop lands at 390 ps and every register-file clock pin at 365 ps, each
 within 25 ps of the ``core_clk`` pin. The measured figures are at SS with 5%
 OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
-(``make clock-report``).
+(``make clock-report`` in the release run, layouts of commit 218c8f8).
 
 .. list-table::
    :header-rows: 1
@@ -222,32 +225,34 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - ``core_clk`` pin
      - root buffer and spine centre
      - 90
-     - 92.4
-     - met
+     - 105.5
+     - missed
    * - T1
      - spine centre
      - upper and lower branch points
      - 45
-     - 45.5 to 51.7
+     - 43.8 to 44.9
      - met
    * - T2
      - branch point
      - band tap n (partition ``core_clk`` pin and staging gate)
      - 35
-     - 32.8 to 35.7
+     - 28.6 to 35.6
      - met
    * - T3
      - spine centre
      - output region gate
      - 80
-     - 71.8
+     - 71.9
      - met
    * - R
      - region gate
-     - flip-flops and register-file clock pins
+     - flip-flops (390 ps from the pin) and register-file clock pins (365 ps)
      - 220
-     - 392 to 482 from the pin on the partition flip-flops
-     - missed on most partition flip-flops and in the staging regions
+     - partition flip-flops 368.0 to 436.8 from the pin; output and staging
+       flip-flops 370.9 to 412.4; staging register files 343.2 to 408.3
+     - missed in the partitions, among the ungated top flip-flops and on some
+       staging register files; met in the output and staging regions
 
 .. list-table::
    :header-rows: 1
@@ -258,31 +263,38 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - Result
    * - ``core_clk`` insertion, every sink
      - at most 595 ps
-     - 482.1 ps
+     - 436.8 ps
      - met
    * - ``core_clk`` skew within a partition
      - at most 80 ps
-     - 83.8 ps
-     - missed
+     - 67.4 ps
+     - met
    * - ``core_clk`` skew within the top
      - at most 80 ps
-     - 84.3 ps
-     - missed
+     - 70.6 ps
+     - met
    * - ``core_clk`` skew block-wide
      - at most 100 ps
-     - 110.7 ps
-     - missed
+     - 93.6 ps
+     - met
    * - register files ahead of the flip-flops, mean
      - 25 ps, within 25 ps
-     - 8.2 ps behind
-     - missed
+     - 18.1 ps
+     - met
    * - ``core_clk`` flip-flops behind a regional gate
      - at least 90%
-     - 99.60% (first full pass, layouts of commit 772f048)
+     - 99.60%
      - met
+   * - ``rx_clk<n>`` insertion and skew
+     - at most 350 ps and 80 ps
+     - 163.8 to 164.1 ps and 17.2 ps
+     - met
+   * - ``axi_clk`` against the output region's ``core_clk`` mean
+     - 0 ps, within 25 ps
+     - -35.3 ps
+     - missed
 
-Sign-off's own clock check measures skew differently and reads 77.2 ps and
-78.3 ps at the two levels. For the chip's clock plan, the block's
+For the chip's clock plan, the block's
 ``core_clk`` pin is one sink with the insertion given here, and ``axi_clk``
 is balanced inside the block to the output region's ``core_clk`` sinks.
 
@@ -426,7 +438,7 @@ the east output register with that TLP's record, and fails above 18. The
 testbench's latency run counts from the rx pin edge that samples the
 completing beat and allows 6 cycles more for the crossing. It measured at most
 20 cycles from the pin with staging empty in sign-off's bench run of the
-closure pass (RTL of commit 1399d25).
+release (top-final-5), as in the closure pass.
 
 Supplies and IR drop
 --------------------
@@ -447,31 +459,29 @@ The block has one supply, ``VDD``, and one ground, ``VSS``.
        (0.288 um) every 5.4 um, register files joined to M5 from their M4
        supply pins
      - 1.5%
-     - 1.14% on ``VDD`` and 1.09% on ``VSS`` (ch-final-7)
+     - 1.14% on ``VDD`` and 1.09% on ``VSS`` (ch-final-8; ch-final-7 is the same layout)
    * - ``tcx``
      - M7 straps
      - the same M1, M2, M5 and M6 grid over the top's own logic, and M7 straps
        (0.544 um) every 5.4 um joined to the top's M6 straps and to the
        partitions' M6 supply pins
      - 1.5%
-     - 2.04% on ``VDD`` and 2.02% on ``VSS`` (top-final-2, with M7 straps
-       every 10.8 um)
+     - 1.07% on ``VDD`` and 1.09% on ``VSS`` (top-final-5, release 1.0)
 
 The drops of the two levels add, so the block's 3% per rail is split into
 1.5% for the partition and 1.5% for the top. Each level counts 4 mW for each
-register file, 32 in all. On the closure pass the sum (``make ir-sum``) is
-3.17% on ``VDD`` and 3.10% on ``VSS``. The drop in the chip's own grid down to
-the block's M7 pins is outside this budget.
+register file, 32 in all. In the release run the sum (``make ir-sum``) is
+2.21% on ``VDD`` and 2.18% on ``VSS``. The drop in the chip's own grid down to
+the block's M7 pins is outside this budget, and sign-off feeds the top over
+all of its M7 straps.
 
-The top's grid was changed after that run (run record Top IR drop, staging
-macros and partition supply pins). Its M7 straps are now laid every 5.4 um in
-place of 10.8 um, which halves the M6 run from each M7 crossing to the
-partitions' supply pins. Each staging register file is now centred on a pair
-of M5 straps, 21.6 um from the next, so that every one of them is crossed by
-two ``VDD`` straps. On the new grid the top's drop is 0.98% on ``VDD`` and
-0.92% on ``VSS`` (run top-final-3, sign-off's ``ir`` check alone), which with
-the partition's 1.14% and 1.09% (ch-final-7) would give 2.12% and 2.01%. That
-sum has not been run by ``make ir-sum``.
+Sign-off's solver feeds each partition's current into the middle of each of
+its M6 supply rails. The top's M7 pattern is therefore set so that the
+partitions' middle lies halfway between a ``VSS`` strap and the ``VDD`` strap
+beside it; ``make check-floorplan`` fails when it lies more than 0.1 um off
+(run record Top IR drop, section The partitions' feed point). A chip that
+re-grids the block's M7 should keep that alignment or expect a higher figure
+from the same solver.
 
 Scan
 ----
@@ -504,11 +514,13 @@ chain mixes clocks, and every chain holds at most 800 flip-flops.
      - ``axi_clk``
      - 65
 
-The partition's lengths are those of the scan shift simulation on the signed
-off partition (``make scan-shift-tcx_ch`` on run ch-final-7), which shifted
-its 12 chains without a fault. The top's are those of the first full pass
-(layouts of commit 772f048); on the closure pass the simulation shifted all
-56 chains of the top without a fault.
+The lengths are those of the layouts of the release run; ``make scan-shift``
+in that run shifted the partition's 12 chains (7,238 scan flip-flops) and the
+top's 56 chains (33,273 scan flip-flops, the partitions' included) without a
+fault. The floorplan check of the release run counted the same lengths on
+the placed layouts: 663 and 484 a chain in the partition, 608 on the top's
+seven ``core_clk`` chains and 65 on its ``axi_clk`` chain, within the 800
+limit.
 
 The reset synchronizers, whose flip-flops have an asynchronous reset, stay off
 the chains, and no chain ends on the first stage of a synchronizer. The scan
@@ -524,11 +536,13 @@ Hand-off views
 folder a level, with a manifest that gives the commit and each file's size
 and SHA-256. ``make signoff`` runs it last, after the sign-off runs of both
 levels and the project's own checks. The views are written from the same
-final databases and GDS that sign-off judges. The partition's views in
-``build/handoff/tcx_ch`` were written by ``make handoff`` from the database of
-run ch-final-7 (commit 946a9de), the layout that sign-off passed. The top's
-views, and with them the manifest, wait on a top built against that
-partition, and no release has been made.
+final databases and GDS that sign-off judges. The views of release 1.0 were
+written by the ``make signoff`` of commit 218c8f8 (runs ch-final-8 and
+top-final-5) in a clean clone; the partition's views are those of a layout
+that gives SIGNOFF PASS, the top's those of a layout that fails gate-level
+simulation from one random start (``rec_valid`` during the core reset, see
+Open items). The manifest names the commit of the clone's checkout when the
+views were written.
 
 .. list-table::
    :header-rows: 1
@@ -587,9 +601,10 @@ netlists of both levels.
 Open items
 ----------
 
-The partition is signed off (run ch-final-7), and its setup, hold and slew
-items of the closure pass are closed. The top is not signed off. Each item
-below stands in the pending list with its figure.
+Release 1.0 (commit a41248d): the partition is signed off (SIGNOFF PASS with
+``--record``, run ch-final-8, and with ``--release``). The top is not: its
+``--release`` run passes 29 checks and fails ``gatesim``. Each item below
+stands in the pending list with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -597,47 +612,33 @@ below stands in the pending list with its figure.
    * - Item
      - Limit
      - Figure
-   * - ``tcx`` setup, function mode, SS
+   * - ``tcx`` gate-level simulation from a random start
+     - every run passes
+     - from one of three random starts, ``rec_valid`` is high at the second
+       edge of the core reset on the final netlist (12 tests). Fixed in the
+       RTL after the release (``rec_valid`` gated by the core reset
+       synchronizer's output); not in release 1.0.
+   * - Region segment R, flip-flops
+     - 390 ps within 25 ps
+     - 327 to 439 of the 5,295 flip-flops of each partition late (up to
+       436.8 ps); 48 of the 103 ungated top flip-flops outside; the output and
+       staging regions meet it
+   * - Region segment R, register files
+     - 365 ps within 25 ps
+     - 1 to 7 of the 8 clock pins of each staging region outside
+   * - Trunk T0
+     - 90 ps within 10 ps
+     - 105.5 ps (T1 to T3 meet their plan)
+   * - ``axi_clk`` against the output region
+     - 0 ps within 25 ps
+     - ``axi_clk`` 35.3 ps ahead of the output region's ``core_clk`` mean
+   * - Flat timing, scan shift, FF
      - 0 ps
-     - -32.3 ps on 80 endpoints from the partitions' ``resync_ack`` into the
-       arbiter word (estimate, partition abstract)
-   * - ``tcx`` output budget, function mode, SS
-     - 0 ps
-     - -99.6 ps on 11 rx-chain scan outputs, caused by the partition scan pin
-       positions (estimate, partition abstract)
-   * - ``tcx`` hold, FF, both modes
-     - 0 ps
-     - -2.9 ps on one scan-chain hop into ``u_staging1.data_slot[201]``
-   * - ``tcx`` slew, SS
-     - 0.32 ns
-     - 0.357 ns on one repeater of a partition scan wire (top-final-3); the
-       clock gates' test-mode inputs now meet the limit
-   * - ``tcx`` IR drop
-     - 1.5%
-     - 0.98% on ``VDD`` and 0.92% on ``VSS`` on the new grid (top-final-3),
-       met
-   * - IR drop of both levels
-     - 3%
-     - 3.17% on ``VDD`` and 3.10% on ``VSS``
-   * - ``core_clk`` skew
-     - 80 ps a level, 100 ps block-wide
-     - 83.8 ps, 84.3 ps and 110.7 ps
-   * - Region segment R
-     - 390 ps and 365 ps, within 25 ps
-     - 392 to 482 ps on the partition flip-flops, register files 8.2 ps behind
-       the flip-flops on the mean (closure pass); in the signed-off partition
-       the flip-flops land 213.1 to 275.8 ps after its pin against 220 ps,
-       about a third of them outside the window (run ch-route-8)
-   * - Flat timing, function mode, SS
-     - 0 ps
-     - -37.0 ps setup on 119 partition-boundary endpoints, ``resync_ack`` into
-       the arbiter word
+     - -1.0 ps hold on one hop, ``scan_in[47]`` into
+       ``u_ch3/u_packer.out_data[153]``; function mode and scan shift at SS
+       meet
 
-The flat timing runs of the closure pass in scan mode were not completed. The
-repair round after detailed routing was off in that pass (run record ECO
-stage on the routed database). The top's output registers sit about 130 um
-west of their pins, and the record outputs meet their budget with port
-buffers at the pins (run record Top floorplan, record pins and output stage).
-The trunk report kept with the run records is still that of the first full
-pass, and the closure pass's trunk figures above are those of its
-``make clock-report`` run.
+Skew now meets its limits (67.4 ps in each partition, 70.6 ps in the top,
+93.6 ps block-wide) and the top's setup, hold, port budgets, port-register
+spread and IR drop pass sign-off. The trunk report of the release run is kept
+with the run records (``runs/tcx_clock_SS.rpt``).
