@@ -8,17 +8,18 @@ corners, the clock and power plans, and the design's own hazards. Findings 1 to
 plan, whose fixes changed the resync request, gap slots and time slots. Every
 fix below is in the Design plan and the Interface specification. The runs
 named in the last column are those of the top-level testbench and the physical
-checks. Every testbench run named here passes on the RTL in sign-off's bench
-check of the signed-off partition (run ch-final-7, commit 946a9de), whose bench
-drives the same tests through ``u_ch0``. Findings 11 and 12 are covered by
-``make clock-report``, last run on the layouts of the closure pass (commit
-9fa7431), where the trunk segments met their plan and region R and the skew
-limits did not (README, Status); it has not been run on a top built against
-the signed-off partition. Finding 13 is covered by ``make scan-shift``, which
-passed on the signed-off partition (12 of 12 chains) and on the closure pass's
-top (56 of 56). Findings 14 and 15 are covered by the workload figure of the
-bench check and by ``make check-floorplan``, which passed on the placed
-partition and top of commit 946a9de.
+checks. As run at release 1.0 (the ``make signoff`` of commit 218c8f8, runs
+ch-final-8 and top-final-5): every testbench run named here passes on the RTL
+in sign-off's bench check at both levels (the partition's bench drives the
+same tests through ``u_ch0``), and the partition's gate-level runs pass; the
+top's gate-level runs fail from one of three random starts on ``rec_valid``
+during the core reset (README, Status), a fault outside the findings below. Findings 11 and 12 are covered by ``make clock-report`` of that run:
+trunk segments T1 to T3, insertion, skew (67.4 ps, 70.6 ps, 93.6 ps block-wide)
+and the register files' lead meet their plan; T0 (105.5 ps against 90) and
+region R in the partitions do not. Finding 13 is covered by ``make
+scan-shift`` of that run (12 of 12 partition chains, 56 of 56 top chains).
+Findings 14 and 15 are covered by the workload figure of the bench check and
+by ``make check-floorplan``, both passing in that run.
 
 .. list-table::
    :header-rows: 1
