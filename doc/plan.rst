@@ -456,6 +456,15 @@ so it never buffers the trunk again. A segment that comes out shorter than
 planned is padded with delay buffers ahead of its loads. A segment that comes
 out longer cannot be shortened, and the trunk report gives its figure.
 
+In the output region, whose flip-flops lie between the staging macros' rows
+and east of them, each buffer of the tree builder's tree is moved to the
+middle of its loads (onto its nearest load where that middle lies on a macro),
+the region's root is split into three roots, each at the middle of a group of
+branches, and each branch is padded to the latest one. The tree builder had
+put branch buffers beside the macros' halo 60 to 100 um from their leaves, and
+the output registers' clock spread 72 ps against the 50 ps port-register
+limit; in release 1.0 it is 42.2 ps (run record Top: output-region clock tree).
+
 Inside the partition the tree is built of SLVT cells, since in LVT the band's
 flip-flops landed 35 ps later than the 220 ps of R. The regional gate is an
 ``ICGx5_ASAP7_75t_SL`` (the wrapper's ``ICGx2`` drove the band's root wire
@@ -539,7 +548,9 @@ East of each partition, in its band, the four staging macros stand in a row
 with pins facing west. As built they stand 21.6 um apart (4 x 8.36 + 3 x 13.24
 = 73.2 um wide), each centred on a pair of the top's M5 supply straps, so that
 every macro draws its supply through two VDD and two VSS straps. The top's M7
-straps stand 5.4 um apart. Read data crosses the macros eastward on M6. The
+straps stand 5.4 um apart, and the strip west of the partitions (4.85 um as
+built) sets each partition's middle halfway between a VSS and a VDD M7 strap,
+where sign-off's IR solver feeds the partition's current. Read data crosses the macros eastward on M6. The
 trunk spine runs north to south between the partitions and the staging. The
 arbiter, the counters and the output register lie east of the staging, the
 output register at the east pins. The register block sits under its north
@@ -741,14 +752,15 @@ at 53%.
      - 8.06 to 8.11 um
    * - Block cells as routed
      - 119,000
-     - about 213,000 (4 x 45,742 + 29,408), fill and taps aside
+     - about 225,000 (4 x 48,505 + 30,794 in release 1.0, runs ch-final-8 and
+       top-final-5), fill and taps aside
    * - Longest scan chain
      - at most 800 flip-flops
      - 663 in a partition, 608 at the top (stitch reports of ch-place-9
        and top-place-9)
    * - Gated ``core_clk`` sinks
      - more than 99%
-     - not measured on the routed design (the clock report was not run)
+     - 99.60% (``make clock-report`` of the release run)
 
 RTL freeze
 ----------
