@@ -90,5 +90,37 @@ already unmet for this region before (up to 462 ps) and stays in
 Results on the routed top
 -------------------------
 
-Not yet measured: see the run table for the rebuilt top's routed and
-extracted figures once it is built.
+The top of commit 218c8f8 was built by the release ``make signoff`` (runs
+top-clock-6 to top-final-5) and judged by ``signoff run --record`` and
+``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-final-4 (946a9de)
+     - top-final-5 (218c8f8)
+   * - Port-register spread of ``core_clk``, SS (limit 50 ps)
+     - 71.5 ps, 58 of 594 over
+     - 42.2 ps, met
+   * - Output region flip-flops from the ``core_clk`` pin, extracted SS
+       (``make clock-report``)
+     - 310 to 432 ps (sign-off's arrivals)
+     - 377.1 to 412.4 ps, region R met
+   * - ``core_clk`` skew within the top / block-wide
+     - 84.3 / 110.7 ps (closure pass)
+     - 70.6 / 93.6 ps, met
+   * - Hold, FF
+     - -0.9 ps on 2 endpoints in the output region
+     - +4.9 ps
+   * - Setup, SS
+     - +6.2 ps
+     - +6.8 ps
+
+Sign-off's ``clocks`` check passes on the top (all items), and ``slack``
+passes in both modes at SS and FF. The trunk report of the same run
+(``runs/tcx_clock_SS.rpt``) still misses T0 (105.5 ps against 90 +/- 10) and
+the ``axi_clk`` offset to the output region (-35.3 ps against 0 +/- 25): the
+output region's mean moved 42 ps later at the tree stage (405 to 434 ps
+against the regions' 388.7 ps), and ``axi_clk`` was balanced to the target,
+not to the region.
