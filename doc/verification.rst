@@ -452,7 +452,9 @@ The partition's own draw (``signoff/tcx_ch.toml``, the same bench through
 ``u_ch0``) first caught 26 of 30 over all modules and 18 of 20 in control
 logic. Five of its six survivors are now caught by the checks added to the
 ``random``, ``burst`` and ``capture`` runs, and the draw catches 30 of 30 and 19 of 20 (bars 85% and 70%). The top's
-own draw was not run again.
+own draw, run again in the release run (top-final-5) and on the output stage's
+``rec_valid`` change after it, caught 26 of 30 (86.7%) and every mutant in
+control logic, with the same four survivors.
 
 .. list-table::
    :header-rows: 1
