@@ -100,7 +100,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # 13 ps after the east half's (run record of region R). Each half gets a root of its own, halfway toward its
 # loads, so that the long run belongs to the gate's net and each root drives a short one; on global routes
 # this took the spread of the flip-flops from 63 to 47 ps.
-split_tree_root $gated_net clock_root_west
+if {$clock_tree_balance} {
+    split_tree_root $gated_net clock_root_west
+}
 
 # leaves across a register file
 # One leaf that held flip-flops on both sides of a register file routed round it and gave 109.7 ps of

@@ -11,7 +11,9 @@ set route_repair_rounds 2
 # padded: a pad ahead of a leaf routes its parent net again, and on this partition that delayed the parent's
 # far leaves from 276.7 to 286.6 ps while the earliest leaves came only from 233.1 to 239.4 ps (run record
 # of region R).
+if {$clock_tree_balance} {
 set clock_balance {patterns {*gated_clk *clock_ungated_net} quantile 0.8 pad_delay 22
     cell BUFx4_ASAP7_75t_SL prefix clock_balance
     trim {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
         BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}}
+}
