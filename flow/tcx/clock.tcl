@@ -26,6 +26,12 @@ set output_root_count 3
 # trunk
 set trunk_root_buffer BUFx24_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
+# The spine centre's buffer is the one SLVT cell of the trunk. It takes the root's 116 um run with an input
+# edge of 58 ps and drives the branch, east and ungated buffers: in LVT it took 41.5 ps of T0's 99.4 ps on
+# the flow's extraction of a routed scratch build, and sign-off read T0 2.6 ps above the flow's figure
+# (103.0 ps, run top-final-7). Re-timed on the same wires, the SLVT cell gave T0 91.4 ps; larger or smaller
+# LVT cells gave 98.8 to 107.1 ps (run record of region R). The partition's tree is SLVT for the same reason.
+set trunk_centre_buffer BUFx16f_ASAP7_75t_SL
 set trunk_t0 90
 set trunk_t1 45
 set trunk_t2 35
@@ -118,7 +124,7 @@ lassign [pin_center $output_gate] output_x output_y
 
 # T0: pin to spine centre
 set root_net [trunk_buffer trunk_root $trunk_root_buffer $spine_x [expr {double([$port_box yMin]) / $units - 2.0}] $port_net]
-set centre_net [trunk_buffer trunk_centre $trunk_buffer $spine_x $centre_y $root_net]
+set centre_net [trunk_buffer trunk_centre $trunk_centre_buffer $spine_x $centre_y $root_net]
 # The root's 116 um run to the spine centre extracted at 1.9 kohm and 17.9 fF, and left the centre buffer an
 # input edge of 72 ps (estimate), so T0 came to 105.5 ps against 90 (run top-final-5). A repeater halfway made
 # it longer (121 ps at the clock stage). The run takes three times the width and twice the spacing on M5 to
@@ -334,11 +340,15 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# long ungated leaves
+# ungated leaves
 # The ungated flip-flops sit beside their gates along the spine, and the tree builder strings one leaf over
 # them for up to 160 um, which slews past the 60 ps clock limit at TT. Each load of such a leaf gets a
-# buffer of its own beside it.
-set leaf_reach 60.0
+# buffer of its own beside it. Short leaves get the same: with buffers on the long leaves alone, the
+# flip-flops left on the tree builder's level-3 buffers came a leaf buffer earlier than the rest (349 to 356
+# ps against 378 to 405 ps extracted, run top-route-10), and sign-off put 37 of the 103 outside region R
+# (run top-final-7). With a buffer on every load, every ungated flip-flop sits one buffer below its leaf,
+# and the region's pads then bring their mean to the target.
+set leaf_reach 0.0
 set leaf_buffers 0
 foreach buffer [tree_buffers_below $ungated_net] {
     set net [[$buffer findITerm Y] getNet]
@@ -355,7 +365,7 @@ foreach buffer [tree_buffers_below $ungated_net] {
     }
 }
 estimate_parasitics -placement
-puts "clock tree: $leaf_buffers ungated loads buffered on long leaves"
+puts "clock tree: $leaf_buffers ungated loads buffered on their leaves"
 
 # trunk segments
 # each segment that comes out shorter than planned is padded ahead of its loads
