@@ -114,10 +114,16 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
     free_slvt
     # Repair sees the nets that it makes without parasitics (EST-0027), so setup keeps a margin for their
     # wires. Without it the round ended 1.4 ps short once extracted.
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+    # Setup is repaired by sizing alone. A cloned gate or a new buffer splits a net into nets that repair
+    # sees without wires: on the partition with the balanced tree, four clones on the reset's fanout read
+    # +5.2 ps in the round and -32.4 ps once routed and extracted (a clone at 102.6 ps behind a 20-load
+    # net); sized alone, the same round ended at -2.5 ps and the second at +2.9 ps (runs ch-eco-12, ch-eco-13,
+    # ch-eco2-13).
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
+        -skip_buffering
     # hold repair may not spend setup slack; what it leaves gets a buffer ahead of the pin below
     repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -skip_buffering
 
     # endpoints that hold repair gives up on (RSZ-0064) get a buffer ahead of the pin
     # Name the buffers, because insert_buffer crashes (signal 11) when it has to make up a name.
