@@ -43,7 +43,8 @@ CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
 STAGE_LIBS_5_place := flow/lib/stitch.tcl
 STAGE_LIBS_6_clock := flow/lib/clock_tree.tcl
 STAGE_LIBS_7_route := flow/lib/clock_tree.tcl
-STAGE_LIBS_7_eco := flow/lib/reroute.tcl
+STAGE_LIBS_7_eco := flow/lib/reroute.tcl flow/lib/clock_tree.tcl
+STAGE_LIBS_7_eco2 := flow/lib/clock_tree.tcl
 
 level_inputs = flow/lib/common.tcl flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1).*))
 abstract_views = build/tcx_ch/$(1)/tcx_ch.lef $(foreach corner,$(CORNERS),build/tcx_ch/$(1)/tcx_ch_$(corner).lib)

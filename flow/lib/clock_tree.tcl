@@ -591,3 +591,112 @@ proc leaf_parents {pattern} {
     }
     return [lmap unit $units {expr {$unit in $nested ? [continue] : $unit}}]
 }
+
+# Regions brought to a target arrival on the routed database's extraction (the top's first ECO round).
+# The clock stage pads each region below its gate on the placement estimate, and global routes estimate the
+# top's region trees no better: on one routed top, the output region read 24 ps later on the estimate than
+# once extracted while the staging regions read 3 ps earlier (runs top-clock-10, top-route-10), so regions
+# that the clock stage had balanced ended 40 ps apart. Here each region's pad chain, the pads in a row
+# below its net whose names start with its prefix, grows or shrinks by whole pads until the region's mean
+# flip-flop arrival lies within half a pad of the target, and the last pad then takes the size of the trim
+# cells that lands nearest. New pads and the nets that they make have no extracted wires until the round
+# routes them; they stand beside the pad before them, so their nets are short. Each region is a list of
+# name, net and prefix; returns the number of pads added less those removed.
+proc region_chain {net prefix} {
+    set chain {}
+    while {1} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match ${prefix}_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} break
+        lappend chain $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $chain
+}
+
+proc retrim_region_pads {regions target cell pad_delay trim_cells} {
+    set block [ord::get_db_block]
+    set db [$block getDataBase]
+    set units [$db getDbuPerMicron]
+    set change 0
+    foreach region $regions {
+        lassign $region name net prefix
+        set sinks [sinks_below $net]
+        set before [mean_arrival $sinks]
+        set added 0
+        set removed 0
+        set input_pad ""
+        while {[mean_arrival $sinks] < $target - $pad_delay / 2.0 && $added < 4} {
+            set chain [region_chain $net $prefix]
+            set driver [$net getFirstOutput]
+            if {[llength $chain] > 0} {
+                # after the last pad of the chain, which stands beside the region's tree root
+                set tail_net [[[lindex $chain end] findITerm Y] getNet]
+                set moved [net_loads $tail_net]
+                set from [lindex $chain end]
+            } elseif {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                # ahead of the region's gate, whose input net is short, rather than on its output net,
+                # which runs to the region's roots
+                set moved [list [[$driver getInst] findITerm CLK]]
+                set tail_net [[lindex $moved 0] getNet]
+                set from [$driver getInst]
+            } else {
+                set tail_net $net
+                set moved [net_loads $tail_net]
+                set from [[lindex $moved 0] getInst]
+            }
+            lassign [location_of $from] x y
+            set pad [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_eco_$added]
+            set pad_net [odb::dbNet_create $block ${prefix}_eco_net_$added]
+            $pad_net setSigType CLOCK
+            foreach iterm $moved {
+                $iterm disconnect
+                $iterm connect $pad_net
+            }
+            [$pad findITerm A] connect $tail_net
+            [$pad findITerm Y] connect $pad_net
+            place_cell_near $pad [expr {double($x) / $units - 1.0}] [expr {double($y) / $units}]
+            if {[llength $chain] == 0} {
+                set input_pad $pad
+            }
+            incr added
+        }
+        while {[mean_arrival $sinks] > $target + $pad_delay / 2.0 && $removed < 4} {
+            set chain [region_chain $net $prefix]
+            if {[llength $chain] == 0} break
+            set last [lindex $chain end]
+            set input [[$last findITerm A] getNet]
+            set output [[$last findITerm Y] getNet]
+            foreach iterm [net_loads $output] {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            [$last findITerm A] disconnect
+            [$last findITerm Y] disconnect
+            odb::dbInst_destroy $last
+            odb::dbNet_destroy $output
+            incr removed
+        }
+        set chain [region_chain $net $prefix]
+        set last [expr {$input_pad ne "" ? $input_pad : ([llength $chain] > 0 ? [lindex $chain end] : "")}]
+        if {$last ne ""} {
+            set best [[$last getMaster] getName]
+            set best_error [expr {abs([mean_arrival $sinks] - $target)}]
+            foreach trim $trim_cells {
+                replace_cell [get_cells [$last getName]] $trim
+                set error [expr {abs([mean_arrival $sinks] - $target)}]
+                if {$error < $best_error} {
+                    set best $trim
+                    set best_error $error
+                }
+            }
+            replace_cell [get_cells [$last getName]] $best
+        }
+        lassign [arrival_spread $sinks] earliest latest
+        puts [format "clock tree: region %s at %.1f ps, %d pads added and %d removed, now %.1f ps (%.1f to %.1f) against %.1f" \
+            $name $before $added $removed [mean_arrival $sinks] $earliest $latest $target]
+        incr change [expr {$added - $removed}]
+    }
+    return $change
+}

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
 
 # Two rounds: 7_eco repairs the routed database, and 7_eco2 repairs again on the wires that 7_eco left, since
 # the full reroute after DRT-1231 moves wires that the first round repaired (run ch-final-6: -6.2 ps setup,
@@ -75,7 +76,11 @@ proc net_pins {net} {
 
 # repair round
 # Only cells that repair adds or resizes move, and only the nets whose pins change are routed again.
-if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
+# clock regions brought to their target on this extraction, in the first round of a level that lists them
+# (flow/lib/clock_tree.tcl, retrim_region_pads)
+set region_retrim [expr {$stage eq "7_eco" && [llength [info procs eco_clock_regions]] > 0}]
+
+if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0 || $region_retrim)} {
     set block [ord::get_db_block]
     remove_fillers
 
@@ -89,6 +94,11 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0)} {
     }
 
     global_route -start_incremental
+
+    if {$region_retrim} {
+        eco_clock_regions
+        report_corners retrimmed
+    }
 
     # A tie net that repair left shared gets a cell for each load again. Splitting places every tie cell
     # anew (310 in the closure pass), so it runs only where a tie cell drives more than one pin.

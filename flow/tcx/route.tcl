@@ -15,3 +15,36 @@ set clock_balance {patterns {*output_clock} quantile 0.8 pad_delay 25
     cell BUFx4_ASAP7_75t_L prefix clock_balance branch_flops *output_clock*
     trim {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
+
+# clock regions at the first ECO round (flow/lib/eco.tcl)
+# Each region below its gate, the ungated flip-flops and axi_clk's registers are brought to region R's
+# planned 390 ps on the routed database's extraction, by whole pads and the last pad's size: the estimates
+# that the clock and route stages balance on put the output region 24 ps late and the staging regions 3 ps
+# early against the extraction (runs top-clock-10, top-route-10), which left the output region's mean at
+# 370.8 ps and staging 3's at 407.9 ps once routed. Re-timed on that routed database's wires, the pads gave
+# 388.2 to 392.8 ps for every region's mean (run record of region R). axi_clk follows the output region's
+# mean, as at the clock stage. The partitions' flip-flops are not moved here.
+set region_target 390
+set region_pad_cell BUFx4_ASAP7_75t_L
+set region_pad_delay 25
+set region_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+proc eco_clock_regions {} {
+    global region_target region_pad_cell region_pad_delay region_trim_cells
+    set block [ord::get_db_block]
+    set regions [list [list ungated [$block findNet trunk_ungated_net] clock_pad_ungated]]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^u_([a-z0-9]+)_gate} [$inst getName] -> region]} {
+            lappend regions [list $region [[$inst findITerm GCLK] getNet] clock_pad_$region]
+        }
+    }
+    foreach region $regions {
+        if {[lindex $region 1] eq "NULL"} {
+            error "clock regions: no net for region [lindex $region 0]"
+        }
+    }
+    retrim_region_pads $regions $region_target $region_pad_cell $region_pad_delay $region_trim_cells
+    set output [[[$block findInst u_output_gate.u_icg] findITerm GCLK] getNet]
+    retrim_region_pads [list [list axi [[$block findBTerm axi_clk] getNet] clock_pad_axi]] \
+        [mean_arrival [sinks_below $output]] $region_pad_cell $region_pad_delay $region_trim_cells
+}
