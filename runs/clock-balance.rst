@@ -266,15 +266,152 @@ flip-flops, every region together, went from 351.1 to 436.3 ps to 357.2 to
 hold. Its detailed route was still running when this record was written,
 so there is no extracted figure for it.
 
+The partition's ECO rounds on the balanced tree, sized alone
+-----------------------------------------------------------
+
+The first round's loss came from its clones. On the routed database before
+the round, the worst ``core_rst`` paths met setup (``u_packer.p2_bytes[349]``
++3.0 ps, ``[221]`` +4.3 ps, read on that database's extraction). The round's
+setup repair resized 105 cells and cloned 4 gates, and read +5.2 ps in its
+own session; once the changed nets were routed and extracted, the same
+endpoint read -32.4 ps, its path now through ``clone10352`` at 102.6 ps
+behind a 21-load buffer. A clone and the nets that it makes have no wires
+during the round (EST-0027), so the round saw them as free. The flow's ECO
+now repairs setup by sizing alone (``-skip_gate_cloning -skip_buffering``;
+hold buffers stay).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ch-eco-13
+     - first ECO round on ch-route-14's database, setup sized alone
+       (commit 3a4f7b2's ``flow/lib/eco.tcl``, partition flow with
+       ``clock_tree_balance`` 1)
+     - routed -9.0 ps setup, +1.1 ps hold at FF; 38 cells added, 122
+       resized, 421 nets routed again, no router violation; extracted -2.5
+       ps (TNS -3.3 ps), hold +5.0 ps
+   * - ch-eco2-13
+     - second round
+     - 27 resized, 61 nets routed again, no router violation; +2.9 ps setup,
+       +5.0 ps hold; RSZ-0074 did not recur
+   * - ch-final-11
+     - final stage, GDS and the three timing views of that database, and
+       ``signoff run`` on it (scratch, not ``--record``)
+     - SIGNOFF PASS, 29 passed: setup +7.4 ps, hold +5.0 ps, power 67.2 mW;
+       the partition's own flip-flops 215.2 to 256.4 ps (mean 240.8), against
+       212.7 to 275.5 ps in release 1.1 (``make clock-levels`` on the final
+       database and its extraction)
+
+The top
+-------
+
+T0. On the extraction of a routed scratch top (top-route-10), T0 read 99.4
+ps: 9.4 ps from the port to the root buffer, 30.0 ps in the root buffer
+(BUFx24, LVT), 18.5 ps on the 116 um run at three times the width, and 41.5
+ps in the spine centre's buffer (BUFx16f, LVT), whose input edge is 58 ps.
+Re-timed on the same wires with other cells at the centre: BUFx24 LVT 102.9
+ps, BUFx12f LVT 98.8 ps, BUFx10 LVT 107.1 ps, BUFx16f SLVT 91.4 ps; an SLVT
+root with an LVT centre 107.6 ps (the root's larger input slows the port's
+stage). The centre buffer is now SLVT (commit cde5aa7); on that build's
+clock stage T0 read 101.5 ps on the placement estimate against 110.4 ps
+before (top-clock-11). Sign-off read T0 2.6 ps above the flow's extraction
+on release 1.1's layout, so about 94 ps is expected; not yet measured.
+
+Ungated flip-flops. On top-route-10's extraction the 71 ungated flip-flops
+below the tree builder's tree spread from 349.1 to 405.1 ps: those on the
+level-3 buffers' own nets read 349 to 356 ps, those behind a leaf buffer
+(the buffers that the clock stage gives loads of long leaves) 378 to 405 ps.
+Every ungated load now gets a leaf buffer (71 in top-clock-11). On the
+placement estimate the region still spread over 45 ps (349.4 to 394.9 ps in
+top-clock-11, 364.7 to 410.2 ps in top-clock-12), and on global routes over
+48.7 ps (339.5 to 388.2 ps, top-route-11) and 47.5 ps (358.2 to 405.7 ps,
+top-route-12): the time_value register's flip-flops lie along the top edge, while
+``output_clock_on`` and the staging regions' ``clock_on`` registers sit 60
+to 120 um south, on the same tree. Its spread on extraction with the leaf
+buffers is not yet measured (56.0 ps on top-route-10 without them).
+
+Regions against the extraction. The top's estimates part from its
+extraction by region (top-clock-10, top-route-10, the flow's extraction of
+the routed database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region mean
+     - Clock stage (placement)
+     - Extracted
+   * - output region
+     - 395.2 ps
+     - 370.8 ps (356.6 to 388.2; 630 of 2,955 below 365)
+   * - staging 0
+     - 387.5 ps
+     - 390.7 ps
+   * - staging 3
+     - 394.0 ps
+     - 407.8 ps
+   * - ungated
+     - 387.6 ps
+     - 367.6 ps
+
+Global routes were no closer: there the output region read 398.4 ps and the
+staging regions 8 to 13 ps late (top-route-11 against top-route-10). The
+top's first ECO round now brings each region to region R's 390 ps on the
+routed database's own extraction (``retrim_region_pads``, commit 83d5b17):
+whole pads are added after a region's pad chain (ahead of its gate where the
+chain is empty) or taken off its end until the mean lies within half a pad,
+and the last pad takes the size that lands nearest. Re-timed on
+top-route-10's routed database and extraction, in an STA session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Before
+     - After
+   * - ungated
+     - 367.6 ps
+     - 388.2 ps (369.7 to 425.7), one pad added
+   * - output
+     - 370.8 ps
+     - 390.0 ps (375.9 to 407.4), one pad ahead of the gate
+   * - staging 0 to 2
+     - 390.7, 396.4, 399.1 ps
+     - 390.7, 390.4, 390.0 ps, last pads resized
+   * - staging 3
+     - 407.9 ps
+     - 392.8 ps (383.6 to 397.5), one pad taken off
+   * - axi_clk
+     - 367.8 ps
+     - 390.0 ps, to the output region's mean
+
+In the ECO stage itself on that database (top-eco-5, stopped before its
+detailed route), the retrim changed the routed setup from -24.3 to -9.4 ps
+and FF hold from -15.5 to -6.4 ps, and the round's repair then read +6.6 ps
+setup and +5.3 ps hold in its session (60 cells added, 9 resized, 1
+removed, 145 nets to route again). Its detailed route and extraction were
+not run.
+
+The partitions' flip-flops at the top are not moved by the retrim. On
+top-final-7 they read 157.7 ps more than in the partition's own context
+(ch0 and ch1; 161.9 ps for ch2 and ch3). With the SLVT centre the flow's
+extraction put the partition pins 8.8 ps earlier (top-route-10 re-timed), so
+the balanced partition's 215.2 to 256.4 ps would land at about 364 to 405
+ps in the upper pair and 368 to 409 ps in the lower: the upper pair's
+earliest flip-flops within a picosecond of 365. That is an estimate from
+three runs; the flat figure comes only from a full build.
+
 Left open
 ---------
 
-- The partition's ECO rounds on the balanced tree: setup lost in the first
-  round and RSZ-0074 in the second (above). Read the failing paths first.
-- Both levels must be built again from a clean clone and signed off: the
-  partition with the split and the balance, the top with the T0 rule at
-  three times the width, the output region's balance and the trimmed pads.
-- T0 at 103.0 ps on sign-off's extraction; the wider rule should take more
-  off, not yet measured.
-- Staging 3 (182 late), the ungated top flip-flops (37 outside) and staging
-  3's register files: not yet worked on.
+- Both levels must be built again from a clean clone with the balanced
+  partition (``clock_tree_balance`` 1, now off in the build), the sizing-only
+  ECO, the SLVT centre, the ungated leaf buffers and the ECO region retrim,
+  and signed off; then the trunk report read.
+- The upper partitions' early edge against 365 ps (above): a few ps of T2
+  may be needed once the flat figure is known.
+- The output region's spread (356.6 to 388.2 ps extracted on top-route-10,
+  31.6 ps) fits the 50 ps window only if centred, which the retrim does on
+  the flow's extraction; sign-off's extraction may differ by a few ps.

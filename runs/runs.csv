@@ -126,3 +126,11 @@ ch-eco-12,tcx_ch,7_eco,-32.4,-838.9,5.0,0,0,10228.5,f88c48a,2026-12-25,179158,92
 ch-eco2-12,tcx_ch,7_eco2,not recorded,not recorded,not recorded,not recorded,not run,not recorded,f88c48a,2026-12-25,not recorded,not recorded,not run
 top-clock-10,tcx,6_clock,4.3,0.0,-14.0,not run,not run,4160.0,d28f7ca,2026-12-25,30369,54.1,not run
 top-route-10,tcx,7_route,5.8,0.0,5.2,0,not recorded,4165.3,d28f7ca,2026-12-25,30435,54.1,not run
+ch-eco-13,tcx_ch,7_eco,-2.5,-3.3,5.0,0,0,10228.5,3a4f7b2,2026-12-25,179169,92.9,not run
+ch-eco2-13,tcx_ch,7_eco2,2.9,0.0,5.0,0,0,10228.5,3a4f7b2,2026-12-25,179168,92.9,not run
+ch-final-11,tcx_ch,8_final,2.9,0.0,5.0,0,0,10228.5,3a4f7b2,2026-12-25,179168,92.9,not run
+top-clock-11,tcx,6_clock,14.7,0.0,-11.4,not run,not run,4160.3,cde5aa7,2026-12-25,30358,54.1,not run
+top-route-11,tcx,7_route,5.2,0.0,5.1,not recorded,not run,4172.4,cde5aa7,2026-12-25,30521,54.1,not run
+top-clock-12,tcx,6_clock,11.0,0.0,-10.2,not run,not run,4163.9,cde5aa7,2026-12-25,30405,54.1,not run
+top-route-12,tcx,7_route,5.7,0.0,5.1,not recorded,not run,4175.4,cde5aa7,2026-12-25,30559,54.1,not run
+top-eco-5,tcx,7_eco,not recorded,not recorded,not recorded,not run,not run,not recorded,83d5b17,2026-12-25,not recorded,not recorded,not run
