@@ -28,11 +28,11 @@ set strap_pitch 5.4
 set place_density 0.62
 
 # clock tree balance: the tree's root split in two halves at the clock stage, and the subtrees padded on
-# global routes at the route stage (run record of region R). Off in the build: on that tree the routed
-# partition read -9.0 ps of setup, its first ECO round ended at -32.4 ps (core_rst to the packer's
-# registers) and its second stopped on RSZ-0074 (runs ch-eco-12, ch-eco2-12), so the partition is built with
-# the tree of release 1.1 until those rounds close. 1 turns both on.
-set clock_tree_balance 0
+# global routes at the route stage (run record of region R). On that tree the routed partition read -9.0 ps
+# of setup and an ECO round with clones ended at -32.4 ps (runs ch-eco-12, ch-eco2-12); with setup repaired
+# by sizing alone its two rounds ended at +2.9 ps, and sign-off passed on a scratch build (ch-final-11,
+# gated flip-flops 215.2 to 256.4 ps against 212.7 to 275.5 ps in release 1.1). 0 builds release 1.1's tree.
+set clock_tree_balance 1
 
 # capture inputs held from 0 ps in scan shift
 set scan_hold_inputs {rx_clk {rx_data[*] rx_flags[*] rx_valid}}
