@@ -359,59 +359,96 @@ the routed database):
 Global routes were no closer: there the output region read 398.4 ps and the
 staging regions 8 to 13 ps late (top-route-11 against top-route-10). The
 top's first ECO round now brings each region to region R's 390 ps on the
-routed database's own extraction (``retrim_region_pads``, commit 83d5b17):
-whole pads are added after a region's pad chain (ahead of its gate where the
-chain is empty) or taken off its end until the mean lies within half a pad,
-and the last pad takes the size that lands nearest. Re-timed on
-top-route-10's routed database and extraction, in an STA session:
+routed database's own extraction (``retrim_region_pads``): whole pads are
+added after a region's pad chain (ahead of its gate where the chain is
+empty) or taken off its end until the middle of the region's arrivals
+(halfway between its earliest and latest flip-flop) lies within half a pad
+of 390 ps, and the last pad takes the size that lands nearest. The middle is
+used rather than the mean, since a window around the target is what region
+R checks: on the mean, the ungated region's one far flip-flop
+(``output_clock_on``) came out at 425.7 ps. Re-timed on top-route-10's
+routed database and extraction, in an STA session:
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
+   * - Region (middle of arrivals)
      - Before
      - After
    * - ungated
-     - 367.6 ps
-     - 388.2 ps (369.7 to 425.7), one pad added
+     - 377.1 ps
+     - 390.3 ps (362.3 to 418.4), one pad added; its 56 ps spread is wider
+       than the window, without the leaf buffers above
    * - output
-     - 370.8 ps
-     - 390.0 ps (375.9 to 407.4), one pad ahead of the gate
+     - 372.4 ps
+     - 390.3 ps (374.5 to 406.1), one pad ahead of the gate
    * - staging 0 to 2
-     - 390.7, 396.4, 399.1 ps
-     - 390.7, 390.4, 390.0 ps, last pads resized
+     - 390.7, 401.5, 398.6 ps
+     - 390.7, 391.2, 390.3 ps, last pads resized
    * - staging 3
-     - 407.9 ps
-     - 392.8 ps (383.6 to 397.5), one pad taken off
+     - 405.6 ps
+     - 390.6 ps (383.6 to 397.5), one pad taken off
    * - axi_clk
-     - 367.8 ps
-     - 390.0 ps, to the output region's mean
+     - 367.5 ps
+     - 391.0 ps, to the output region's middle
 
 In the ECO stage itself on that database (top-eco-5, stopped before its
-detailed route), the retrim changed the routed setup from -24.3 to -9.4 ps
+detailed route; this run centred the means, as first written), the retrim changed the routed setup from -24.3 to -9.4 ps
 and FF hold from -15.5 to -6.4 ps, and the round's repair then read +6.6 ps
 setup and +5.3 ps hold in its session (60 cells added, 9 resized, 1
 removed, 145 nets to route again). Its detailed route and extraction were
 not run.
 
-The partitions' flip-flops at the top are not moved by the retrim. On
-top-final-7 they read 157.7 ps more than in the partition's own context
-(ch0 and ch1; 161.9 ps for ch2 and ch3). With the SLVT centre the flow's
-extraction put the partition pins 8.8 ps earlier (top-route-10 re-timed), so
-the balanced partition's 215.2 to 256.4 ps would land at about 364 to 405
-ps in the upper pair and 368 to 409 ps in the lower: the upper pair's
-earliest flip-flops within a picosecond of 365. That is an estimate from
-three runs; the flat figure comes only from a full build.
+The partitions at the top, flat. ``make clock-report``'s script, run by
+hand on top-final-7's top (sign-off's netlist and extraction) with the
+balanced partition of ch-final-11 (sign-off's netlist and extraction of that
+scratch run) in each of the four places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - top-final-7 (release 1.1's partition)
+     - with ch-final-11's partition
+   * - u_ch0, u_ch1 flip-flops
+     - 370.4 to 433.3 ps, 335 late
+     - 373.1 to 414.2 ps, none outside
+   * - u_ch2, u_ch3 flip-flops
+     - 374.6 to 437.4 ps, 513 late
+     - 377.3 to 418.4 ps, 38 late
+   * - partition register-file pins
+     - 365.9 to 393.9 ps, 1 outside in u_ch2 and u_ch3
+     - 354.3 to 380.8 ps, none outside 365 +/- 25
+   * - partitions' ungated flip-flops
+     - 384.3 to 388.7 ps
+     - 419.4 ps (u_ch0, u_ch1), 423.6 ps (u_ch2, u_ch3)
+
+Two findings follow. The partition's route-stage pads on its ungated root
+(two, towards the subtrees' 80th percentile) put its eight ungated
+flip-flops above every gated one (261.5 ps in the partition against 256.4
+ps): the partition now pads the gated subtrees alone and leaves the ungated
+root as its clock stage padded it. And the lower pair reads 4.2 ps later
+than the upper, so both pairs fit the window only for a shift of the trunk
+between -8.1 and -3.4 ps; the SLVT centre takes about 8.4 ps off (re-timed
+on top-route-10's wires). The upper branch's buffer is now a BUFx10, which
+delays the upper pair by 3.6 ps on those wires (T1 upper 51.4 ps). With
+both, the pairs would read about 368.3 to 409.4 ps and 368.9 to 410.0 ps: an
+estimate from the flat run above and the re-timing, not a measurement.
 
 Left open
 ---------
 
 - Both levels must be built again from a clean clone with the balanced
-  partition (``clock_tree_balance`` 1, now off in the build), the sizing-only
+  partition (``clock_tree_balance`` 1, on again since commit e007991, with
+  its ungated root no longer padded on global routes), the sizing-only
   ECO, the SLVT centre, the ungated leaf buffers and the ECO region retrim,
   and signed off; then the trunk report read.
-- The upper partitions' early edge against 365 ps (above): a few ps of T2
-  may be needed once the flat figure is known.
+- The trunk shift and the upper branch above are estimates; the flat figure
+  comes from the next full build.
+- The ungated region's spread with the leaf buffers on extraction (45 to 49
+  ps on the estimates) against the 50 ps window.
 - The output region's spread (356.6 to 388.2 ps extracted on top-route-10,
   31.6 ps) fits the 50 ps window only if centred, which the retrim does on
   the flow's extraction; sign-off's extraction may differ by a few ps.
+- The partition with its ungated root left unpadded on global routes has not
+  been routed; ch-final-11's closure and sign-off were with those two pads.

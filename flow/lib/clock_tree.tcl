@@ -597,9 +597,10 @@ proc leaf_parents {pattern} {
 # top's region trees no better: on one routed top, the output region read 24 ps later on the estimate than
 # once extracted while the staging regions read 3 ps earlier (runs top-clock-10, top-route-10), so regions
 # that the clock stage had balanced ended 40 ps apart. Here each region's pad chain, the pads in a row
-# below its net whose names start with its prefix, grows or shrinks by whole pads until the region's mean
-# flip-flop arrival lies within half a pad of the target, and the last pad then takes the size of the trim
-# cells that lands nearest. New pads and the nets that they make have no extracted wires until the round
+# below its net whose names start with its prefix, grows or shrinks by whole pads until the middle of the
+# region's flip-flop arrivals (halfway between the earliest and the latest, which is what a window around
+# the target needs; a mean put the ungated region's one far flip-flop outside) lies within half a pad of
+# the target, and the last pad then takes the size of the trim cells that lands nearest. New pads and the nets that they make have no extracted wires until the round
 # routes them; they stand beside the pad before them, so their nets are short. Each region is a list of
 # name, net and prefix; returns the number of pads added less those removed.
 proc region_chain {net prefix} {
@@ -615,6 +616,12 @@ proc region_chain {net prefix} {
     return $chain
 }
 
+# halfway between a set's earliest and latest arrival, which a window check centres on
+proc mid_arrival {iterms} {
+    lassign [arrival_spread $iterms] earliest latest
+    return [expr {($earliest + $latest) / 2.0}]
+}
+
 proc retrim_region_pads {regions target cell pad_delay trim_cells} {
     set block [ord::get_db_block]
     set db [$block getDataBase]
@@ -623,11 +630,11 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells} {
     foreach region $regions {
         lassign $region name net prefix
         set sinks [sinks_below $net]
-        set before [mean_arrival $sinks]
+        set before [mid_arrival $sinks]
         set added 0
         set removed 0
         set input_pad ""
-        while {[mean_arrival $sinks] < $target - $pad_delay / 2.0 && $added < 4} {
+        while {[mid_arrival $sinks] < $target - $pad_delay / 2.0 && $added < 4} {
             set chain [region_chain $net $prefix]
             set driver [$net getFirstOutput]
             if {[llength $chain] > 0} {
@@ -662,7 +669,7 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells} {
             }
             incr added
         }
-        while {[mean_arrival $sinks] > $target + $pad_delay / 2.0 && $removed < 4} {
+        while {[mid_arrival $sinks] > $target + $pad_delay / 2.0 && $removed < 4} {
             set chain [region_chain $net $prefix]
             if {[llength $chain] == 0} break
             set last [lindex $chain end]
@@ -682,10 +689,10 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells} {
         set last [expr {$input_pad ne "" ? $input_pad : ([llength $chain] > 0 ? [lindex $chain end] : "")}]
         if {$last ne ""} {
             set best [[$last getMaster] getName]
-            set best_error [expr {abs([mean_arrival $sinks] - $target)}]
+            set best_error [expr {abs([mid_arrival $sinks] - $target)}]
             foreach trim $trim_cells {
                 replace_cell [get_cells [$last getName]] $trim
-                set error [expr {abs([mean_arrival $sinks] - $target)}]
+                set error [expr {abs([mid_arrival $sinks] - $target)}]
                 if {$error < $best_error} {
                     set best $trim
                     set best_error $error
@@ -695,7 +702,7 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells} {
         }
         lassign [arrival_spread $sinks] earliest latest
         puts [format "clock tree: region %s at %.1f ps, %d pads added and %d removed, now %.1f ps (%.1f to %.1f) against %.1f" \
-            $name $before $added $removed [mean_arrival $sinks] $earliest $latest $target]
+            $name $before $added $removed [mid_arrival $sinks] $earliest $latest $target]
         incr change [expr {$added - $removed}]
     }
     return $change

@@ -32,6 +32,12 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 # (103.0 ps, run top-final-7). Re-timed on the same wires, the SLVT cell gave T0 91.4 ps; larger or smaller
 # LVT cells gave 98.8 to 107.1 ps (run record of region R). The partition's tree is SLVT for the same reason.
 set trunk_centre_buffer BUFx16f_ASAP7_75t_SL
+# The upper branch's buffer is two sizes smaller. The lower partitions' flip-flops read 4.2 ps later than the
+# upper ones (377.3 against 373.1 ps at the earliest, flat, sign-off's extraction of top-final-7 with the
+# balanced partition), so with both pairs inside 390 +/- 25 the lower pair's latest flip-flops left the
+# upper pair's earliest 3.4 ps of room, less than the SLVT centre takes off T0. A BUFx10 there delays the
+# upper pair by 3.6 ps (re-timed on top-route-10's wires; T1 upper 51.4 ps against 45 +/- 10).
+set trunk_upper_buffer BUFx10_ASAP7_75t_L
 set trunk_t0 90
 set trunk_t1 45
 set trunk_t2 35
@@ -136,7 +142,7 @@ create_ndr -name trunk_t0_rule -width {M5 0.072 M6 0.096 M7 0.096} -spacing {M5 
 assign_ndr -ndr trunk_t0_rule -net [$root_net getName]
 
 # T1: spine centre to the branch points between bands 0 and 1, and 2 and 3
-set upper_net [trunk_buffer trunk_branch_upper $trunk_buffer $spine_x $upper_y $centre_net]
+set upper_net [trunk_buffer trunk_branch_upper $trunk_upper_buffer $spine_x $upper_y $centre_net]
 set lower_net [trunk_buffer trunk_branch_lower $trunk_buffer $spine_x $lower_y $centre_net]
 
 # T2: branch points to the band taps, each feeding its partition and its staging gate

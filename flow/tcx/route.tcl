@@ -18,12 +18,13 @@ set clock_balance {patterns {*output_clock} quantile 0.8 pad_delay 25
 
 # clock regions at the first ECO round (flow/lib/eco.tcl)
 # Each region below its gate, the ungated flip-flops and axi_clk's registers are brought to region R's
-# planned 390 ps on the routed database's extraction, by whole pads and the last pad's size: the estimates
-# that the clock and route stages balance on put the output region 24 ps late and the staging regions 3 ps
-# early against the extraction (runs top-clock-10, top-route-10), which left the output region's mean at
-# 370.8 ps and staging 3's at 407.9 ps once routed. Re-timed on that routed database's wires, the pads gave
-# 388.2 to 392.8 ps for every region's mean (run record of region R). axi_clk follows the output region's
-# mean, as at the clock stage. The partitions' flip-flops are not moved here.
+# planned 390 ps on the routed database's extraction, by whole pads and the last pad's size, with the middle
+# of each region's arrivals on the target: the estimates that the clock and route stages balance on put the
+# output region 24 ps late and the staging regions 3 ps early against the extraction (runs top-clock-10,
+# top-route-10), which left the output region's flip-flops at 356.6 to 388.2 ps and staging 3's at 398.7 to
+# 412.6 ps once routed. Re-timed on that routed database's wires, the pads put every region's middle at 390.3
+# to 391.2 ps (run record of region R). axi_clk follows the output region's middle, as it follows that
+# region's mean at the clock stage. The partitions' flip-flops are not moved here.
 set region_target 390
 set region_pad_cell BUFx4_ASAP7_75t_L
 set region_pad_delay 25
@@ -46,5 +47,5 @@ proc eco_clock_regions {} {
     retrim_region_pads $regions $region_target $region_pad_cell $region_pad_delay $region_trim_cells
     set output [[[$block findInst u_output_gate.u_icg] findITerm GCLK] getNet]
     retrim_region_pads [list [list axi [[$block findBTerm axi_clk] getNet] clock_pad_axi]] \
-        [mean_arrival [sinks_below $output]] $region_pad_cell $region_pad_delay $region_trim_cells
+        [mid_arrival [sinks_below $output]] $region_pad_cell $region_pad_delay $region_trim_cells
 }
