@@ -137,8 +137,12 @@ set centre_net [trunk_buffer trunk_centre $trunk_centre_buffer $spine_x $centre_
 # M7 instead, which cuts its resistance and keeps its neighbours' coupling where it was. The width is an odd
 # multiple of each layer's minimum, since the deck forbids even ones (M4.W.3 to M7.W.3): at twice the width,
 # as first built, sign-off's DRC found two M4.W.3 markers on this net (run top-final-7); M4, where the run only
-# reaches its buffers' pins, keeps the default width.
-create_ndr -name trunk_t0_rule -width {M5 0.072 M6 0.096 M7 0.096} -spacing {M5 0.048 M6 0.064 M7 0.064}
+# reaches its buffers' pins, keeps the default width. The spacing is the LEF's for a wire above the minimum
+# width on M4 to M7 (its spacing tables step from the minimum to 0.072 um at any wider wire): at twice the
+# minimum spacing (0.048 and 0.064 um), as first built at three times the width, the router's own check
+# passed and sign-off's routing check found one M5 spacing violation between this net and a repair net
+# (run top-final-8).
+create_ndr -name trunk_t0_rule -width {M5 0.072 M6 0.096 M7 0.096} -spacing {M5 0.072 M6 0.072 M7 0.072}
 assign_ndr -ndr trunk_t0_rule -net [$root_net getName]
 
 # T1: spine centre to the branch points between bands 0 and 1, and 2 and 3
