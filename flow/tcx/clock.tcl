@@ -133,8 +133,8 @@ set root_net [trunk_buffer trunk_root $trunk_root_buffer $spine_x [expr {double(
 set centre_net [trunk_buffer trunk_centre $trunk_centre_buffer $spine_x $centre_y $root_net]
 # The root's 116 um run to the spine centre extracted at 1.9 kohm and 17.9 fF, and left the centre buffer an
 # input edge of 72 ps (estimate), so T0 came to 105.5 ps against 90 (run top-final-5). A repeater halfway made
-# it longer (121 ps at the clock stage). The run takes three times the width and twice the spacing on M5 to
-# M7 instead, which cuts its resistance and keeps its neighbours' coupling where it was. The width is an odd
+# it longer (121 ps at the clock stage). The run takes three times the width on M5 to M7 instead, which cuts
+# its resistance, with the wider spacing below, which keeps its neighbours' coupling down. The width is an odd
 # multiple of each layer's minimum, since the deck forbids even ones (M4.W.3 to M7.W.3): at twice the width,
 # as first built, sign-off's DRC found two M4.W.3 markers on this net (run top-final-7); M4, where the run only
 # reaches its buffers' pins, keeps the default width. The spacing is the LEF's for a wire above the minimum
