@@ -381,7 +381,10 @@ routed database and extraction, in an STA session:
        than the window, without the leaf buffers above
    * - output
      - 372.4 ps
-     - 390.3 ps (374.5 to 406.1), one pad ahead of the gate
+     - 390.3 ps (374.5 to 406.1) with one pad ahead of the gate, which
+       counts in T3; 380.5 ps (358.7 to 402.4) with a pad beside each of its
+       three roots. Neither is in the flow: the output region, which has no
+       pad chain, is left as it is
    * - staging 0 to 2
      - 390.7, 401.5, 398.6 ps
      - 390.7, 391.2, 390.3 ps, last pads resized
@@ -390,7 +393,7 @@ routed database and extraction, in an STA session:
      - 390.6 ps (383.6 to 397.5), one pad taken off
    * - axi_clk
      - 367.5 ps
-     - 391.0 ps, to the output region's middle
+     - 370.7 ps, to the output region's middle (372.4 ps, left as it is)
 
 In the ECO stage itself on that database (top-eco-5, stopped before its
 detailed route; this run centred the means, as first written), the retrim changed the routed setup from -24.3 to -9.4 ps
@@ -434,6 +437,16 @@ on top-route-10's wires). The upper branch's buffer is now a BUFx10, which
 delays the upper pair by 3.6 ps on those wires (T1 upper 51.4 ps). With
 both, the pairs would read about 368.3 to 409.4 ps and 368.9 to 410.0 ps: an
 estimate from the flat run above and the re-timing, not a measurement.
+
+T3. In the make signoff of 7f8402e (run top-final-8), sign-off read T0 at
+99.4 ps (met, the rule at three times the width) and T3 at 63.8 ps against
+80 +/- 10: the output gate's pad at the clock stage aimed at T0 + T3 = 170
+ps from the port on the placement estimate, where T0 read 110.4 ps, so T3
+got what the overstated T0 left. Each trunk segment's pad now aims at its
+own plan from the arrival at the segment's start (commit after 24c09a8).
+That makes the output region later by about 16 ps as well, which brings its
+356.7 to 388.2 ps (628 below 365, top-final-8) to about 373 to 404 ps; an
+estimate, not measured.
 
 Left open
 ---------

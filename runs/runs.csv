@@ -134,3 +134,10 @@ top-route-11,tcx,7_route,5.2,0.0,5.1,not recorded,not run,4172.4,cde5aa7,2026-12
 top-clock-12,tcx,6_clock,11.0,0.0,-10.2,not run,not run,4163.9,cde5aa7,2026-12-25,30405,54.1,not run
 top-route-12,tcx,7_route,5.7,0.0,5.1,not recorded,not run,4175.4,cde5aa7,2026-12-25,30559,54.1,not run
 top-eco-5,tcx,7_eco,not recorded,not recorded,not recorded,not run,not run,not recorded,83d5b17,2026-12-25,not recorded,not recorded,not run
+ch-final-12,tcx_ch,8_final,5.8,0.0,4.6,0,0,10228.5,7f8402e,2026-12-25,178682,92.9,not run
+top-place-15,tcx,5_place,8.2,0.0,12.0,not run,not run,3935.8,7f8402e,2026-12-25,28902,53.9,not run
+top-clock-13,tcx,6_clock,4.3,0.0,-14.0,not run,not run,4160.0,7f8402e,2026-12-25,30369,54.1,not run
+top-route-13,tcx,7_route,5.8,0.0,5.2,0,0,4165.3,7f8402e,2026-12-25,30435,54.1,not run
+top-eco-6,tcx,7_eco,4.7,0.0,5.1,0,0,45924.6,7f8402e,2026-12-25,1468730,91.7,not run
+top-eco2-6,tcx,7_eco2,4.7,0.0,5.1,0,0,45924.6,7f8402e,2026-12-25,1468730,91.7,not run
+top-final-8,tcx,8_final,4.7,0.0,5.1,0,0,45924.6,7f8402e,2026-12-25,1468730,91.7,not run

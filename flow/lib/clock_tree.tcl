@@ -600,9 +600,13 @@ proc leaf_parents {pattern} {
 # below its net whose names start with its prefix, grows or shrinks by whole pads until the middle of the
 # region's flip-flop arrivals (halfway between the earliest and the latest, which is what a window around
 # the target needs; a mean put the ungated region's one far flip-flop outside) lies within half a pad of
-# the target, and the last pad then takes the size of the trim cells that lands nearest. New pads and the nets that they make have no extracted wires until the round
-# routes them; they stand beside the pad before them, so their nets are short. Each region is a list of
-# name, net and prefix; returns the number of pads added less those removed.
+# the target, and the last pad then takes the size of the trim cells that lands nearest. A region without a
+# chain is left as it is: on the output region, whose gate drives three roots, a pad ahead of the gate counts
+# in trunk segment T3, and a pad beside each root widened the region from 31.6 to 43.7 ps (re-timed on
+# top-route-10). New pads and the nets that they make have no
+# extracted wires until the round routes them; they stand beside the cell that they drive or follow, so
+# their nets are short. Each region is a list of name, net and prefix; returns the number of pads added
+# less those removed.
 proc region_chain {net prefix} {
     set chain {}
     while {1} {
@@ -633,41 +637,30 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells} {
         set before [mid_arrival $sinks]
         set added 0
         set removed 0
-        set input_pad ""
+        set last_pads {}
         while {[mid_arrival $sinks] < $target - $pad_delay / 2.0 && $added < 4} {
             set chain [region_chain $net $prefix]
-            set driver [$net getFirstOutput]
-            if {[llength $chain] > 0} {
-                # after the last pad of the chain, which stands beside the region's tree root
-                set tail_net [[[lindex $chain end] findITerm Y] getNet]
-                set moved [net_loads $tail_net]
-                set from [lindex $chain end]
-            } elseif {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-                # ahead of the region's gate, whose input net is short, rather than on its output net,
-                # which runs to the region's roots
-                set moved [list [[$driver getInst] findITerm CLK]]
-                set tail_net [[lindex $moved 0] getNet]
-                set from [$driver getInst]
-            } else {
-                set tail_net $net
-                set moved [net_loads $tail_net]
-                set from [[lindex $moved 0] getInst]
+            if {[llength $chain] == 0} break
+            # after the last pad of the chain, which stands beside the region's tree root
+            set groups [list [list [lindex $chain end] [net_loads [[[lindex $chain end] findITerm Y] getNet]]]]
+            set last_pads {}
+            foreach group $groups {
+                lassign $group near moved
+                set from_net [[lindex $moved 0] getNet]
+                lassign [location_of $near] x y
+                set pad [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_eco_$added]
+                set pad_net [odb::dbNet_create $block ${prefix}_eco_net_$added]
+                $pad_net setSigType CLOCK
+                foreach iterm $moved {
+                    $iterm disconnect
+                    $iterm connect $pad_net
+                }
+                [$pad findITerm A] connect $from_net
+                [$pad findITerm Y] connect $pad_net
+                place_cell_near $pad [expr {double($x) / $units - 1.0}] [expr {double($y) / $units}]
+                lappend last_pads $pad
+                incr added
             }
-            lassign [location_of $from] x y
-            set pad [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_eco_$added]
-            set pad_net [odb::dbNet_create $block ${prefix}_eco_net_$added]
-            $pad_net setSigType CLOCK
-            foreach iterm $moved {
-                $iterm disconnect
-                $iterm connect $pad_net
-            }
-            [$pad findITerm A] connect $tail_net
-            [$pad findITerm Y] connect $pad_net
-            place_cell_near $pad [expr {double($x) / $units - 1.0}] [expr {double($y) / $units}]
-            if {[llength $chain] == 0} {
-                set input_pad $pad
-            }
-            incr added
         }
         while {[mid_arrival $sinks] > $target + $pad_delay / 2.0 && $removed < 4} {
             set chain [region_chain $net $prefix]
@@ -685,24 +678,35 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells} {
             odb::dbNet_destroy $output
             incr removed
         }
-        set chain [region_chain $net $prefix]
-        set last [expr {$input_pad ne "" ? $input_pad : ([llength $chain] > 0 ? [lindex $chain end] : "")}]
-        if {$last ne ""} {
-            set best [[$last getMaster] getName]
+        if {[llength $last_pads] == 0} {
+            set chain [region_chain $net $prefix]
+            if {[llength $chain] > 0} {
+                set last_pads [list [lindex $chain end]]
+            }
+        }
+        if {[llength $last_pads] > 0} {
+            set best [[[lindex $last_pads 0] getMaster] getName]
             set best_error [expr {abs([mid_arrival $sinks] - $target)}]
             foreach trim $trim_cells {
-                replace_cell [get_cells [$last getName]] $trim
+                foreach pad $last_pads {
+                    replace_cell [get_cells [$pad getName]] $trim
+                }
                 set error [expr {abs([mid_arrival $sinks] - $target)}]
                 if {$error < $best_error} {
                     set best $trim
                     set best_error $error
                 }
             }
-            replace_cell [get_cells [$last getName]] $best
+            foreach pad $last_pads {
+                replace_cell [get_cells [$pad getName]] $best
+            }
         }
         lassign [arrival_spread $sinks] earliest latest
         puts [format "clock tree: region %s at %.1f ps, %d pads added and %d removed, now %.1f ps (%.1f to %.1f) against %.1f" \
             $name $before $added $removed [mid_arrival $sinks] $earliest $latest $target]
+        if {[llength [region_chain $net $prefix]] == 0 && $added == 0} {
+            puts "clock tree: region $name has no pad chain and is left as it is"
+        }
         incr change [expr {$added - $removed}]
     }
     return $change

@@ -378,18 +378,27 @@ estimate_parasitics -placement
 puts "clock tree: $leaf_buffers ungated loads buffered on their leaves"
 
 # trunk segments
-# each segment that comes out shorter than planned is padded ahead of its loads
+# each segment that comes out shorter than planned is padded ahead of its loads. A segment's target counts
+# from the arrival at its own start, since the plan gives each segment a latency: counted from the port,
+# as first written, the output gate's pad took the T0 that the estimate overstated (110.4 ps against 99.4
+# extracted) out of T3, which sign-off then read at 63.8 ps against 80 +/- 10 (run top-final-8).
+proc segment_start {name} {
+    return [pin_arrival [[[ord::get_db_block] findInst $name] findITerm Y]]
+}
 pad_loads [list [[$block findInst trunk_centre] findITerm A]] [list [[$block findInst trunk_centre] findITerm Y]] \
     $trunk_t0 $clock_pad_buffer trunk_t0_pad
 foreach name {trunk_branch_upper trunk_branch_lower} {
     set inst [$block findInst $name]
-    pad_loads [list [$inst findITerm A]] [list [$inst findITerm Y]] [expr {$trunk_t0 + $trunk_t1}] $clock_pad_buffer ${name}_pad
+    pad_loads [list [$inst findITerm A]] [list [$inst findITerm Y]] [expr {[segment_start trunk_centre] + $trunk_t1}] \
+        $clock_pad_buffer ${name}_pad
 }
 foreach channel {0 1 2 3} {
     set loads [list [dict get $partition_pins $channel] [dict get $staging_gates $channel]]
-    pad_loads $loads $loads [expr {$trunk_t0 + $trunk_t1 + $trunk_t2}] $clock_pad_buffer trunk_tap${channel}_pad
+    set branch [expr {$channel < 2 ? "trunk_branch_upper" : "trunk_branch_lower"}]
+    pad_loads $loads $loads [expr {[segment_start $branch] + $trunk_t2}] $clock_pad_buffer trunk_tap${channel}_pad
 }
-pad_loads [list $output_gate] [list $output_gate] [expr {$trunk_t0 + $trunk_t3}] $clock_pad_buffer trunk_east_pad
+pad_loads [list $output_gate] [list $output_gate] [expr {[segment_start trunk_centre] + $trunk_t3}] $clock_pad_buffer \
+    trunk_east_pad
 
 # output branches
 # each branch below the output roots is padded until its flip-flops' mean comes within a pad of the latest

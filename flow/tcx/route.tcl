@@ -17,14 +17,15 @@ set clock_balance {patterns {*output_clock} quantile 0.8 pad_delay 25
         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
 
 # clock regions at the first ECO round (flow/lib/eco.tcl)
-# Each region below its gate, the ungated flip-flops and axi_clk's registers are brought to region R's
-# planned 390 ps on the routed database's extraction, by whole pads and the last pad's size, with the middle
-# of each region's arrivals on the target: the estimates that the clock and route stages balance on put the
-# output region 24 ps late and the staging regions 3 ps early against the extraction (runs top-clock-10,
-# top-route-10), which left the output region's flip-flops at 356.6 to 388.2 ps and staging 3's at 398.7 to
-# 412.6 ps once routed. Re-timed on that routed database's wires, the pads put every region's middle at 390.3
-# to 391.2 ps (run record of region R). axi_clk follows the output region's middle, as it follows that
-# region's mean at the clock stage. The partitions' flip-flops are not moved here.
+# The staging regions, the ungated flip-flops and axi_clk's registers are brought to region R's planned
+# 390 ps on the routed database's extraction, by whole pads and the last pad's size, with the middle of each
+# region's arrivals on the target: the estimates that the clock and route stages balance on put the staging
+# regions 3 ps early against the extraction (runs top-clock-10, top-route-10), and staging 3's flip-flops
+# read 398.7 to 412.6 ps once routed. Re-timed on that routed database's wires, the pads put each of those
+# regions' middle at 390.3 to 391.2 ps (run record of region R). axi_clk follows the output region's
+# middle, as it follows that region's mean at the clock stage. The output region has no pad chain below its
+# gate and is left to its trunk segment T3 and the clock stage's branch pads; the partitions' flip-flops are
+# not moved here.
 set region_target 390
 set region_pad_cell BUFx4_ASAP7_75t_L
 set region_pad_delay 25
