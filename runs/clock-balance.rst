@@ -443,7 +443,7 @@ T3. In the make signoff of 7f8402e (run top-final-8), sign-off read T0 at
 80 +/- 10: the output gate's pad at the clock stage aimed at T0 + T3 = 170
 ps from the port on the placement estimate, where T0 read 110.4 ps, so T3
 got what the overstated T0 left. Each trunk segment's pad now aims at its
-own plan from the arrival at the segment's start (commit after 24c09a8).
+own plan from the arrival at the segment's start (commit 5d359bb).
 That makes the output region later by about 16 ps as well, which brings its
 356.7 to 388.2 ps (628 below 365, top-final-8) to about 373 to 404 ps; an
 estimate, not measured.
