@@ -50,24 +50,41 @@ views.
   flow's extraction, where the release's layout reads 118.8 and -29.8 ps on
   the same extraction (`runs/clock-region-r.rst`).
 
-**After release 1.1: one `make signoff THREADS=8` in a clean clone of commit
-c87c340** (the wider T0 run and the axi_clk balance) **did not sign off the
-top**: `tcx_ch` gave SIGNOFF PASS again (28 passed with `--record`, 29 with
-`--release`; run ch-final-10, its netlist and DEF equal to release 1.1's),
-and `tcx` gave SIGNOFF FAIL on `drc` alone, with two M4.W.3 markers (an M4
-width that is an even multiple of the minimum) on the T0 run's wires at twice
-the width (run top-final-7). Every other sign-off check of the top and every
-project check but the clock report passed. Its trunk report
-(`runs/tcx_clock_SS_top-final-7.rpt`) shows the gain of the wider run: T0
-103.0 ps (3.0 ps outside its tolerance), the axi_clk offset -11.1 ps (met),
-and 335 to 513 late flip-flops a partition in place of 2,596 to 2,767. Release
-1.1 therefore stays the signed-off release. Committed since, and not yet
-built through sign-off (`runs/clock-balance.rst`): the T0 rule at three times
-the width on M5 to M7, which the deck allows; the partition's tree split at
-its root and its subtrees padded on global routes, which on a routed scratch
-build (run ch-route-14, the flow's extraction) took the partition's gated
-flip-flops from 62.8 ps of spread to 40.6 ps (214.5 to 255.1 ps); and the
-same balance within the top's output region.
+**After release 1.1, two `make signoff THREADS=8` runs in clean clones
+have not signed off the top, so release 1.1 stays the signed-off release.**
+
+- Commit c87c340 (the T0 run at twice the width, axi_clk balanced to the
+  output region): `tcx_ch` SIGNOFF PASS (run ch-final-10, the same netlist
+  and DEF as release 1.1's); `tcx` SIGNOFF FAIL on `drc` alone, two M4.W.3
+  markers on the T0 run's even-multiple width (run top-final-7).
+- Commit 7f8402e (the T0 run at three times the width on M5 to M7, the
+  partition's tree of release 1.1, the output region balanced on global
+  routes): `tcx_ch` SIGNOFF PASS, 28 passed with `--record` and 29 with
+  `--release` (run ch-final-12, again release 1.1's layout); `tcx` SIGNOFF
+  FAIL on `routing` alone, 28 passed: one M5 spacing violation between the
+  T0 run's wide wire and a repair net, since the rule kept twice the minimum
+  spacing where the LEF asks 0.072 um of any wire above the minimum width
+  (run top-final-8; setup +4.7 ps, hold +5.1 ps, `drc` passed). Every project
+  check but the clock report passed. Its trunk report
+  (`runs/tcx_clock_SS_top-final-8.rpt`): T0 99.4 ps (met for the first
+  time), T1 and T2 met, T3 63.8 ps against 80 +/- 10 (missed: the output
+  gate's pad aimed at T0 + T3 from the port), the axi_clk offset -2.1 ps
+  (met), block-wide skew 85.8 ps; region R still missed (327 to 370 late
+  flip-flops a partition, 628 of the output region's early, 38 of 103
+  ungated outside, staging all inside).
+
+Committed since 7f8402e and not yet built through sign-off (run record
+`runs/clock-balance.rst`): the T0 rule at the LEF's wide-wire spacing; the
+partition's balanced tree again, with its ECO repairing setup by sizing
+alone (on a scratch build, ch-final-11, the balanced partition gave SIGNOFF
+PASS with 29 passed, setup +7.4 ps, and its flip-flops spread 41.2 ps
+against 62.8 ps; flat in top-final-7's top, its flip-flops read 373.1 to
+418.4 ps); an SLVT spine-centre buffer for T0 and a smaller upper-branch
+buffer to even the partition pairs; each trunk segment padded to its own
+plan; a leaf buffer on every ungated load; and, in the top's first ECO
+round, the staging, ungated and axi_clk regions brought to 390 ps on the
+routed extraction. The figures that these changes are expected to give are
+estimates from scratch runs, named as such in the run record.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
@@ -96,8 +113,9 @@ the partition abstract and the register files' typical-only model, so its
 figures, and every path through a register file, are estimates; flat timing
 runs on both netlists. The run table `runs/runs.csv` holds every run, and the
 records in `runs/` give causes, fixes and figures before and after:
-`runs/clock-balance.rst` (the run of c87c340, the partition's root split and
-the balance on global routes), `runs/clock-region-r.rst` (T0, the axi_clk offset and region R after release
+`runs/clock-balance.rst` (the runs of c87c340 and 7f8402e, the partition's
+root split and balance, its ECO sized alone, T0, T3 and the top's region
+retrim), `runs/clock-region-r.rst` (T0, the axi_clk offset and region R after release
 1.0), `runs/top-output-clock.rst` (the output region's tree and the port-register
 spread), `runs/top-ir.rst` (the partitions' feed point in the IR solver),
 `runs/eco-stage.rst`, `runs/clock-skew.rst`, `runs/scan-ports.rst`,
