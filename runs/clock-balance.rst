@@ -448,6 +448,16 @@ That makes the output region later by about 16 ps as well, which brings its
 356.7 to 388.2 ps (628 below 365, top-final-8) to about 373 to 404 ps; an
 estimate, not measured.
 
+The clock stage with these changes (run top-clock-14, scratch, commit
+83f8d28, against ch-final-11's views) read on the placement estimate: T0
+101.4 ps (110.4 ps in top-clock-10, whose estimate sign-off read as 99.4),
+T1 51.5 ps upper and 44.1 ps lower, the taps at 185.6 ps (upper) and 176.7
+ps (lower), and T3 71.6 ps (63.4 ps before). The output gate's pad chain
+took two pads and dropped the second again, since no size of it landed
+closer to its target than none; T3 at 71.6 ps is inside 80 +/- 10 by 1.6 ps
+on the estimate, which tracked the extraction within 0.4 ps on T3 before.
+That margin is thin and the reason for the dropped pad was not looked into.
+
 Left open
 ---------
 
@@ -465,3 +475,5 @@ Left open
   the flow's extraction; sign-off's extraction may differ by a few ps.
 - The partition with its ungated root left unpadded on global routes has not
   been routed; ch-final-11's closure and sign-off were with those two pads.
+- T3's margin on top-clock-14 (1.6 ps on the estimate) and why the second
+  pad of the output gate's chain was dropped.

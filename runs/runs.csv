@@ -141,3 +141,4 @@ top-route-13,tcx,7_route,5.8,0.0,5.2,0,0,4165.3,7f8402e,2026-12-25,30435,54.1,no
 top-eco-6,tcx,7_eco,4.7,0.0,5.1,0,0,45924.6,7f8402e,2026-12-25,1468730,91.7,not run
 top-eco2-6,tcx,7_eco2,4.7,0.0,5.1,0,0,45924.6,7f8402e,2026-12-25,1468730,91.7,not run
 top-final-8,tcx,8_final,4.7,0.0,5.1,0,0,45924.6,7f8402e,2026-12-25,1468730,91.7,not run
+top-clock-14,tcx,6_clock,12.3,0.0,-7.4,not run,not run,4164.4,83f8d28,2026-12-25,30412,54.1,not run
