@@ -458,6 +458,21 @@ closer to its target than none; T3 at 71.6 ps is inside 80 +/- 10 by 1.6 ps
 on the estimate, which tracked the extraction within 0.4 ps on T3 before.
 That margin is thin and the reason for the dropped pad was not looked into.
 
+The partition with its ungated root left unpadded (scratch, commit b24b3c6,
+from ch-final-11's clock stage, 4 threads) did not close. Route stage
+(ch-route-15): the flip-flops on global routes 211.3 to 276.7 ps after 18
+subtree pads, repair +5.2 ps setup and +5.0 ps hold, no router violation.
+Its extraction read -17.8 ps setup (TNS -347.7 ps) and +3.3 ps hold at FF,
+where ch-route-14 had read -9.0 ps. The first ECO round (ch-eco-14) resized
+233 cells and added 28, its incremental route stopped on DRT-1231 and the
+partition was routed again in full: -18.3 ps setup (TNS -293.0 ps) and -4.3
+ps hold at FF. The second round (ch-eco2-14) resized 193 and added 50, and
+was dropped on DRT-1231 at ``u_packer.buffer[18]`` (the first round's
+database stands). The run was stopped there. Whether the unpadded root, the
+full reroute or the route itself moved setup from -9.0 to -17.8 ps was not
+found; the balanced partition's closure is therefore not shown for the flow
+as committed.
+
 Left open
 ---------
 
@@ -473,7 +488,8 @@ Left open
 - The output region's spread (356.6 to 388.2 ps extracted on top-route-10,
   31.6 ps) fits the 50 ps window only if centred, which the retrim does on
   the flow's extraction; sign-off's extraction may differ by a few ps.
-- The partition with its ungated root left unpadded on global routes has not
-  been routed; ch-final-11's closure and sign-off were with those two pads.
+- The partition with its ungated root left unpadded ended at -18.3 ps setup
+  and -4.3 ps hold after its ECO rounds (ch-eco-14, ch-eco2-14): its closure
+  must be found before a full build is worth starting.
 - T3's margin on top-clock-14 (1.6 ps on the estimate) and why the second
   pad of the output gate's chain was dropped.

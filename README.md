@@ -79,7 +79,9 @@ partition's balanced tree again, with its ECO repairing setup by sizing
 alone (on a scratch build, ch-final-11, the balanced partition gave SIGNOFF
 PASS with 29 passed, setup +7.4 ps, and its flip-flops spread 41.2 ps
 against 62.8 ps; flat in top-final-7's top, its flip-flops read 373.1 to
-418.4 ps); an SLVT spine-centre buffer for T0 and a smaller upper-branch
+418.4 ps; as committed since, with its ungated root no longer padded on
+global routes, a scratch rebuild ended at -18.3 ps setup and -4.3 ps hold
+after its ECO rounds, so its closure is still open); an SLVT spine-centre buffer for T0 and a smaller upper-branch
 buffer to even the partition pairs; each trunk segment padded to its own
 plan; a leaf buffer on every ungated load; and, in the top's first ECO
 round, the staging, ungated and axi_clk regions brought to 390 ps on the
