@@ -203,7 +203,7 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0 || $region_retrim)} {
     write_db $build_dir/${stage}_placed.odb
 
     # The incremental router can stop on a pin of an untouched net that it finds no access point for
-    # (DRT-1231). Every signal wire is then destroyed and the level is routed again from a new global route,
+    # (DRT-1231). Every signal wire is then destroyed and the level is routed again on the round's own guides,
     # in a session of its own that make starts on the marker left here: routed again in this session, after
     # the failed run, the same placement came out with 367 router violations twice, with and without filled
     # rows, and a session started from here would hold this one's memory as well.

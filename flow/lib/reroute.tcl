@@ -26,10 +26,11 @@ foreach net [$block getNets] {
         incr destroyed
     }
 }
-puts "stage $stage: wires of $destroyed nets destroyed, global and detailed route in a session of their own"
+puts "stage $stage: wires of $destroyed nets destroyed, detailed route on the round's own guides in a session of its own"
 
-set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
-global_route -congestion_report_file $build_dir/reports/$stage.congestion.rpt
+# The round's guides stay: the database holds the guides of its incremental global route, on which its
+# repair was judged. A new global route moved the partition from -17.8 ps to -18.3 ps setup and from +3.3 ps
+# to -4.3 ps hold at FF, where the round had repaired to +5.0 ps on its own estimate (run ch-eco-14).
 detailed_route -output_drc $build_dir/reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
 
 set violations 0

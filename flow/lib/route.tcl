@@ -88,11 +88,11 @@ for {set round 0} {$round < $route_repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design
     free_slvt
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_buffer_removal
     # hold repair may not spend setup slack: on a repair round's estimate, hold buffers once took 180 ps
     # from a partition output's setup; what hold repair leaves here goes to the ECO stage's extraction
     repair_timing -hold -hold_margin $route_hold_margin -skip_buffer_removal
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+    repair_timing -setup -setup_margin [expr {$route_setup_margin - 5}] -skip_buffer_removal
     restrict_cells
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/$stage.congestion_repair$round.rpt

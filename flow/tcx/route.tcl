@@ -2,6 +2,9 @@
 set clock_min_layer M4
 set route_adjustment 0.25
 set route_hold_margin 5
+# setup margin of the repair on global routes; the top's routed extraction has read within a few ps of it
+# (top-route-13 +5.8 ps on global routes, +4.7 ps after its ECO rounds)
+set route_setup_margin 5
 set route_repair_rounds 2
 
 # clock balance on global routes (flow/lib/route.tcl), within the output region: its 16 branches, each behind

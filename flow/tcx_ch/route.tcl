@@ -2,6 +2,11 @@
 set clock_min_layer M5
 set route_adjustment 0.25
 set route_hold_margin 5
+# Setup margin of the repair on global routes. Repaired to +3.1 to +5.2 ps there, the partition's routed
+# extraction read 14.2 to 23.0 ps less (release 1.1's route -14.8 ps, ch-route-14 -9.0 ps, ch-route-15
+# -17.8 ps), and an ECO round that has to resize two hundred cells tends to stop on DRT-1231. The repair
+# therefore aims 20 ps above zero here (15 ps in its pass after hold repair), leaving the ECO a few ps.
+set route_setup_margin 20
 set route_repair_rounds 2
 
 # clock balance on global routes (flow/lib/route.tcl): the level-5 subtrees of the gated tree are padded
