@@ -455,6 +455,14 @@ the region trees below the five top gates, the ungated net and ``axi_clk``,
 so it never buffers the trunk again. A segment that comes out shorter than
 planned is padded with delay buffers ahead of its loads. A segment that comes
 out longer cannot be shortened, and the trunk report gives its figure.
+The root buffer is a ``BUFx24`` and the other trunk buffers ``BUFx16f``, in
+LVT, with two exceptions: the spine centre's buffer is SLVT, the only SLVT
+cell of the top's trunk, since it takes the root's 116 um run and in LVT took
+41.5 ps of T0; and the upper branch's buffer is a ``BUFx10``, which delays the
+upper partition pair by about 3.6 ps so that both pairs land in region R's
+window. The trunk's wire from the root buffer to the spine centre runs on
+M5 to M7 at three times the minimum width with 0.072 um spacing, the spacing
+that the technology's tables ask of any wire wider than the minimum.
 
 In the output region, whose flip-flops lie between the staging macros' rows
 and east of them, each buffer of the tree builder's tree is moved to the
@@ -636,7 +644,10 @@ Budgets
        each SRAM macro
      - 1.5% in a partition plus 1.5% at the top
    * - SLVT
-     - synthesis maps to LVT and RVT, SLVT only by timing repair
+     - synthesis maps to LVT and RVT; beyond timing repair, SLVT comes only in
+       clock trees: the partition's tree cells and its balance pads, and the
+       top's spine-centre buffer of T0 (its SLVT ``BUFx16f`` read T0 91.4 ps
+       where the LVT one read 99.4 ps on the same routed wires)
      - at most 32% of cells at each level
    * - Crossings
      - ``set_max_delay -ignore_clock_latency`` of 1.0 ns with

@@ -260,3 +260,32 @@ Its incremental route did not meet DRT-1231 and ended with no router
 violation. It left -0.9 ps of hold at FF in the stage's own timing, which the
 round's hold margin of 5 ps did not reach. Sign-off had not judged this top
 when this record was written.
+
+Full reroute on the round's own guides
+--------------------------------------
+
+On the balanced partition with its ungated root unpadded (scratch, commit
+b24b3c6, run ch-eco-14), the first round repaired the routed extraction's
+-17.8 ps to +5.0 ps in its own session (233 cells resized, 28 added, 643 nets
+to route again), stopped on DRT-1231 at
+``u_elastic_buffer.entry[3][197]/SE`` and was routed again in full from a new
+global route: -18.3 ps setup at SS and -4.3 ps hold at FF. The new global
+route had undone the round's repair.
+
+The database that the round writes before its detailed route holds the
+guides of its incremental global route (48,881 of 48,883 nets, counted with
+``dbNet::getGuides``). The full reroute now destroys every signal wire and
+runs the detailed router on those guides, without a new global route
+(``flow/lib/reroute.tcl``, commit 72108f6). Run again so on ch-eco-14's
+database (scratch, 4 threads, run ch-eco-14g):
+
+.. code-block:: text
+
+   stage 7_eco: wires of 48234 nets destroyed, detailed route on the round's own guides in a session of its own
+   stage 7_eco: router violations 0
+   stage 7_eco: repaired setup SS -1.4 tns -1.4 hold 19.3, FF hold 4.4
+
+against -18.3 ps (TNS -293.0 ps) and -4.3 ps from the new global route on the
+same placement. The detailed route took about 50 minutes at 4 threads. The
+second round, which repairs on the wires that the first left, was not run on
+this scratch database.

@@ -63,3 +63,44 @@ address), so the stage runs two rounds.
 
 The figures are the route stage's own, on global-route parasitics, before
 detailed routing. What remains is left to the ECO stage on extracted wires.
+
+Margin for the routed extraction
+--------------------------------
+
+The partition's repair on global routes aimed at +5 ps, and its routed
+extraction then read well below that in every build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global routes, after repair
+     - Routed extraction, before the ECO
+     - Gap
+   * - ch-route-9 (release 1.1's partition)
+     - +3.1 ps
+     - -14.8 ps
+     - 17.9 ps
+   * - ch-route-14 (balanced tree, scratch)
+     - +5.2 ps
+     - -9.0 ps
+     - 14.2 ps
+   * - ch-route-15 (balanced tree, ungated root unpadded, scratch)
+     - +5.2 ps
+     - -17.8 ps
+     - 23.0 ps
+
+The ECO rounds then had to resize 122 to 233 cells, and the larger rounds
+stopped on DRT-1231 (run record ECO stage). The top's gap is small
+(top-route-13: +5.8 ps on global routes, +4.7 ps after its ECO rounds), so
+only the partition changed: its repair on global routes now aims at +20 ps
+(+15 ps in the pass after hold repair), ``route_setup_margin`` in
+``flow/tcx_ch/route.tcl`` (commit 72108f6). The top keeps +5 ps.
+
+In the make signoff run of commit 72108f6 (8 threads, run ch-route-16) the
+first repair round reached +15.0 ps and the second +19.7 ps on global routes
+(840 and 167 cells resized, cell area 6,625.8 um2 against 6,621.9 um2 of
+ch-route-15); the detailed route ended with no violation, and the routed
+extraction read +4.8 ps setup at SS and +3.1 ps hold at FF (gap 14.9 ps). The
+first ECO round then had only hold to repair: 33 cells added, 3 resized, 73
+nets routed again.

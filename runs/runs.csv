@@ -145,3 +145,5 @@ top-clock-14,tcx,6_clock,12.3,0.0,-7.4,not run,not run,4164.4,83f8d28,2026-12-25
 ch-route-15,tcx_ch,7_route,5.2,0.0,5.0,0,0,6621.9,b24b3c6,2026-12-25,48332,63.4,not run
 ch-eco-14,tcx_ch,7_eco,-18.3,-293.0,-4.3,0,0,10228.5,b24b3c6,2026-12-25,179162,92.9,not run
 ch-eco2-14,tcx_ch,7_eco2,not recorded,not recorded,not recorded,not recorded,not run,not recorded,b24b3c6,2026-12-25,not recorded,not recorded,not run
+ch-eco-14g,tcx_ch,7_eco,-1.4,-1.4,4.4,0,0,10228.5,72108f6,2026-12-25,179162,92.9,not run
+ch-route-16,tcx_ch,7_route,19.7,0.0,5.0,0,0,6625.8,72108f6,2026-12-25,48349,63.4,not run
