@@ -9,14 +9,15 @@ core and register clocks and resets, the register port and the time base enter
 on the north edge. What is seen at the ports is specified in the Interface
 specification, and the floorplan and clocking in the Design plan.
 
-This note describes release 1.1 (commit e229433), whose layouts and views
-come from one ``make signoff`` in a clean clone of commit 862fe60 (runs
-ch-final-9 and top-final-6). Both levels are signed off (SIGNOFF PASS with
-``--record`` and ``--release``). The trunk report does not yet meet its plan.
-Figures are those of the release run unless another run is named; where a
-section still names release 1.0 (runs ch-final-8 and top-final-5), its
-figure was not measured again: the partition's layout is the same, and the
-top's was rebuilt on a new placement. What is not yet met is listed under Open items.
+This note describes release 1.2 (commit RELCOMMIT), whose layouts and views
+come from one ``make signoff`` in a clean clone of commit 72108f6 (runs
+ch-final-13 and top-final-9). Both levels are signed off (SIGNOFF PASS with
+``--record`` and ``--release``). Flat timing misses setup at SS on the core
+reset into partition 3 by 13.3 ps, and the trunk report misses T3 and region
+R. Figures are those of the release run unless another run is named; where a
+section still names an earlier run (release 1.0's ch-final-8 and
+top-final-5, or the first full pass), its figure was not measured again.
+What is not yet met is listed under Open items.
 
 Outline and floorplan
 ---------------------
@@ -212,7 +213,7 @@ trunk and gating). A segment T0 to T3 meets its plan when it lies within
 flip-flop lands at 390 ps and every register-file clock pin at 365 ps, each
 within 25 ps of the ``core_clk`` pin. The measured figures are at SS with 5%
 OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
-(``make clock-report`` in the release run, layouts of commit 862fe60).
+(``make clock-report`` in the release run, layouts of commit 72108f6).
 
 .. list-table::
    :header-rows: 1
@@ -227,35 +228,38 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - ``core_clk`` pin
      - root buffer and spine centre
      - 90
-     - 118.8
-     - missed
+     - 91.8
+     - met
    * - T1
      - spine centre
      - upper and lower branch points
      - 45
-     - 47.6 to 48.8
+     - 46.6 to 47.2
      - met
    * - T2
      - branch point
      - band tap n (partition ``core_clk`` pin and staging gate)
      - 35
-     - 32.3 to 35.9
+     - 30.4 to 37.6
      - met
    * - T3
      - spine centre
      - output region gate
      - 80
-     - 76.2
-     - met
+     - 69.7
+     - missed by 0.3 ps
    * - R
      - region gate
      - flip-flops (390 ps from the pin) and register-file clock pins (365 ps)
      - 220
-     - partition flip-flops 388.4 to 453.0 from the pin; output region
-       364.0 to 428.6; staging 396.2 to 437.0; partition register files
-       383.9 to 409.5
-     - missed in the partitions, the output region, staging 1 and 3, on two
-       ungated top flip-flops and on register files; met in staging 0 and 2
+     - partition flip-flops 361.8 to 405.8 from the pin; output region
+       351.9 to 394.6; staging 371.1 to 398.4; ungated top flip-flops
+       350.5 to 400.1; partition register files 342.1 to 370.6, staging
+       register files 327.7 to 371.3
+     - missed: 1,295 of 2,955 output-region flip-flops, 38 of 103 ungated
+       top flip-flops, 1 to 10 of 5,295 flip-flops in partitions 0, 2 and 3,
+       and one staging 3 register file lie outside; met in partition 1, the
+       four staging regions and every partition register file
 
 .. list-table::
    :header-rows: 1
@@ -266,23 +270,23 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - Result
    * - ``core_clk`` insertion, every sink
      - at most 595 ps
-     - 453.0 ps
+     - 405.8 ps
      - met
    * - ``core_clk`` skew within a partition
      - at most 80 ps
-     - 67.4 ps
+     - 58.7 ps
      - met
    * - ``core_clk`` skew within the top
      - at most 80 ps
-     - 73.0 ps
+     - 72.4 ps
      - met
    * - ``core_clk`` skew block-wide
      - at most 100 ps
-     - 89.0 ps
+     - 78.1 ps
      - met
    * - register files ahead of the flip-flops, mean
      - 25 ps, within 25 ps
-     - 24.3 ps
+     - 31.6 ps
      - met
    * - ``core_clk`` flip-flops behind a regional gate
      - at least 90%
@@ -290,12 +294,12 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - met
    * - ``rx_clk<n>`` insertion and skew
      - at most 350 ps and 80 ps
-     - 163.8 to 164.4 ps and 17.2 ps
+     - 157.8 to 158.7 ps and 14.1 ps
      - met
    * - ``axi_clk`` against the output region's ``core_clk`` mean
      - 0 ps, within 25 ps
-     - -29.0 ps
-     - missed
+     - +6.4 ps
+     - met
 
 For the chip's clock plan, the block's
 ``core_clk`` pin is one sink with the insertion given here, and ``axi_clk``
@@ -441,7 +445,7 @@ the east output register with that TLP's record, and fails above 18. The
 testbench's latency run counts from the rx pin edge that samples the
 completing beat and allows 6 cycles more for the crossing. It measured at most
 20 cycles from the pin with staging empty in sign-off's bench run of the
-release (top-final-6), as in release 1.0 and the closure pass.
+release (top-final-9), as in releases 1.0 and 1.1 and the closure pass.
 
 Supplies and IR drop
 --------------------
@@ -462,14 +466,14 @@ The block has one supply, ``VDD``, and one ground, ``VSS``.
        (0.288 um) every 5.4 um, register files joined to M5 from their M4
        supply pins
      - 1.5%
-     - 1.14% on ``VDD`` and 1.09% on ``VSS`` (ch-final-8; ch-final-7 is the same layout)
+     - 1.14% on ``VDD`` and 1.09% on ``VSS`` (ch-final-13)
    * - ``tcx``
      - M7 straps
      - the same M1, M2, M5 and M6 grid over the top's own logic, and M7 straps
        (0.544 um) every 5.4 um joined to the top's M6 straps and to the
        partitions' M6 supply pins
      - 1.5%
-     - 1.07% on ``VDD`` and 1.09% on ``VSS`` (top-final-5, release 1.0)
+     - 1.07% on ``VDD`` and 1.09% on ``VSS`` (top-final-9)
 
 The drops of the two levels add, so the block's 3% per rail is split into
 1.5% for the partition and 1.5% for the top. Each level counts 4 mW for each
@@ -539,9 +543,9 @@ Hand-off views
 folder a level, with a manifest that gives the commit and each file's size
 and SHA-256. ``make signoff`` runs it last, after the sign-off runs of both
 levels and the project's own checks. The views are written from the same
-final databases and GDS that sign-off judges. The views of release 1.1 were
-written by the ``make signoff`` of commit 862fe60 (runs ch-final-9 and
-top-final-6) in a clean clone, from layouts that both give SIGNOFF PASS. The manifest names the commit of the clone's checkout when the
+final databases and GDS that sign-off judges. The views of release 1.2 were
+written by the ``make signoff`` of commit 72108f6 (runs ch-final-13 and
+top-final-9) in a clean clone, from layouts that both give SIGNOFF PASS. The manifest names the commit of the clone's checkout when the
 views were written.
 
 .. list-table::
@@ -601,8 +605,8 @@ netlists of both levels.
 Open items
 ----------
 
-Release 1.1 (commit e229433): both levels are signed off (SIGNOFF PASS with
-``--record``, runs ch-final-9 and top-final-6, and with ``--release``). Each
+Release 1.2 (commit RELCOMMIT): both levels are signed off (SIGNOFF PASS with
+``--record``, runs ch-final-13 and top-final-9, and with ``--release``). Each
 item below stands in the pending list with its figure.
 
 .. list-table::
@@ -611,32 +615,33 @@ item below stands in the pending list with its figure.
    * - Item
      - Limit
      - Figure
+   * - Flat timing, function mode at SS
+     - 0 ps setup
+     - -13.3 ps on 76 endpoints, from the top's ``core_reset`` register into
+       partition 3's packer; each level meets the path on its own
    * - Region segment R, flip-flops
      - 390 ps within 25 ps
-     - 2,596 to 2,767 of the 5,295 flip-flops of each partition late (up to
-       453.0 ps); 483 of the 2,955 output-region flip-flops, all 308 of
-       staging 3 and 15 of staging 1 outside; 2 of the 103 ungated top
-       flip-flops outside; staging 0 and 2 meet it
+     - 1,295 of the 2,955 output-region flip-flops early (from 351.9 ps);
+       38 of the 103 ungated top flip-flops outside (350.5 to 400.1 ps);
+       1, 9 and 10 of the 5,295 flip-flops of partitions 0, 2 and 3 early
+       (from 361.8 ps); partition 1 and the staging regions meet it
    * - Region segment R, register files
      - 365 ps within 25 ps
-     - 4 of the 8 clock pins of each partition and 7 of the 8 of staging 3
-       outside
-   * - Trunk T0
-     - 90 ps within 10 ps
-     - 118.8 ps (T1 to T3 meet their plan)
-   * - ``axi_clk`` against the output region
-     - 0 ps within 25 ps
-     - ``axi_clk`` 29.0 ps ahead of the output region's ``core_clk`` mean
+     - 1 of the 8 clock pins of staging 3 early (327.7 ps); every partition
+       register file meets it
+   * - Trunk T3
+     - 80 ps within 10 ps
+     - 69.7 ps (T0, T1 and T2 meet their plan)
 
-T0 reaches every region, so its 28.8 ps over the plan's 90 ps moves every
-region late. After the release the T0 run was widened and axi_clk balanced to
-the output region; on a routed scratch build of the same placement T0 read
-100.4 ps and the offset -7.7 ps on the flow's extraction (run record Clock:
-trunk T0, the axi_clk offset and region R). That flow is not yet built
-through sign-off.
+The flat miss: the partition's Liberty views are written without its
+on-chip-variation derate, which the top's derate does not restore on the
+views' setup arcs, and the top's reset net reaches partition 3 440 ps after
+its register's clock where the partition's own constraints allow 400 ps. A
+chip that times the block against its Liberty view (``tcx.lib`` of the
+hand-off) does not see this path; one that times it flat does (run record
+Flat timing: the core reset into partition 3's packer).
 
-Skew meets its limits (67.4 ps in each partition, 73.0 ps in the top,
-89.0 ps block-wide), flat timing meets in both modes at SS and FF, and the
-top's setup, hold, port budgets, port-register spread (40.1 ps) and IR drop
-pass sign-off. The trunk report of the release run is kept
-with the run records (``runs/tcx_clock_SS.rpt``).
+Skew meets its limits (58.7 ps in each partition, 72.4 ps in the top,
+78.1 ps block-wide), and the top's setup, hold, port budgets, port-register
+spread (24.8 ps) and IR drop pass sign-off. The trunk report of the release
+run is kept with the run records (``runs/tcx_clock_SS.rpt``).

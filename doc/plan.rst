@@ -763,8 +763,9 @@ at 53%.
      - 8.06 to 8.11 um
    * - Block cells as routed
      - 119,000
-     - about 225,000 (4 x 48,505 + 30,794 in release 1.0, runs ch-final-8 and
-       top-final-5), fill and taps aside
+     - about 224,000 (4 x 48,382 + 30,456 standard cells in release 1.2,
+       ``make cell-share`` of runs ch-final-13 and top-final-9), fill and taps
+       aside
    * - Longest scan chain
      - at most 800 flip-flops
      - 663 in a partition, 608 at the top (stitch reports of ch-place-9

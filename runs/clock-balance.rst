@@ -473,23 +473,107 @@ full reroute or the route itself moved setup from -9.0 to -17.8 ps was not
 found; the balanced partition's closure is therefore not shown for the flow
 as committed.
 
+The make signoff of 72108f6
+---------------------------
+
+One ``make signoff THREADS=8`` in a clean clone of commit 72108f6 built
+every change above, with the partition's repair on global routes aimed at
++20 ps (run record Repair at global route) and the ECO's full reroute on its
+own guides (run record ECO stage). Both levels gave SIGNOFF PASS (runs
+ch-final-13 and top-final-9). The partition's clock stage came out as on
+the scratch runs (ch-clock-12 has ch-clock-11's figures; its global routes
+211.3 to 276.7 ps after 18 subtree pads, as ch-route-15), and its
+flip-flops read 215.2 to 254.2 ps from its ``core_clk`` pin on its final
+extraction (``make clock-levels``, mean 240.0 ps), against 215.2 to 256.4 ps
+on ch-final-11.
+
+The top's clock stage (top-clock-15) read on the placement estimate: T0
+101.4 ps, T1 upper 51.5 ps and lower 44.1 ps, T3 71.6 ps (the output gate's
+chain again one pad), band taps at 185.5 to 185.7 ps (upper) and 176.7 to
+177.0 ps (lower). The first ECO round's retrim on the routed extraction:
+
+.. code-block:: text
+
+   clock tree: region ungated at 353.7 ps, 1 pads added and 0 removed, now 378.4 ps (358.8 to 398.0) against 390.0
+   clock tree: region output at 373.4 ps, 0 pads added and 0 removed, now 373.4 ps (352.0 to 394.9) against 390.0
+   clock tree: region output has no pad chain and is left as it is
+   clock tree: region staging0 at 376.4 ps, 1 pads added and 0 removed, now 391.5 ps (386.6 to 396.3) against 390.0
+   clock tree: region staging1 at 381.3 ps, 0 pads added and 0 removed, now 381.3 ps (370.4 to 392.2) against 390.0
+   clock tree: region staging2 at 386.0 ps, 0 pads added and 0 removed, now 386.0 ps (376.6 to 395.4) against 390.0
+   clock tree: region staging3 at 387.6 ps, 0 pads added and 0 removed, now 389.0 ps (382.1 to 395.8) against 390.0
+   clock tree: region axi at 365.8 ps, 0 pads added and 0 removed, now 373.2 ps (367.7 to 378.6) against 373.4
+
+The ungated region took one pad: the retrim adds pads while a region's
+middle lies more than half a pad (12.5 ps) below its target, and after one
+it lay 11.6 ps below; no trim cell for that pad landed nearer 390 ps. Its
+spread (39.2 ps) leaves its earliest flip-flop at 358.8 ps on the flow's
+extraction.
+
+The trunk report of the run (``make clock-report``, sign-off's netlists and
+extraction, flat; excerpt ``runs/tcx_clock_SS.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-final-8 (7f8402e)
+     - top-final-9 (72108f6)
+   * - T0
+     - 99.4 ps
+     - 91.8 ps
+   * - T1 upper / lower
+     - 47.7 / 50.5 ps
+     - 46.6 / 47.2 ps
+   * - T3
+     - 63.8 ps (missed)
+     - 69.7 ps (missed by 0.3 ps)
+   * - partition flip-flops
+     - 368.8 to 435.1 ps, 327 to 370 outside each
+     - 361.8 to 405.8 ps; 1, 0, 9 and 10 outside
+   * - partition register files
+     - 364.3 to 391.6 ps, 1 outside in partitions 2 and 3
+     - 342.1 to 370.6 ps, none outside
+   * - output region
+     - 356.7 to 388.2 ps, 628 outside
+     - 351.9 to 394.6 ps, 1,295 outside
+   * - ungated top flip-flops
+     - 349.3 to 405.3 ps, 38 outside
+     - 350.5 to 400.1 ps, 38 outside
+   * - staging flip-flops
+     - 386.6 to 414.8 ps, none outside
+     - 371.1 to 398.4 ps, none outside
+   * - axi_clk offset
+     - -2.1 ps
+     - +6.4 ps
+   * - skew: partition / top / block
+     - 67.4 / 65.5 / 85.8 ps
+     - 58.7 / 72.4 / 78.1 ps
+
+Read from these figures, not yet tried in a build:
+
+- The partitions now sit low in the window (their flip-flops' middle at
+  383.8 to 386.3 ps against 390); 20 flip-flops lie up to 3.2 ps early, and the
+  lower pair is about 3 ps earlier than the upper. Some 5 ps more on T2, or
+  on the band taps, would take every partition inside.
+- The output region lies 17 ps low (middle 373.3 ps) and spreads 42.7 ps:
+  its branches were balanced to 394.5 ps on the placement estimate, which
+  reads this region about 24 ps later than the extraction does (the bias
+  recorded above for top-route-10), and the ECO's retrim leaves it alone.
+  T3 (69.7 ps) has 20 ps of room in its plan; a T3 pad aimed at the
+  extraction, or the clock stage's branch target raised by the measured
+  bias, would move the region by that much.
+- The ungated region needs a finer last step than one BUFx4 (a trim cell
+  nearer 12 ps) and its far flip-flops (the time_value register along the
+  top edge) brought closer to the rest.
+- Staging 3's register file ``u_ram2`` reads its rclk pin 43 ps before its
+  wclk pin (338.8 against 381.5 ps already on the clock stage's estimate).
+
 Left open
 ---------
 
-- Both levels must be built again from a clean clone with the balanced
-  partition (``clock_tree_balance`` 1, on again since commit e007991, with
-  its ungated root no longer padded on global routes), the sizing-only
-  ECO, the SLVT centre, the ungated leaf buffers and the ECO region retrim,
-  and signed off; then the trunk report read.
-- The trunk shift and the upper branch above are estimates; the flat figure
-  comes from the next full build.
-- The ungated region's spread with the leaf buffers on extraction (45 to 49
-  ps on the estimates) against the 50 ps window.
-- The output region's spread (356.6 to 388.2 ps extracted on top-route-10,
-  31.6 ps) fits the 50 ps window only if centred, which the retrim does on
-  the flow's extraction; sign-off's extraction may differ by a few ps.
-- The partition with its ungated root left unpadded ended at -18.3 ps setup
-  and -4.3 ps hold after its ECO rounds (ch-eco-14, ch-eco2-14): its closure
-  must be found before a full build is worth starting.
-- T3's margin on top-clock-14 (1.6 ps on the estimate) and why the second
-  pad of the output gate's chain was dropped.
+- T3 and region R as read above; each change listed there needs a top build
+  and its sign-off.
+- The flat setup miss of this run (run record Flat timing: the core reset
+  into partition 3's packer).
+- Why the output gate's pad chain takes one pad where a second, trimmed,
+  would land nearer 80 ps (seen on top-clock-14 and top-clock-15).

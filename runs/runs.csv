@@ -147,3 +147,14 @@ ch-eco-14,tcx_ch,7_eco,-18.3,-293.0,-4.3,0,0,10228.5,b24b3c6,2026-12-25,179162,9
 ch-eco2-14,tcx_ch,7_eco2,not recorded,not recorded,not recorded,not recorded,not run,not recorded,b24b3c6,2026-12-25,not recorded,not recorded,not run
 ch-eco-14g,tcx_ch,7_eco,-1.4,-1.4,4.4,0,0,10228.5,72108f6,2026-12-25,179162,92.9,not run
 ch-route-16,tcx_ch,7_route,19.7,0.0,5.0,0,0,6625.8,72108f6,2026-12-25,48349,63.4,not run
+ch-place-13,tcx_ch,5_place,11.8,0.0,8.0,not run,not run,6180.5,72108f6,2026-12-25,44655,59.8,not run
+ch-clock-12,tcx_ch,6_clock,10.3,0.0,4.8,not run,not run,6610.6,72108f6,2026-12-25,48215,63.3,not run
+ch-eco-15,tcx_ch,7_eco,5.4,0.0,5.3,0,0,10228.5,72108f6,2026-12-25,179073,92.9,not run
+ch-eco2-15,tcx_ch,7_eco2,5.4,0.0,5.3,0,0,10228.5,72108f6,2026-12-25,179073,92.9,not run
+top-place-16,tcx,5_place,7.6,0.0,11.9,not run,not run,3944.3,72108f6,2026-12-25,28872,53.9,not run
+top-clock-15,tcx,6_clock,14.1,0.0,7.7,not run,not run,4169.4,72108f6,2026-12-25,30344,54.1,not run
+top-route-14,tcx,7_route,5.9,0.0,5.2,0,0,4171.0,72108f6,2026-12-25,30361,54.1,not run
+top-eco-7,tcx,7_eco,5.3,0.0,3.5,0,0,45924.6,72108f6,2026-12-25,1468478,91.7,not run
+top-eco2-7,tcx,7_eco2,5.3,0.0,0.6,0,0,45924.6,72108f6,2026-12-25,1468478,91.7,not run
+ch-final-13,tcx_ch,8_final,5.4,0.0,5.3,0,0,10228.5,72108f6,2026-12-25,179073,92.9,not run
+top-final-9,tcx,8_final,5.3,0.0,0.6,0,0,45924.6,72108f6,2026-12-25,1468478,91.7,not run

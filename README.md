@@ -15,140 +15,131 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-**Release 1.1: commit e229433. Both levels are signed off: `tcx_ch` and
-`tcx` give SIGNOFF PASS with `--record` and with `--release`.** The block's
-own trunk report does not yet pass: trunk segment T0, region segment R and
-the axi_clk offset miss their plan (table), so the job as the requirements
-define it, both levels signed off and every trunk segment at its latency, is
-not done. Release 1.1 is the layout of one `make signoff` and its hand-off
-views.
+**Release 1.2: commit RELCOMMIT, the layouts of one `make signoff THREADS=8`
+in a clean clone of commit 72108f6 (runs ch-final-13 and top-final-9). Both
+levels are signed off: `tcx_ch` and `tcx` give SIGNOFF PASS with `--record`
+and with `--release`.** Two of the project's own checks fail in that run:
 
-- `make signoff THREADS=8` ran once in a clean clone of commit 862fe60 with
-  an empty build folder. It built both levels to GDS with their ECO rounds,
-  ran `signoff run --record` on both, every project check and the hand-off
-  views (`build/handoff`, with a manifest of commit, sizes and SHA-256). Its
-  only failure was the top's `gatesim` on the pending row of the `rec_valid`
-  fault, which no longer had anything under it. Commit e229433 removes that
-  row and records the run's figures in `runs/signoff.csv`; `signoff run
-  --release` then ran on it at both levels in the same clone.
-- `tcx_ch`: **SIGNOFF PASS**, 28 passed with `--record` (run ch-final-9, the
-  same layout as ch-final-8 of release 1.0), 29 with `--release`.
-- `tcx`: **SIGNOFF PASS**, 30 passed with `--release` (run top-final-6). Gate-
-  level simulation of the final netlist passes from all three random starts
-  now that `rec_valid` is gated by the core reset synchronizer's output.
-- Project checks of the release run: scan shift (12 and 56 chains), four-state
-  and latency simulations, flat timing in both modes at SS and FF, SLVT share,
-  floorplan checks, IR sum, GDS layer counts and the hand-off views pass;
-  `make clock-report` fails on T0, region R and the axi_clk offset.
-- The top's placement changed with the RTL fix, and on it the trunk report is
-  worse than release 1.0's: T0 came to 118.8 ps (105.5 ps in release 1.0),
-  and since every region is reached through T0, half of each partition's
-  flip-flops now lie past 415 ps. After the release, the T0 run from the root
-  buffer to the spine centre was given twice the width and spacing, and
-  axi_clk was balanced to the output region's mean: on a routed scratch build
-  of the same placement, T0 read 100.4 ps and the axi_clk offset -7.7 ps on the
-  flow's extraction, where the release's layout reads 118.8 and -29.8 ps on
-  the same extraction (`runs/clock-region-r.rst`).
+- **Flat timing misses setup at SS by 13.3 ps** (76 endpoints, TNS -263.4
+  ps), on the core reset from the top's `core_reset` register into
+  partition 3's packer registers. Each level meets the path on its own (the
+  top's sign-off reads +28.1 ps at `u_ch3/core_rst` against the partition's
+  Liberty view), but the view's setup arcs are written without the
+  partition's on-chip-variation derate, and the top's reset net takes 440 ps
+  where the partition's constraints allow 400 (`runs/flat-reset-setup.rst`).
+  Release 1.1 met flat timing (+3.4 ps); this one does not, and a chip that
+  times the block flat sees the miss. Not fixed in this release.
+- **The trunk report misses T3 and region R** (`runs/tcx_clock_SS.rpt`):
+  T3 reads 69.7 ps against 80 +/- 10 (0.3 ps short); region R has 1,295 of
+  the output region's 2,955 flip-flops early (351.9 to 394.6 ps), 38 of 103
+  ungated top flip-flops outside (350.5 to 400.1 ps), 0 to 10 of each
+  partition's 5,295 flip-flops early (361.8 to 405.8 ps) and one of staging
+  3's register-file clock pins early (327.7 ps). T0 (91.8 ps), T1, T2, the
+  axi_clk offset (+6.4 ps), every skew and insertion limit, the staging
+  regions and the partitions' register files meet their plan.
 
-**After release 1.1, two `make signoff THREADS=8` runs in clean clones
-have not signed off the top, so release 1.1 stays the signed-off release.**
+So the job as the requirements define it, both levels signed off, every
+check passing and every trunk segment at its latency, is not done.
 
-- Commit c87c340 (the T0 run at twice the width, axi_clk balanced to the
-  output region): `tcx_ch` SIGNOFF PASS (run ch-final-10, the same netlist
-  and DEF as release 1.1's); `tcx` SIGNOFF FAIL on `drc` alone, two M4.W.3
-  markers on the T0 run's even-multiple width (run top-final-7).
-- Commit 7f8402e (the T0 run at three times the width on M5 to M7, the
-  partition's tree of release 1.1, the output region balanced on global
-  routes): `tcx_ch` SIGNOFF PASS, 28 passed with `--record` and 29 with
-  `--release` (run ch-final-12, again release 1.1's layout); `tcx` SIGNOFF
-  FAIL on `routing` alone, 28 passed: one M5 spacing violation between the
-  T0 run's wide wire and a repair net, since the rule kept twice the minimum
-  spacing where the LEF asks 0.072 um of any wire above the minimum width
-  (run top-final-8; setup +4.7 ps, hold +5.1 ps, `drc` passed). Every project
-  check but the clock report passed. Its trunk report
-  (`runs/tcx_clock_SS_top-final-8.rpt`): T0 99.4 ps (met for the first
-  time), T1 and T2 met, T3 63.8 ps against 80 +/- 10 (missed: the output
-  gate's pad aimed at T0 + T3 from the port), the axi_clk offset -2.1 ps
-  (met), block-wide skew 85.8 ps; region R still missed (327 to 370 late
-  flip-flops a partition, 628 of the output region's early, 38 of 103
-  ungated outside, staging all inside).
+- `tcx_ch`: **SIGNOFF PASS**, 28 passed with `--record` (run ch-final-13),
+  29 with `--release`: setup +8.4 ps at SS, hold +5.3 ps at FF.
+- `tcx`: **SIGNOFF PASS**, 29 passed with `--record` (run top-final-9),
+  30 with `--release`: setup +5.3 ps, hold +3.5 ps.
+- Project checks of the run: scan shift (12 and 56 chains), four-state and
+  latency simulations, SLVT share, floorplan checks, IR sum, GDS layer
+  counts and the hand-off views (`build/handoff`) pass; `make flat-timing`
+  and `make clock-report` fail as above. The flat-timing target stopped at
+  its first run (function mode, SS); its other three runs were made in the
+  same clone afterwards and pass (worst hold +3.7 ps at FF).
+- Release 1.1 (commit e229433, layouts of 862fe60) is superseded. Against
+  it, this release meets T0 (118.8 ps before), the axi_clk offset (-29.0 ps
+  before) and every partition register file, and brings each partition's
+  flip-flops from 388.4-453.0 ps to 361.8-405.8 ps; it loses flat timing.
 
-Committed since 7f8402e and not yet built through sign-off (run record
-`runs/clock-balance.rst`): the T0 rule at the LEF's wide-wire spacing; the
-partition's balanced tree again, with its ECO repairing setup by sizing
-alone (on a scratch build, ch-final-11, the balanced partition gave SIGNOFF
-PASS with 29 passed, setup +7.4 ps, and its flip-flops spread 41.2 ps
-against 62.8 ps; flat in top-final-7's top, its flip-flops read 373.1 to
-418.4 ps; as committed since, with its ungated root no longer padded on
-global routes, a scratch rebuild ended at -18.3 ps setup and -4.3 ps hold
-after its ECO rounds, so its closure is still open); an SLVT spine-centre buffer for T0 and a smaller upper-branch
-buffer to even the partition pairs; each trunk segment padded to its own
-plan; a leaf buffer on every ungated load; and, in the top's first ECO
-round, the staging, ungated and axi_clk regions brought to 390 ps on the
-routed extraction. The figures that these changes are expected to give are
-estimates from scratch runs, named as such in the run record.
+What changed since release 1.1 (run records `runs/clock-balance.rst`,
+`runs/route-repair.rst`, `runs/eco-stage.rst`):
+
+- The partition's tree is balanced on global routes (its gated subtrees
+  padded towards the 80th percentile of their means, the ungated root left
+  as the clock stage padded it): its flip-flops spread 39.0 ps from its
+  `core_clk` pin (215.2 to 254.2 ps), against 62.8 ps in release 1.1.
+- The partition's repair on global routes aims at +20 ps, since its routed
+  extraction had read 14 to 23 ps below the global-route figure; in this run
+  +19.7 ps there and +4.8 ps extracted, leaving its ECO only hold to repair.
+- ECO rounds repair setup by sizing alone (clones read free of wire during
+  the round), and the full reroute after DRT-1231 runs on the round's own
+  guides (on a scratch database -1.4 ps where a new global route gave
+  -18.3 ps).
+- The top's trunk: the T0 run at three times the width with the LEF's
+  wide-wire spacing (the spacing fault of the previous run, top-final-8), an
+  SLVT spine-centre buffer, a smaller upper-branch buffer, each trunk
+  segment padded to its own plan, a leaf buffer on every ungated load, and
+  the staging, ungated and axi_clk regions brought to 390 ps on the routed
+  extraction by the top's first ECO round.
+
+Two `make signoff` runs between the releases did not sign off the top:
+c87c340 (`drc`, two M4.W.3 markers on the T0 run's even-multiple width,
+top-final-7) and 7f8402e (`routing`, one M5 spacing violation at the T0
+run, top-final-8; its trunk report is `runs/tcx_clock_SS_top-final-8.rpt`).
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`), 29 passed (`--release`) | ch-final-9 (862fe60; `--release` on e229433) |
-| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed (`--release`) | top-final-6 (862fe60; `--release` on e229433) |
-| Setup SS / hold FF, `tcx_ch` | 0 ps | +0.9 ps / +4.6 ps | ch-final-9 |
-| Setup SS / hold FF, `tcx` | 0 ps | +7.4 ps / +4.9 ps | top-final-6 |
-| IR drop, `tcx_ch` / `tcx` | at most 1.5% | 1.14% / 1.09% (worst rail) | ch-final-9, top-final-6 |
+| `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`), 29 passed (`--release`) | ch-final-13 (72108f6; `--release` in the same clone) |
+| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`), 30 passed (`--release`) | top-final-9 (72108f6; `--release` in the same clone) |
+| Setup SS / hold FF, `tcx_ch` | 0 ps | +8.4 ps / +5.3 ps | ch-final-13 |
+| Setup SS / hold FF, `tcx` | 0 ps | +5.3 ps / +3.5 ps | top-final-9 |
+| IR drop, `tcx_ch` / `tcx` | at most 1.5% | 1.14% / 1.09% (worst rail) | ch-final-13, top-final-9 |
 | IR drop, both levels | at most 3% | 2.21% VDD, 2.18% VSS | `make ir-sum`, release run |
-| Port-register clock spread, `tcx` | 50 ps | 40.1 ps | top-final-6 |
-| Power, workload | | 67.3 mW a partition, 439.0 mW block (register files from Liberty and 4 mW each: an estimate) | ch-final-9, top-final-6 |
-| `core_clk` skew | 80 ps a level, 100 ps block-wide | 67.4 ps each partition, 73.0 ps top, 89.0 ps block-wide: met | `make clock-report`, release run |
-| `core_clk` insertion | at most 595 ps | 453.0 ps | `make clock-report`, release run |
-| Trunk T0 / T1 / T2 / T3 | 90, 45, 35, 80 ps +/- 10 | 118.8 (missed) / 47.6 to 48.8 / 32.3 to 35.9 / 76.2 | `make clock-report`, release run |
-| Region segment R, flip-flops | 390 +/- 25 ps | staging 0 and 2 met; 2,596 to 2,767 of 5,295 flip-flops of each partition late (up to 453.0 ps), 483 of 2,955 in the output region, staging 3's 308 and 15 of staging 1's late, 2 of 103 ungated top flip-flops outside: missed | `make clock-report`, release run |
-| Region segment R, register files | 365 +/- 25 ps | 4 of 8 clock pins in each partition and 7 of 8 in staging 3 outside: missed | `make clock-report`, release run |
-| axi_clk against the output region | 0 +/- 25 ps | -29.0 ps: missed | `make clock-report`, release run |
-| Flat timing, both modes, SS and FF | 0 ps | met: worst setup +3.4 ps, worst hold +4.6 ps | `make flat-timing`, release run |
+| Port-register clock spread, `tcx` | 50 ps | 24.8 ps | top-final-9 |
+| Power, workload | | 67.2 mW a partition, 438.9 mW block (register files from Liberty and 4 mW each: an estimate) | ch-final-13, top-final-9 |
+| `core_clk` skew | 80 ps a level, 100 ps block-wide | 58.7 ps each partition, 72.4 ps top, 78.1 ps block-wide: met | `make clock-report`, release run |
+| `core_clk` insertion | at most 595 ps | 405.8 ps | `make clock-report`, release run |
+| Trunk T0 / T1 / T2 / T3 | 90, 45, 35, 80 ps +/- 10 | 91.8 / 46.6 to 47.2 / 30.4 to 37.6 / 69.7 (missed by 0.3 ps) | `make clock-report`, release run |
+| Region segment R, flip-flops | 390 +/- 25 ps | staging 0 to 3 met, partition 1 met; 1, 9 and 10 of 5,295 flip-flops early in partitions 0, 2 and 3 (from 361.8 ps), 1,295 of 2,955 early in the output region (from 351.9 ps), 38 of 103 ungated top flip-flops outside (350.5 to 400.1 ps): missed | `make clock-report`, release run |
+| Region segment R, register files | 365 +/- 25 ps | every partition pin met (342.1 to 370.6 ps); 1 of 8 in staging 3 early (327.7 ps): missed | `make clock-report`, release run |
+| axi_clk against the output region | 0 +/- 25 ps | +6.4 ps | `make clock-report`, release run |
+| Flat timing, both modes, SS and FF | 0 ps | function mode at SS: setup -13.3 ps on 76 endpoints (missed), hold +16.5 ps; function mode at FF and scan shift at SS and FF met (worst hold +3.7 ps) | `make flat-timing`, release run |
 | Scan shift | every chain | 12 of 12 partition chains, 56 of 56 top chains | `make scan-shift`, release run |
-| SLVT share | at most 32% | 7.13% partition, 0.28% top | `make cell-share`, release run |
-| Bench, coverage, mutants | pass | pass at both levels (top: 100% lines, 99.26% branches, mutants 86.7%, control 100%) | ch-final-9, top-final-6 |
-| LVS, DRC, equivalence, crossings | pass | pass at both levels | ch-final-9, top-final-6 |
+| SLVT share | at most 32% | 5.90% partition, 0.21% top | `make cell-share`, release run |
+| Bench, coverage, mutants | pass | pass at both levels (top: 100% lines, 99.26% branches, mutants 86.7%, control 100%) | ch-final-13, top-final-9 |
+| LVS, DRC, equivalence, crossings | pass | pass at both levels | ch-final-13, top-final-9 |
 
 Each open item has its row in `signoff/pending`. Timing of the top rests on
 the partition abstract and the register files' typical-only model, so its
 figures, and every path through a register file, are estimates; flat timing
 runs on both netlists. The run table `runs/runs.csv` holds every run, and the
 records in `runs/` give causes, fixes and figures before and after:
-`runs/clock-balance.rst` (the runs of c87c340 and 7f8402e, the partition's
-root split and balance, its ECO sized alone, T0, T3 and the top's region
-retrim), `runs/clock-region-r.rst` (T0, the axi_clk offset and region R after release
-1.0), `runs/top-output-clock.rst` (the output region's tree and the port-register
-spread), `runs/top-ir.rst` (the partitions' feed point in the IR solver),
-`runs/eco-stage.rst`, `runs/clock-skew.rst`, `runs/scan-ports.rst`,
+`runs/flat-reset-setup.rst` (the flat miss of this release),
+`runs/clock-balance.rst` (the partition's root split and balance, its ECO
+sized alone, T0, T3 and the top's region retrim, and the runs of c87c340 and
+7f8402e), `runs/route-repair.rst` (repair on global routes and its margin),
+`runs/eco-stage.rst` (the ECO rounds and the reroute on their own guides),
+`runs/clock-region-r.rst` (T0, the axi_clk offset and region R after release
+1.0), `runs/top-output-clock.rst` (the output region's tree and the
+port-register spread), `runs/top-ir.rst` (the partitions' feed point in the
+IR solver), `runs/clock-skew.rst`, `runs/scan-ports.rst`,
 `runs/partition-signoff.rst`, and the excerpts `runs/tcx_clock_SS.rpt`
 (trunk report) and `runs/tcx_flat_timing.rpt` of the release run.
-
-What changed the top's result in this release: `rec_valid` is cleared by
-the core reset synchronizer's output as well as by the output register's own
-reset, so that from any start it is low from the second edge of the core
-reset (the gate-level fault of release 1.0). That change moved the top's
-placement. On it the top's first ECO round routed its 107 changed nets
-without the full reroute that DRT-1231 forced in release 1.0, and met setup
-and hold (+7.4 ps and +4.7 ps on the flow's extraction); the second round
-found nothing to repair.
-Release 1.0's output-region tree and the partitions' place between the M7
-straps stand as they were.
 
 `make signoff` builds both levels, runs the partition's sign-off beside the
 top's build and the top's after it, both with `--record`, then the project's
 checks and the hand-off views (`build/handoff`, with a manifest of commit,
-sizes and SHA-256), and fails unless both levels give SIGNOFF PASS. A full run
-took five hours in this release, at the pinned thread counts beside other runs on
-the same machine.
+sizes and SHA-256), and fails unless both levels give SIGNOFF PASS and every
+check passes. The release run took 4 h 2 min (08:47 to 12:49 UTC) at the
+pinned thread counts, beside scratch runs of four threads on the same
+machine.
 
-![Routed partition, ch-final-7 (the same layout as ch-final-8 and ch-final-9)](runs/tcx_ch_final.png)
+The routed partition of the release (ch-final-13). Its congestion map from
+the router's final grid puts 7,430 of 35,916 bins outside the macros over
+100%, peaking at 187% at (7.7, 44.2) um.
 
-The routed top of the release (top-final-6). Its congestion map from the
-router's final grid puts 5,709 of 174,066 bins outside the macros over 100%,
-peaking at 177% at (332.0, 97.8) um in the arbiter region.
+![Routed partition, ch-final-13](runs/tcx_ch_final.png)
 
-![Routed top level, top-final-6](runs/tcx_final.png)
+The routed top of the release (top-final-9). Its congestion map puts 6,030
+of 174,066 bins outside the macros over 100%, peaking at 180% at (332.0,
+93.2) um in the arbiter region.
+
+![Routed top level, top-final-9](runs/tcx_final.png)
 
 ## Tools
 
