@@ -9,7 +9,7 @@ core and register clocks and resets, the register port and the time base enter
 on the north edge. What is seen at the ports is specified in the Interface
 specification, and the floorplan and clocking in the Design plan.
 
-This note describes release 1.2 (commit RELCOMMIT), whose layouts and views
+This note describes release 1.2 (commit 703f94b), whose layouts and views
 come from one ``make signoff`` in a clean clone of commit 72108f6 (runs
 ch-final-13 and top-final-9). Both levels are signed off (SIGNOFF PASS with
 ``--record`` and ``--release``). Flat timing misses setup at SS on the core
@@ -605,7 +605,7 @@ netlists of both levels.
 Open items
 ----------
 
-Release 1.2 (commit RELCOMMIT): both levels are signed off (SIGNOFF PASS with
+Release 1.2 (commit 703f94b): both levels are signed off (SIGNOFF PASS with
 ``--record``, runs ch-final-13 and top-final-9, and with ``--release``). Each
 item below stands in the pending list with its figure.
 

@@ -15,7 +15,7 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-**Release 1.2: commit RELCOMMIT, the layouts of one `make signoff THREADS=8`
+**Release 1.2: commit 703f94b, the layouts of one `make signoff THREADS=8`
 in a clean clone of commit 72108f6 (runs ch-final-13 and top-final-9). Both
 levels are signed off: `tcx_ch` and `tcx` give SIGNOFF PASS with `--record`
 and with `--release`.** Two of the project's own checks fail in that run:
