@@ -639,7 +639,12 @@ views' setup arcs, and the top's reset net reaches partition 3 440 ps after
 its register's clock where the partition's own constraints allow 400 ps. A
 chip that times the block against its Liberty view (``tcx.lib`` of the
 hand-off) does not see this path; one that times it flat does (run record
-Flat timing: the core reset into partition 3's packer).
+Flat timing: the core reset into partition 3's packer). The hand-off's
+Liberty views are written the same way: their input setup and hold arcs do
+not include the block's internal 5% derate. On the partition's inputs that
+is up to 32.6 ps of setup and 27.2 ps of hold at SS; the block's own inputs
+were not measured. A chip that times the block against these views should
+allow for it on each input.
 
 Skew meets its limits (58.7 ps in each partition, 72.4 ps in the top,
 78.1 ps block-wide), and the top's setup, hold, port budgets, port-register

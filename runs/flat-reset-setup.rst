@@ -67,23 +67,60 @@ same figures to the last digit as the release view's: ``write_timing_model``
 does not apply ``set_timing_derate``, so writing the views with the derate
 on changes nothing.
 
+The derate in the view's check arcs
+----------------------------------
+
+After the release, the abstract stage (``flow/lib/abstract.tcl``) adds to
+each input's setup and hold arcs what the partition's derate costs that
+input's worst slack: its slack without the derate less its slack with it,
+with the input counted from its clock port's edge so that the derate moves
+only the paths inside the partition. Run on ch-final-13's database and
+extraction (scratch, the release's partition):
+
+.. code-block:: text
+
+   abstract SS: derate losses added to 1183 values of 296 inputs, at most 32.6 ps setup and 27.2 ps hold
+   abstract FF: derate losses added to 1183 values of 296 inputs, at most 22.3 ps setup and 15.5 ps hold
+
+``core_rst`` takes 32.6 ps on setup and 13.6 ps on hold at SS; the rx data
+inputs about 25 ps on both. The top re-timed at SS with that view in
+place of the release's (scratch STA on top-final-9's database and
+extraction, the top's function-mode constraints; the same session read
+``u_arbiter.word[510]`` at +5.3 ps, as the top's sign-off did):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``u_ch3/core_rst``
+     - Setup slack
+   * - top's sign-off, release view
+     - +28.1 ps
+   * - top with the derated view
+     - -4.5 ps
+   * - flat timing
+     - -13.3 ps
+
+The derate accounts for 32.6 ps of the 41.4 ps between the top's figure
+and flat timing. The other 8.8 ps lie in the required time at the pin
+(804.4 ps with the view, about 785.7 ps flat, while the view's arrival is
+about 10 ps later than flat's); they were not traced. Hold at SS in the
+same session stayed at +16.5 ps worst. With this view the top's repair sees
+the path as failing and has to speed the reset net; that is not yet shown
+by a build, nor whether the remaining 8.8 ps then leave flat timing short.
+
 Not done in this session
 ------------------------
 
-No fix was built; each needs a new top build and its sign-off, which did
-not fit in the time left after this run. Two were considered:
+Neither the derated views nor a top built on them has been through sign-off:
+the partition's views and the top need a new build, which did not fit in
+the time left after this run. Holding the top to the partition's own input budgets, so that the core
+reset reaches each ``core_rst`` pin within 400 ps of the mean edge, is the
+other fix considered; it is not written.
 
-- add to each of the view's setup and hold arcs what the partition's
-  derate takes from that input's slack (the slack with the derate less the
-  slack without it, with the input's delay counted from the clock port so
-  that the reference pin's own derate does not enter), in the abstract
-  stage that writes the view, so that the top's sign-off sees each
-  internal path derated once. For ``core_rst`` the partition's timing above
-  gives about 34 ps (46 ps less the 12 ps by which the derate moves its
-  reference pin), which would bring the top's +28.1 ps to about -6 ps
-  against flat timing's -13.3 ps; the rest was not traced;
-- hold the top to the partition's own input budgets, so that the core reset
-  reaches each ``core_rst`` pin within 400 ps of the mean edge.
+The hand-off's Liberty views (``scripts/handoff.tcl``, ``tcx.lib`` for the
+chip and ``tcx_ch.lib``) are written the same way, without the derate, and
+do not yet take the losses: a chip that times the block against them sees
+its input setup and hold arcs without the block's internal derate.
 
 The other three flat runs (function mode at FF, scan shift at SS and FF)
 were run afterwards in the same clone and pass; their figures are in

@@ -77,6 +77,12 @@ What changed since release 1.1 (run records `runs/clock-balance.rst`,
   the staging, ungated and axi_clk regions brought to 390 ps on the routed
   extraction by the top's first ECO round.
 
+Committed since release 1.2 and not yet built through sign-off: the
+partition's views take the partition's own derate into their setup and hold
+arcs (commit after 8e006cf; on the release's partition `core_rst` takes
+32.6 ps, and the top re-timed with that view reads -4.5 ps at
+`u_ch3/core_rst` against flat timing's -13.3 ps, `runs/flat-reset-setup.rst`).
+
 Two `make signoff` runs between the releases did not sign off the top:
 c87c340 (`drc`, two M4.W.3 markers on the T0 run's even-multiple width,
 top-final-7) and 7f8402e (`routing`, one M5 spacing violation at the T0
