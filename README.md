@@ -79,7 +79,7 @@ What changed since release 1.1 (run records `runs/clock-balance.rst`,
 
 Committed since release 1.2 and not yet built through sign-off: the
 partition's views take the partition's own derate into their setup and hold
-arcs (commit after 8e006cf; on the release's partition `core_rst` takes
+arcs (commit 143274e; on the release's partition `core_rst` takes
 32.6 ps, and the top re-timed with that view reads -4.5 ps at
 `u_ch3/core_rst` against flat timing's -13.3 ps, `runs/flat-reset-setup.rst`).
 
