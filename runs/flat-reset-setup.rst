@@ -108,6 +108,51 @@ same session stayed at +16.5 ps worst. With this view the top's repair sees
 the path as failing and has to speed the reset net; that is not yet shown
 by a build, nor whether the remaining 8.8 ps then leave flat timing short.
 
+A top built on the derated views (scratch)
+------------------------------------------
+
+A clean clone of commit f1f5203 was given a copy of the release run's
+build folder and ``make signoff THREADS=8`` started in it (scratch, not the
+release): the partition's stages were kept by content, its views were
+written again with the derate losses, and the top was rebuilt from its
+floorplan against them (runs top-place-17 to top-final-10). The top's
+repair on global routes met every path against the new views (+5.4 ps).
+Its routed extraction read -22.9 ps setup (``u_arbiter.word[36]``, the
+partitions' ``resync_ack`` into the arbiter) and -18.4 ps hold at FF; the
+first ECO round repaired both in its session (+6.6 ps), stopped on
+DRT-1231 at ``u_staging2.data_slot[41]/SI`` and was routed again in full on
+its own guides: +4.1 ps setup, +5.4 ps hold at FF, no router violation
+(the top's first use of that reroute; release 1.0's top, rerouted from a new
+global route, had read -15.4 and -26.8 ps). The second round found nothing
+to repair.
+
+Flat timing on that build, read on the flow's final netlists and
+extraction (on the release's build these gave the same figures as
+sign-off's, -13.3 ps and TNS -263.4 ps to the digit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+   * - function mode, SS
+     - +0.1 ps (partition boundary +0.1 ps)
+     - +15.2 ps
+   * - function mode, FF
+     - +223.1 ps
+     - +5.2 ps
+
+So the derated views let the top's repair close the path, with 0.1 ps to
+spare flat where the top's own timing keeps 5 ps: the 8.8 ps above stay
+untraced. Scan-mode flat runs were not made on this build. Its trunk
+report on the same netlists (``make clock-report``): every partition's
+flip-flops inside region R (366.7 to 407.7 ps), every register file inside,
+staging inside; T3 68.5 ps (missed), 722 of the output region's flip-flops
+early (353.7 to 389.3 ps) and 32 ungated top flip-flops outside (355.4 to
+408.7 ps); T0 93.5 ps, block-wide skew 63.1 ps. The top's ``signoff run
+--record`` on that build was still running when this record was written.
+
 Not done in this session
 ------------------------
 

@@ -158,3 +158,9 @@ top-eco-7,tcx,7_eco,5.3,0.0,3.5,0,0,45924.6,72108f6,2026-12-25,1468478,91.7,not 
 top-eco2-7,tcx,7_eco2,5.3,0.0,0.6,0,0,45924.6,72108f6,2026-12-25,1468478,91.7,not run
 ch-final-13,tcx_ch,8_final,5.4,0.0,5.3,0,0,10228.5,72108f6,2026-12-25,179073,92.9,not run
 top-final-9,tcx,8_final,5.3,0.0,0.6,0,0,45924.6,72108f6,2026-12-25,1468478,91.7,not run
+top-place-17,tcx,5_place,1.0,0.0,11.7,not run,not run,3943.6,f1f5203,2026-12-25,28906,53.9,not run
+top-clock-16,tcx,6_clock,7.9,0.0,5.6,not run,not run,4175.4,f1f5203,2026-12-25,30476,54.1,not run
+top-route-15,tcx,7_route,5.4,0.0,5.1,0,0,4176.4,f1f5203,2026-12-25,30487,54.1,not run
+top-eco-8,tcx,7_eco,4.1,0.0,5.4,0,0,45924.6,f1f5203,2026-12-25,1468320,91.7,not run
+top-eco2-8,tcx,7_eco2,4.1,0.0,5.4,0,0,45924.6,f1f5203,2026-12-25,1468320,91.7,not run
+top-final-10,tcx,8_final,4.1,0.0,5.4,0,0,45924.6,f1f5203,2026-12-25,1468320,91.7,not run
