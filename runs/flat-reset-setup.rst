@@ -150,8 +150,11 @@ report on the same netlists (``make clock-report``): every partition's
 flip-flops inside region R (366.7 to 407.7 ps), every register file inside,
 staging inside; T3 68.5 ps (missed), 722 of the output region's flip-flops
 early (353.7 to 389.3 ps) and 32 ungated top flip-flops outside (355.4 to
-408.7 ps); T0 93.5 ps, block-wide skew 63.1 ps. The top's ``signoff run
---record`` on that build was still running when this record was written.
+408.7 ps); T0 93.5 ps, block-wide skew 63.1 ps. The top's ``signoff run --record``
+on that build (scratch clone, so its figures did not enter the project's
+``runs/signoff.csv``) gave SIGNOFF PASS, 29 passed, setup +4.1 ps and hold
++5.4 ps; the project's checks were not run on it past the two flat runs
+and the trunk report above.
 
 Not done in this session
 ------------------------

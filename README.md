@@ -83,7 +83,8 @@ arcs (commit 143274e; on the release's partition `core_rst` takes
 32.6 ps, and the top re-timed with that view reads -4.5 ps at
 `u_ch3/core_rst` against flat timing's -13.3 ps, `runs/flat-reset-setup.rst`).
 A scratch top rebuilt on those views (f1f5203, run top-final-10, not a
-release) met flat timing in function mode on the flow's netlists and
+release) gave SIGNOFF PASS (29 passed, `signoff run --record` in the scratch
+clone) and met flat timing in function mode on the flow's netlists and
 extraction (+0.1 ps setup at SS, +5.2 ps hold at FF), and put every
 partition's flip-flops inside region R; T3 (68.5 ps), the output region and
 the ungated top flip-flops still miss.
