@@ -139,7 +139,7 @@ build/%/8_final.gds: build/%/8_final.odb build/%/klayout.lyt $$(GDS_$$*)
 # partition abstract, one session a corner, from the routed and extracted partition
 define abstract_rules
 build/tcx_ch/$(1)/tcx_ch.stamp: build/tcx_ch/$(2).odb FORCE
-	$$(call stamp,build/tcx_ch/$(2).odb $$(wildcard build/tcx_ch/$(2).spef) flow/lib/abstract.tcl $$(call level_inputs,tcx_ch),$(1))
+	$$(call stamp,build/tcx_ch/$(2).odb $$(wildcard build/tcx_ch/$(2).spef) flow/lib/abstract.tcl flow/lib/view_derate.tcl $$(call level_inputs,tcx_ch),$(1))
 
 build/tcx_ch/$(1)/tcx_ch.lef: build/tcx_ch/$(1)/tcx_ch.stamp
 	LEVEL=tcx_ch CORNER=SS VIEW=lef SOURCE=$(2) ABSTRACT_DIR=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/abstract.tcl 2>&1 | tee build/tcx_ch/logs/$(1)_lef.log > /dev/null

@@ -33,7 +33,7 @@ $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)
 	$$(call handoff_session,$(1),VIEW=layout,layout)
 	@test -s $(HANDOFF_DIR)/$(1)/$(1).spef
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).spef $(foreach block,$(2),$(HANDOFF_DIR)/$(block)/$(block)_%.lib)
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).spef $(foreach block,$(2),$(HANDOFF_DIR)/$(block)/$(block)_%.lib) scripts/handoff.tcl flow/lib/view_derate.tcl
 	$$(call handoff_session,$(1),VIEW=lib CORNER=$$*,$$*)
 	@test -s $$@
 

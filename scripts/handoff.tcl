@@ -45,6 +45,9 @@ if {$view eq "lib"} {
     set_timing_derate -late 1.0
     read_spef $out_dir/$level.spef
     write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
+    # the setup and hold arcs take the level's own derate, as the partition view that the top reads
+    source flow/lib/view_derate.tcl
+    apply_view_derate $out_dir/${level}_$corner.lib $corner
     exit
 }
 
