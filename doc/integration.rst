@@ -565,8 +565,10 @@ views were written.
    * - Liberty
      - SS, TT and FF
      - one timing session per corner on the final database and its SPEF, with
-       propagated clocks, the function-mode constraints and no derate. The
-       top's session reads the partition's hand-off Liberty of its corner.
+       propagated clocks, the function-mode constraints and no derate on the
+       delay arcs; each input's setup and hold arcs then take what the level's
+       5% derate costs that input's worst slack (see below). The top's session
+       reads the partition's hand-off Liberty of its corner.
    * - Netlist
      - with and without supply pins
      - the final database, tap and filler cells left out
@@ -591,8 +593,13 @@ with the function-mode constraints, no driving cell and no derate. A driving
 cell would be added to every arc of the model, and the top derates every
 instance, the partition included. The SS session also writes the mean
 insertion of the partition's flip-flops, to which the top's regions are
-balanced. The partition's hand-off Liberty is made the same way, and the
-top's keeps the ``BUFx2_ASAP7_75t_R`` driving cell of its constraints.
+balanced. ``write_timing_model`` leaves ``set_timing_derate`` out, and the
+top's derate scales a view's delay arcs but not its setup and hold arcs, so
+each input's setup and hold arcs take its derate loss: its worst slack
+without the derate less its worst slack with it, with the input counted from
+its clock port's edge (``flow/lib/view_derate.tcl``). The partition's hand-off
+Liberty is made the same way, and so is the top's, which keeps the
+``BUFx2_ASAP7_75t_R`` driving cell of its constraints.
 
 The register file ``fakeregfile_128x64`` has a typical view only, and the
 constraints derate its cell delays by 10% at every corner, twice the derate
