@@ -711,3 +711,74 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells} {
     }
     return $change
 }
+
+# A region whose gate drives several tree roots has no pad chain below the gate, so its pads stand ahead of
+# the gate, in the trunk segment that ends there. Pads go in one at a time ahead of the gate's clock pin
+# until the middle of the region's flip-flop arrivals lies within half a pad of the target, and the last pad
+# (or, with none added, the chain's last pad ahead of the gate) then takes the size of the trim cells that
+# lands nearest. No pad or size may take the segment from segment_start's output to the gate past
+# segment_limit. New pads stand beside the gate and have no extracted wires until the round routes them.
+# Returns the number of pads added.
+proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells prefix segment_start segment_limit} {
+    set block [ord::get_db_block]
+    set db [$block getDataBase]
+    set units [$db getDbuPerMicron]
+    set gate [$gate_pin getInst]
+    set segment [expr {[pin_arrival $gate_pin] - [pin_arrival $segment_start]}]
+    set before [mid_arrival $sinks]
+    set added 0
+    set last ""
+    while {[mid_arrival $sinks] < $target - $pad_delay / 2.0 && $added < 4} {
+        set from_net [$gate_pin getNet]
+        set pad [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_eco_$added]
+        set pad_net [odb::dbNet_create $block ${prefix}_eco_net_$added]
+        $pad_net setSigType CLOCK
+        $gate_pin disconnect
+        $gate_pin connect $pad_net
+        [$pad findITerm A] connect $from_net
+        [$pad findITerm Y] connect $pad_net
+        lassign [location_of $gate] x y
+        place_cell_near $pad [expr {double($x) / $units - 1.0}] [expr {double($y) / $units}]
+        if {[pin_arrival $gate_pin] - [pin_arrival $segment_start] > $segment_limit} {
+            # the segment would pass its limit: the pad comes out again
+            $gate_pin disconnect
+            [$pad findITerm A] disconnect
+            [$pad findITerm Y] disconnect
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+            $gate_pin connect $from_net
+            break
+        }
+        set last $pad
+        incr added
+    }
+    if {$last eq ""} {
+        set driver ""
+        foreach iterm [[$gate_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver ne "" && [string match ${prefix}* [$driver getName]]} {
+            set last $driver
+        }
+    }
+    if {$last ne ""} {
+        set best [[$last getMaster] getName]
+        set best_error [expr {abs([mid_arrival $sinks] - $target)}]
+        foreach trim $trim_cells {
+            replace_cell [get_cells [$last getName]] $trim
+            set error [expr {abs([mid_arrival $sinks] - $target)}]
+            if {$error < $best_error && [pin_arrival $gate_pin] - [pin_arrival $segment_start] <= $segment_limit} {
+                set best $trim
+                set best_error $error
+            }
+        }
+        replace_cell [get_cells [$last getName]] $best
+    }
+    lassign [arrival_spread $sinks] earliest latest
+    puts [format "clock tree: region %s at %.1f ps, %d pads added ahead of its gate, now %.1f ps (%.1f to %.1f) against %.1f; segment to the gate %.1f ps, now %.1f (limit %.1f)" \
+        $name $before $added [mid_arrival $sinks] $earliest $latest $target $segment \
+        [expr {[pin_arrival $gate_pin] - [pin_arrival $segment_start]}] $segment_limit]
+    return $added
+}

@@ -65,8 +65,20 @@ proc read_constraints {mode} {
             set_input_delay -clock $clock -min 0 [get_ports $ports]
         }
     }
+    # Allowance on the partitions' views, in the flow's own timing only (sign-off reads the constraints as
+    # written). The view's clock-to-output arcs read below flat timing: on the top built on the derated views
+    # (run top-final-10) the worst flat path, u_ch0/resync_ack into the arbiter, read +4.1 ps at the top and
+    # +0.1 ps flat, 3.1 ps of it on the view's 357 ps arc and the rest on the net that it drives. The top's
+    # repair therefore derates the views' delay arcs by 2% beyond the level's 5% late derate.
+    if {$mode eq "func" && [llength $::hard_blocks] > 0 && ![info exists ::abstract_view]} {
+        foreach block $::hard_blocks {
+            set_timing_derate -cell_delay -late $::view_allowance_late [get_lib_cells */$block]
+        }
+    }
     source $::platform_dir/setRC.tcl
 }
+# late derate of the partitions' view arcs in the top's flow (read_constraints)
+set view_allowance_late 1.07
 
 # a stage starts from the database of the one before
 proc open_stage {previous {corner SS}} {

@@ -26,16 +26,22 @@ set clock_balance {patterns {*output_clock} quantile 0.8 pad_delay 25
 # regions 3 ps early against the extraction (runs top-clock-10, top-route-10), and staging 3's flip-flops
 # read 398.7 to 412.6 ps once routed. Re-timed on that routed database's wires, the pads put each of those
 # regions' middle at 390.3 to 391.2 ps (run record of region R). axi_clk follows the output region's
-# middle, as it follows that region's mean at the clock stage. The output region has no pad chain below its
-# gate and is left to its trunk segment T3 and the clock stage's branch pads; the partitions' flip-flops are
-# not moved here.
+# middle, as it follows that region's mean at the clock stage. The partitions' flip-flops are not moved here.
+# The output region has no pad chain below its gate, whose net drives three tree roots, so its pads stand
+# ahead of the gate, in trunk segment T3. Left to T3's clock-stage pad and the branch pads, which balance on
+# the placement estimate, the region read 353.7 to 389.3 ps on the routed extraction (722 of 2,955 early)
+# and T3 68.5 ps against 80 +/- 10 (scratch top on the derated views, run top-final-10; release 1.2: 351.9 to
+# 394.6 ps and 69.7 ps). Both were low by the same pad: a pad of about 18 ps ahead of the gate puts the
+# region at 372 to 407 ps and T3 at 86 ps. T3 is held 2 ps inside its plan, at 88 ps.
 set region_target 390
 set region_pad_cell BUFx4_ASAP7_75t_L
 set region_pad_delay 25
 set region_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
     BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# trunk segment T3, from the spine centre to the output gate, planned at 80 +/- 10 ps
+set output_segment_limit 88
 proc eco_clock_regions {} {
-    global region_target region_pad_cell region_pad_delay region_trim_cells
+    global region_target region_pad_cell region_pad_delay region_trim_cells output_segment_limit
     set block [ord::get_db_block]
     set regions [list [list ungated [$block findNet trunk_ungated_net] clock_pad_ungated]]
     foreach inst [$block getInsts] {
@@ -49,7 +55,10 @@ proc eco_clock_regions {} {
         }
     }
     retrim_region_pads $regions $region_target $region_pad_cell $region_pad_delay $region_trim_cells
-    set output [[[$block findInst u_output_gate.u_icg] findITerm GCLK] getNet]
+    set gate [$block findInst u_output_gate.u_icg]
+    set output [[$gate findITerm GCLK] getNet]
+    retrim_gate_pads output [$gate findITerm CLK] [sinks_below $output] $region_target $region_pad_cell $region_pad_delay \
+        $region_trim_cells trunk_east_pad [[$block findInst trunk_centre] findITerm Y] $output_segment_limit
     retrim_region_pads [list [list axi [[$block findBTerm axi_clk] getNet] clock_pad_axi]] \
         [mid_arrival [sinks_below $output]] $region_pad_cell $region_pad_delay $region_trim_cells
 }
