@@ -729,6 +729,7 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
     set added 0
     set last ""
     while {[mid_arrival $sinks] < $target - $pad_delay / 2.0 && $added < 4} {
+        set prior [mid_arrival $sinks]
         set from_net [$gate_pin getNet]
         set pad [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_eco_$added]
         set pad_net [odb::dbNet_create $block ${prefix}_eco_net_$added]
@@ -740,7 +741,25 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
         lassign [location_of $gate] x y
         place_cell_near $pad [expr {double($x) / $units - 1.0}] [expr {double($y) / $units}]
         if {[pin_arrival $gate_pin] - [pin_arrival $segment_start] > $segment_limit} {
-            # the segment would pass its limit: the pad comes out again
+            # the segment would pass its limit: the pad takes the trim cell that lands nearest the target
+            # within it, or comes out again
+            set fits ""
+            set fit_error ""
+            foreach trim $trim_cells {
+                replace_cell [get_cells [$pad getName]] $trim
+                set error [expr {abs([mid_arrival $sinks] - $target)}]
+                if {[pin_arrival $gate_pin] - [pin_arrival $segment_start] <= $segment_limit
+                        && ($fit_error eq "" || $error < $fit_error)} {
+                    set fits $trim
+                    set fit_error $error
+                }
+            }
+            if {$fits ne "" && $fit_error < abs($prior - $target)} {
+                replace_cell [get_cells [$pad getName]] $fits
+                set last $pad
+                incr added
+                break
+            }
             $gate_pin disconnect
             [$pad findITerm A] disconnect
             [$pad findITerm Y] disconnect
