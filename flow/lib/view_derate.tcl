@@ -17,7 +17,9 @@ proc derate_losses {lib} {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
             set pin $name
         } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> clock_port] && $pin ne ""} {
-            dict set related $pin $clock_port
+            # the last clock port seen comes first
+            set ports [expr {[dict exists $related $pin] ? [dict get $related $pin] : {}}]
+            dict set related $pin [linsert [lsearch -all -inline -not -exact $ports $clock_port] 0 $clock_port]
         }
     }
     close $file
@@ -27,12 +29,27 @@ proc derate_losses {lib} {
             dict set clocks [get_full_name $source] $clock
         }
     }
+    # An input whose delay the constraints set from a reference register (sign-off's at_mean_arrival) takes a
+    # new delay only for that same clock (/opt/signoff/sdc.tcl refuses any other), so an input with setup
+    # arcs to several clocks tries each of them; one that takes none stops the view.
     set inputs {}
-    dict for {name clock_port} $related {
-        if {[dict exists $clocks $clock_port] && [llength [get_ports -quiet $name]] == 1
-                && [get_property [get_ports $name] direction] eq "input"} {
-            set_input_delay 0 -clock [dict get $clocks $clock_port] [get_ports $name]
+    dict for {name clock_ports} $related {
+        if {[llength [get_ports -quiet $name]] != 1 || [get_property [get_ports $name] direction] ne "input"} continue
+        set taken 0
+        set refusals {}
+        foreach clock_port $clock_ports {
+            if {![dict exists $clocks $clock_port]} continue
+            if {[catch {set_input_delay 0 -clock [dict get $clocks $clock_port] [get_ports $name]} message]} {
+                lappend refusals $message
+                continue
+            }
+            set taken 1
+            break
+        }
+        if {$taken} {
             lappend inputs $name
+        } elseif {[llength $refusals] > 0} {
+            error "view derate: input $name takes no input delay from the clocks of its setup arcs ($clock_ports): [lindex $refusals 0]"
         }
     }
     set_timing_derate -early 1.0
