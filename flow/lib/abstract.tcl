@@ -38,4 +38,13 @@ if {$corner eq "SS"} {
     set insertion [open $build_dir/$abstract_dir/$level.insertion w]
     puts $insertion [format "%.1f" [mean_arrival [clock_sink_pins core_clk]]]
     close $insertion
+    # and the earliest and latest with the level's derate, as region R is measured, which the top's ECO
+    # centres on the region
+    set_timing_derate -early $view_derate_early
+    set_timing_derate -late $view_derate_late
+    set spread [open $build_dir/$abstract_dir/$level.insertion_spread w]
+    puts $spread [format "%.1f %.1f" {*}[arrival_spread [clock_sink_pins core_clk]]]
+    close $spread
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
 }

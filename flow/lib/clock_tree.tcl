@@ -716,15 +716,19 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells} {
 # the gate, in the trunk segment that ends there. Pads go in one at a time ahead of the gate's clock pin
 # until the middle of the region's flip-flop arrivals lies within half a pad of the target, and the last pad
 # (or, with none added, the chain's last pad ahead of the gate) then takes the size of the trim cells that
-# lands nearest. No pad or size may take the segment from segment_start's output to the gate past
-# segment_limit. New pads stand beside the gate and have no extracted wires until the round routes them.
-# Returns the number of pads added.
-proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells prefix segment_start segment_limit} {
+# lands nearest. No pad or size may take the segment from segment_start to segment_end (the gate's clock
+# pin unless named) past segment_limit. New pads stand beside the gate and have no extracted wires until
+# the round routes them. Returns the number of pads added.
+proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells prefix segment_start segment_limit
+        {segment_end ""}} {
     set block [ord::get_db_block]
     set db [$block getDataBase]
     set units [$db getDbuPerMicron]
     set gate [$gate_pin getInst]
-    set segment [expr {[pin_arrival $gate_pin] - [pin_arrival $segment_start]}]
+    if {$segment_end eq ""} {
+        set segment_end $gate_pin
+    }
+    set segment [expr {[pin_arrival $segment_end] - [pin_arrival $segment_start]}]
     set before [mid_arrival $sinks]
     set added 0
     set last ""
@@ -740,7 +744,7 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
         [$pad findITerm Y] connect $pad_net
         lassign [location_of $gate] x y
         place_cell_near $pad [expr {double($x) / $units - 1.0}] [expr {double($y) / $units}]
-        if {[pin_arrival $gate_pin] - [pin_arrival $segment_start] > $segment_limit} {
+        if {[pin_arrival $segment_end] - [pin_arrival $segment_start] > $segment_limit} {
             # the segment would pass its limit: the pad takes the trim cell that lands nearest the target
             # within it, or comes out again
             set fits ""
@@ -748,7 +752,7 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
             foreach trim $trim_cells {
                 replace_cell [get_cells [$pad getName]] $trim
                 set error [expr {abs([mid_arrival $sinks] - $target)}]
-                if {[pin_arrival $gate_pin] - [pin_arrival $segment_start] <= $segment_limit
+                if {[pin_arrival $segment_end] - [pin_arrival $segment_start] <= $segment_limit
                         && ($fit_error eq "" || $error < $fit_error)} {
                     set fits $trim
                     set fit_error $error
@@ -788,7 +792,7 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
         foreach trim $trim_cells {
             replace_cell [get_cells [$last getName]] $trim
             set error [expr {abs([mid_arrival $sinks] - $target)}]
-            if {$error < $best_error && [pin_arrival $gate_pin] - [pin_arrival $segment_start] <= $segment_limit} {
+            if {$error < $best_error && [pin_arrival $segment_end] - [pin_arrival $segment_start] <= $segment_limit} {
                 set best $trim
                 set best_error $error
             }
@@ -798,6 +802,6 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
     lassign [arrival_spread $sinks] earliest latest
     puts [format "clock tree: region %s at %.1f ps, %d pads added ahead of its gate, now %.1f ps (%.1f to %.1f) against %.1f; segment to the gate %.1f ps, now %.1f (limit %.1f)" \
         $name $before $added [mid_arrival $sinks] $earliest $latest $target $segment \
-        [expr {[pin_arrival $gate_pin] - [pin_arrival $segment_start]}] $segment_limit]
+        [expr {[pin_arrival $segment_end] - [pin_arrival $segment_start]}] $segment_limit]
     return $added
 }

@@ -40,9 +40,50 @@ set region_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
     BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # trunk segment T3, from the spine centre to the output gate, planned at 80 +/- 10 ps
 set output_segment_limit 88
+
+# The partitions are brought to the same target ahead of their clock pins, each branch point first (T1,
+# planned at 45 +/- 10 ps, held at 53) and then each band tap (T2, 35 +/- 10, held at 43), with the middle
+# of each partition's flip-flops at its pin's arrival plus the middle of its own flip-flops' arrivals from
+# its pin (written with its view). The trunk is padded at
+# the clock stage alone, on the placement estimate, and routing alone moved a pair of partitions: on the
+# scratch top of 4574b67 T1 to the lower branch read 39.5 ps where release 1.3 read 48.0 ps on the same
+# clock-stage trunk, and partitions 2 and 3 came 12 ps earlier, 103 and 110 flip-flops below 365 ps (run
+# record of the clock balance). Each tap also feeds its staging gate, whose region is retrimmed after.
+set branch_segment_limit 53
+set tap_segment_limit 43
+proc eco_trunk_partitions {} {
+    global region_target region_pad_cell region_pad_delay region_trim_cells branch_segment_limit tap_segment_limit
+    set block [ord::get_db_block]
+    set file [open build/tcx_ch/$::abstract_dir/tcx_ch.insertion_spread]
+    set spread [string trim [read $file]]
+    close $file
+    if {[llength $spread] != 2 || ![string is double -strict [lindex $spread 0]] || ![string is double -strict [lindex $spread 1]]} {
+        error "clock regions: no partition spread in build/tcx_ch/$::abstract_dir/tcx_ch.insertion_spread"
+    }
+    set pin_target [expr {$region_target - ([lindex $spread 0] + [lindex $spread 1]) / 2.0}]
+    set centre [[$block findInst trunk_centre] findITerm Y]
+    # the trunk's buffers are kept from repair; their inputs move onto the new pads here
+    set kept [get_cells {trunk_branch_upper trunk_branch_lower trunk_tap0 trunk_tap1 trunk_tap2 trunk_tap3}]
+    unset_dont_touch $kept
+    foreach {branch channels} {trunk_branch_upper {0 1} trunk_branch_lower {2 3}} {
+        set pins [lmap channel $channels {[$block findInst u_ch$channel] findITerm core_clk}]
+        set inst [$block findInst $branch]
+        retrim_gate_pads "partitions $channels" [$inst findITerm A] $pins $pin_target $region_pad_cell $region_pad_delay \
+            $region_trim_cells ${branch}_pad $centre $branch_segment_limit [$inst findITerm Y]
+        foreach channel $channels {
+            set tap [$block findInst trunk_tap$channel]
+            retrim_gate_pads "partition $channel" [$tap findITerm A] [list [[$block findInst u_ch$channel] findITerm core_clk]] \
+                $pin_target $region_pad_cell $region_pad_delay $region_trim_cells trunk_tap${channel}_pad [$inst findITerm Y] \
+                $tap_segment_limit [[$block findInst u_ch$channel] findITerm core_clk]
+        }
+    }
+    set_dont_touch $kept
+}
+
 proc eco_clock_regions {} {
     global region_target region_pad_cell region_pad_delay region_trim_cells output_segment_limit
     set block [ord::get_db_block]
+    eco_trunk_partitions
     set regions [list [list ungated [$block findNet trunk_ungated_net] clock_pad_ungated]]
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^u_([a-z0-9]+)_gate} [$inst getName] -> region]} {
