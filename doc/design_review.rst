@@ -8,22 +8,21 @@ corners, the clock and power plans, and the design's own hazards. Findings 1 to
 plan, whose fixes changed the resync request, gap slots and time slots. Every
 fix below is in the Design plan and the Interface specification. The runs
 named in the last column are those of the top-level testbench and the physical
-checks. As run at release 1.2 (the ``make signoff`` of commit 72108f6, runs
-ch-final-13 and top-final-9): every testbench run named here passes on the RTL
+checks. As run at release 1.3 (the ``make signoff`` of commit 5bbecf7, runs
+ch-final-14 and top-final-11): every testbench run named here passes on the RTL
 in sign-off's bench check at both levels (the partition's bench drives the
 same tests through ``u_ch0``), and the gate-level runs pass at both levels
 from all three random starts. Findings 11 and 12 are covered by ``make
 clock-report`` of that run: trunk segments T0 to T2, insertion, skew (58.7 ps
-in each partition, 72.4 ps in the top, 78.1 ps block-wide), the register
-files' lead and the axi_clk offset meet their plan; T3 (69.7 ps against 80 +/-
-10) and region R (the output region, the ungated top flip-flops, 1 to 10
-flip-flops in three partitions and one staging register file) do not.
-Finding 13 is covered by ``make scan-shift`` of that run (12 of 12 partition
-chains, 56 of 56 top chains). Findings 14 and 15 are covered by the workload
-figure of the bench check and by ``make check-floorplan``, both passing in
-that run. The same run's flat timing misses setup at SS by 13.3 ps on the
-core reset into partition 3 (README, Status), a fault outside the findings
-below.
+in each partition, 63.1 ps in the top, 63.1 ps block-wide), the register
+files' lead, every register file's window and the axi_clk offset meet their
+plan; T3 (68.5 ps against 80 +/- 10) and region R (722 of the output
+region's flip-flops and the eight ungated flip-flops of each partition) do
+not. Finding 13 is covered by ``make scan-shift`` of that run (12 of 12
+partition chains, 56 of 56 top chains). Findings 14 and 15 are covered by the
+workload figure of the bench check and by ``make check-floorplan``, both
+passing in that run. The same run's flat timing passes in both modes at SS
+and FF (worst setup +0.1 ps at SS in function mode).
 
 .. list-table::
    :header-rows: 1

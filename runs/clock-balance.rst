@@ -577,3 +577,118 @@ Left open
   into partition 3's packer).
 - Why the output gate's pad chain takes one pad where a second, trimmed,
   would land nearer 80 ps (seen on top-clock-14 and top-clock-15).
+
+Region R on the routed extraction: the partition's ungated flip-flops and the output region (scratch)
+------------------------------------------------------------------------------------------------------
+
+Release 1.2 and release 1.3 (the same layouts to the digit) missed T3 (68.5
+ps against 80 +/- 10 in release 1.3) and region R on two groups:
+
+- the output region, 722 of its 2,955 flip-flops early (353.7 to 389.3
+  ps). Its gate drives three tree roots, so it has no pad chain below the
+  gate, and the first ECO round left it to T3's clock-stage pad and the
+  branch pads, which balance on the placement estimate;
+- 32 flip-flops without a planned gate, 355.4 to 357.6 ps: the eight
+  ungated flip-flops of each partition (``rx_released``, ``stop_seen``,
+  ``active``, ``capture_enable``, ``flush_request``, ``resync_ack`` and two
+  synchronizer stages), padded at the partition's clock stage to the gated
+  mean on the estimate, and about 30 ps ahead of the gated flip-flops once
+  extracted (the top's own 71 ungated flip-flops were inside).
+
+Fixes (commits 96b6c4e and 4574b67):
+
+- The partition's first ECO round brings its ungated pad chain to the
+  middle of the gated flip-flops' arrivals on the routed extraction, as the
+  top does with its regions (``flow/tcx_ch/route.tcl``).
+- The top's first ECO round pads the output region ahead of its gate
+  (``retrim_gate_pads`` in ``flow/lib/clock_tree.tcl``), within T3, which
+  is held at 88 ps. A pad that would pass 88 ps takes the trim cell that
+  lands nearest within it (4574b67): as first written (96b6c4e) the BUFx4
+  pad took T3 past 88 ps and came out again, leaving the region at 350.8
+  to 382.0 ps.
+- The top's flow (not sign-off) derates the partition views' delay arcs by
+  2% beyond the level's 5% (``flow/lib/common.tcl``), for the 3.1 ps that
+  the view's clock-to-output arc reads below flat timing on the worst flat
+  path (run record Flat timing: the core reset into partition 3's packer).
+
+Scratch build: a clone of 96b6c4e with release 1.2's partition routed
+database (the same as release 1.3's) copied in. The partition's ECO rounds
+and final stage and, after 4574b67, the top's were run outside make at 8
+threads (the top's first ECO round on 96b6c4e, run top-eco-10, was killed by
+the kernel's out-of-memory handler in its detailed route, beside the release
+run's top route, and not recorded). Flat timing and the trunk report were
+run with ``make flat-timing clock-report`` on the flow's final netlists and
+extraction (``SIGNOFF_OUT`` pointed at them), a method that gave sign-off's
+figures to the digit on release 1.2. No ``signoff run`` was made on this
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figures
+   * - ch-eco-17 (96b6c4e)
+     - ungated flip-flops 206.0 ps from the partition's pin, one SLVT BUFx4
+       pad: 227.3 ps against the gated middle of 233.9 ps; setup +5.5 ps,
+       hold +5.3 ps, 0 router violations
+   * - top-place-19 to top-route-17 (96b6c4e)
+     - placed -3.5 ps, clock stage +13.7 ps, global routes +6.8 ps (the
+       flow's timing, with the 2% allowance)
+   * - top-eco-11 (4574b67), routed
+     - setup -27.1 ps at ``u_arbiter.word[281]``: partition outputs from
+       the ungated registers, now 21 ps later, into the output region,
+       still early
+   * - top-eco-11, regions retrimmed
+     - ungated top 363.7 to 388.6 ps (368.5 to 408.7); staging 0 to 3 one
+       pad each (389.5 to 390.6 ps); output region 366.4 to 384.4 ps
+       (368.8 to 400.0) with one BUFx3 pad ahead of the gate, T3 68.9 to
+       87.3 ps; axi_clk 382.9 ps against the output region's 384.4; setup
+       -11.6 ps
+   * - top-eco-11, repaired
+     - DRT-1231 at ``u_output.skid_entry0[208]/SE``, full reroute on the
+       round's own guides; setup +13.9 ps, hold +18.1 ps SS and +1.5 ps FF,
+       0 router violations (top-eco2-10 and top-final-12 unchanged)
+   * - flat timing
+     - function mode SS: setup +8.3 ps, hold +16.3 ps; FF: setup +223.0
+       ps, hold +2.8 ps; scan shift SS and FF: setup +640.6 and +797.2 ps,
+       hold +16.3 and +2.8 ps; all pass
+   * - trunk report
+     - T0 91.4, T1 47.1 and 39.5, T2 29.2 to 36.8, T3 88.1 ps: all pass.
+       Output region 372.4 to 402.3 ps, staging regions and the top's
+       ungated flip-flops inside; skew 56.6 ps top, 58.7 ps each partition,
+       77.8 ps block-wide. Misses: partitions 2 and 3 early (103 and 110
+       flip-flops, from 352.7 ps; register files 333.0 to 356.8 ps, 5 of 8
+       early each), 3 flip-flops of partition 0 early (364.8 ps), and the
+       ungated flip-flops of partitions 2 and 3 at 364.6 to 365.1 ps (12
+       outside); those of partitions 0 and 1 at 376.6 to 378.1 ps, inside
+
+The two fixes did what they were for: T3, the output region and the
+partitions' ungated flip-flops of the upper pair are inside. The lower pair
+of partitions came 12 ps earlier in this build than in the release: T1 to
+the lower branch read 39.5 ps where release 1.3 read 48.0 ps, and T2 below
+it 29.2 to 31.5 ps against 33.7 to 36.4 ps, while the clock stage placed
+and padded the trunk the same in both (lower branch at 145.6 ps against
+146.4 ps on the estimate). The trunk's segments are padded at the clock
+stage alone, on the estimate, and the ECO round does not retrim them, so
+routing alone moved the lower partitions out of the window. Retrimming the
+partition taps and branches on the routed extraction, within each
+segment's plan, is the next step; it is not written.
+
+
+Commit 95af885 writes that step: the partition's SS view session also
+writes its flip-flops' earliest and latest arrival from its pin with the
+level's derate (187.9 and 226.9 ps for this partition), and the top's first
+ECO round pads ahead of each branch buffer (T1 held at 53 ps) and then
+each band tap (T2 held at 43 ps) towards a pin arrival that puts the middle
+of that spread on 390 ps. Re-timed on the scratch top's routed database
+(no rerouting): the lower branch took one pad (T1 39.4 to 51.9 ps), and
+partitions 2 and 3's pins moved from 160.9 to 172.5 and 173.0 ps, level with
+partitions 0 and 1 (171.8 and 172.9 ps); no tap took a pad, since the
+10 ps still wanted lies under half a pad. Partition 0's final flat
+arrivals in that build (364.8 to 403.8 ps) less its pin's arrival on this
+routed database (171.8 ps) give 193.0 to 232.0 ps, about 5 ps later than
+its own session reads (the pin's arrival on the final database was not
+read), so pins at 172 to 173 ps put the partitions near the window's low
+edge, as partitions 0 and 1 were in that build (3 flip-flops of partition 0
+at 364.8 ps). A finer step than a pad, such as the tap buffer's own size,
+is not written. Not built through routing or sign-off.

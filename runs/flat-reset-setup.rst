@@ -149,27 +149,83 @@ untraced. Scan-mode flat runs were not made on this build. Its trunk
 report on the same netlists (``make clock-report``): every partition's
 flip-flops inside region R (366.7 to 407.7 ps), every register file inside,
 staging inside; T3 68.5 ps (missed), 722 of the output region's flip-flops
-early (353.7 to 389.3 ps) and 32 ungated top flip-flops outside (355.4 to
-408.7 ps); T0 93.5 ps, block-wide skew 63.1 ps. The top's ``signoff run --record``
+early (353.7 to 389.3 ps) and 32 flip-flops without a planned gate outside
+(355.4 to 357.6 ps: the eight ungated flip-flops of each partition, not of
+the top, as this record first said); T0 93.5 ps, block-wide skew 63.1 ps. The top's ``signoff run --record``
 on that build (scratch clone, so its figures did not enter the project's
 ``runs/signoff.csv``) gave SIGNOFF PASS, 29 passed, setup +4.1 ps and hold
 +5.4 ps; the project's checks were not run on it past the two flat runs
 and the trunk report above.
 
-Not done in this session
-------------------------
+Not done in the session of the views' fix
+------------------------------------------
 
-Neither the derated views nor a top built on them has been through sign-off:
-the partition's views and the top need a new build, which did not fit in
-the time left after this run. Holding the top to the partition's own input budgets, so that the core
+Neither the derated views nor a top built on them had been through sign-off:
+the partition's views and the top needed a new build, which did not fit in
+the time left after that run. Holding the top to the partition's own input budgets, so that the core
 reset reaches each ``core_rst`` pin within 400 ps of the mean edge, is the
 other fix considered; it is not written.
 
 The hand-off's Liberty views (``scripts/handoff.tcl``, ``tcx.lib`` for the
-chip and ``tcx_ch.lib``) are written the same way, without the derate, and
-do not yet take the losses: a chip that times the block against them sees
-its input setup and hold arcs without the block's internal derate.
+chip and ``tcx_ch.lib``) were written the same way, without the derate, and
+did not yet take the losses (fixed since, below).
 
 The other three flat runs (function mode at FF, scan shift at SS and FF)
 were run afterwards in the same clone and pass; their figures are in
 ``runs/tcx_flat_timing.rpt``.
+
+Release 1.3: the make signoff of 5bbecf7
+----------------------------------------
+
+One ``make signoff THREADS=8`` in a clean clone of 5bbecf7 (16:26 to 20:39
+UTC; build directory emptied first). The partition came out as release
+1.2's (ch-final-14: the same stage figures and the same routed picture) and
+its views took the derate losses (``abstract SS``: 1,183 values of 296
+inputs, at most 32.6 ps setup and 27.2 ps hold). The top came out as the
+scratch top on the derated views (top-final-11 with top-final-10's figures:
+route +5.4 ps, first ECO round -22.9 ps routed, DRT-1231 at
+``u_staging2.data_slot[41]/SI`` and a full reroute on the round's own
+guides, +4.1 ps and +5.4 ps after it). Both levels gave SIGNOFF PASS with
+``--record`` (tcx_ch 28 passed, setup +8.4 ps, hold +5.3 ps; tcx 29 passed,
+setup +4.1 ps, hold +5.4 ps).
+
+``make flat-timing`` passed in all four runs (``runs/tcx_flat_timing.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst setup
+     - Worst hold
+   * - function mode, SS
+     - +0.1 ps (``u_ch0/resync_ack`` into ``u_arbiter.word[245]``)
+     - +15.2 ps
+   * - function mode, FF
+     - +223.1 ps
+     - +5.2 ps
+   * - scan shift, SS
+     - +640.6 ps
+     - +15.2 ps
+   * - scan shift, FF
+     - +797.2 ps
+     - +5.2 ps
+
+The core reset now meets flat timing; the worst path is another partition
+boundary, from partition 0's ungated ``resync_ack`` register through its
+output into the arbiter's word register, which the top reads at +4.1 ps
+against the partition's view and flat timing at +0.1 ps: 3.1 ps of the gap
+is on the view's 357 ps clock-to-output arc (356.6 ps against 359.7 ps flat
+from the clock pin to the partition's output buffer), the rest on the net
+that it drives.
+
+The hand-off step of that run stopped at the top's Liberty view:
+``scan_en already has an input delay with a reference pin, which OpenSTA
+can't replace or unset``. The derate-loss step set each input's new delay
+from the clock of its last setup arc in the view, and sign-off's
+``sdc.tcl`` refuses a delay from any other clock once a port has one from
+a reference register; scan_en's last arc was to another clock than the one
+its constraint names. Each input now tries the clocks of all its setup
+arcs (commit 7d6f58a); re-run on the release's top, the view took 5,014
+values of 1,254 inputs, at most 35.9 ps setup and 34.4 ps hold at SS, and
+the partition's view came out byte for byte as before.
+

@@ -164,3 +164,25 @@ top-route-15,tcx,7_route,5.4,0.0,5.1,0,0,4176.4,f1f5203,2026-12-25,30487,54.1,no
 top-eco-8,tcx,7_eco,4.1,0.0,5.4,0,0,45924.6,f1f5203,2026-12-25,1468320,91.7,not run
 top-eco2-8,tcx,7_eco2,4.1,0.0,5.4,0,0,45924.6,f1f5203,2026-12-25,1468320,91.7,not run
 top-final-10,tcx,8_final,4.1,0.0,5.4,0,0,45924.6,f1f5203,2026-12-25,1468320,91.7,not run
+ch-place-14,tcx_ch,5_place,11.8,0.0,8.0,not run,not run,6180.5,5bbecf7,2026-12-25,44655,59.8,not run
+ch-clock-13,tcx_ch,6_clock,10.3,0.0,4.8,not run,not run,6610.6,5bbecf7,2026-12-25,48215,63.3,not run
+ch-route-17,tcx_ch,7_route,19.7,0.0,5.0,0,0,6625.8,5bbecf7,2026-12-25,48349,63.4,not run
+ch-eco-16,tcx_ch,7_eco,5.4,0.0,5.3,0,0,10228.5,5bbecf7,2026-12-25,179073,92.9,not run
+ch-eco2-16,tcx_ch,7_eco2,5.4,0.0,5.3,0,0,10228.5,5bbecf7,2026-12-25,179073,92.9,not run
+ch-final-14,tcx_ch,8_final,5.4,0.0,5.3,0,0,10228.5,5bbecf7,2026-12-25,179073,92.9,not run
+top-place-18,tcx,5_place,1.0,0.0,11.7,not run,not run,3943.6,5bbecf7,2026-12-25,28906,53.9,not run
+top-clock-17,tcx,6_clock,7.9,0.0,5.6,not run,not run,4175.4,5bbecf7,2026-12-25,30476,54.1,not run
+top-route-16,tcx,7_route,5.4,0.0,5.1,0,0,4176.4,5bbecf7,2026-12-25,30487,54.1,not run
+top-eco-9,tcx,7_eco,4.1,0.0,5.4,0,0,45924.6,5bbecf7,2026-12-25,1468320,91.7,not run
+top-eco2-9,tcx,7_eco2,4.1,0.0,5.4,0,0,45924.6,5bbecf7,2026-12-25,1468320,91.7,not run
+top-final-11,tcx,8_final,4.1,0.0,5.4,0,0,45924.6,5bbecf7,2026-12-25,1468320,91.7,not run
+ch-eco-17,tcx_ch,7_eco,5.5,0.0,5.3,0,0,10228.5,96b6c4e,2026-12-25,179071,92.9,not run
+ch-eco2-17,tcx_ch,7_eco2,5.5,0.0,5.3,0,0,10228.5,96b6c4e,2026-12-25,179071,92.9,not run
+ch-final-15,tcx_ch,8_final,5.5,0.0,5.3,0,0,10228.5,96b6c4e,2026-12-25,179071,92.9,not run
+top-place-19,tcx,5_place,-3.5,-3.5,11.9,not run,not run,3957.3,96b6c4e,2026-12-25,29029,53.9,not run
+top-clock-18,tcx,6_clock,13.7,0.0,-30.0,not run,not run,4179.3,96b6c4e,2026-12-25,30468,54.1,not run
+top-route-17,tcx,7_route,6.8,0.0,5.3,0,0,4182.0,96b6c4e,2026-12-25,30496,54.1,not run
+top-eco-10,tcx,7_eco,not recorded,not recorded,not recorded,not recorded,not run,not recorded,96b6c4e,2026-12-25,not recorded,not recorded,not run
+top-eco-11,tcx,7_eco,13.9,0.0,1.5,0,0,45924.6,4574b67,2026-12-25,1468221,91.7,not run
+top-eco2-10,tcx,7_eco2,13.9,0.0,1.5,0,0,45924.6,4574b67,2026-12-25,1468221,91.7,not run
+top-final-12,tcx,8_final,13.9,0.0,1.5,0,0,45924.6,4574b67,2026-12-25,1468221,91.7,not run
