@@ -15,7 +15,7 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-**Release 1.3: commit RELEASE_COMMIT, the layouts of one `make signoff
+**Release 1.3: commit c173b26, the layouts of one `make signoff
 THREADS=8` in a clean clone of commit 5bbecf7 (runs ch-final-14 and
 top-final-11). Both levels are signed off: `tcx_ch` and `tcx` give
 SIGNOFF PASS with `--record` and with `--release`. Flat timing now passes in both modes at SS and FF. One project check fails: the
