@@ -39,7 +39,10 @@ if {$corner eq "SS"} {
     puts $insertion [format "%.1f" [mean_arrival [clock_sink_pins core_clk]]]
     close $insertion
     # and the earliest and latest with the level's derate, as region R is measured, which the top's ECO
-    # centres on the region
+    # centres on the region. The pin takes the edge that the top's band tap gives it (14.9 ps at
+    # u_ch0/core_clk, flat, release 1.3): with the constraints' edge the partition read 187.9 to 226.9 ps
+    # from its pin, with a 15 ps edge 191.4 to 230.4 ps, and the scratch top of 4574b67 about 193 to 232 ps.
+    set_input_transition 15 [get_ports core_clk]
     set_timing_derate -early $view_derate_early
     set_timing_derate -late $view_derate_late
     set spread [open $build_dir/$abstract_dir/$level.insertion_spread w]

@@ -805,3 +805,25 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
         [expr {[pin_arrival $segment_end] - [pin_arrival $segment_start]}] $segment_limit]
     return $added
 }
+
+# A finer step than a pad: a trunk buffer takes the size among cells that puts the middle of the sinks'
+# arrivals nearest the target, with the segment from segment_start to segment_end held within
+# segment_limit. Returns the cell chosen.
+proc retrim_buffer_size {name inst sinks target cells segment_start segment_end segment_limit} {
+    set before [mid_arrival $sinks]
+    set best [[$inst getMaster] getName]
+    set best_error [expr {abs($before - $target)}]
+    foreach cell $cells {
+        replace_cell [get_cells [$inst getName]] $cell
+        set error [expr {abs([mid_arrival $sinks] - $target)}]
+        if {$error < $best_error && [pin_arrival $segment_end] - [pin_arrival $segment_start] <= $segment_limit} {
+            set best $cell
+            set best_error $error
+        }
+    }
+    replace_cell [get_cells [$inst getName]] $best
+    puts [format "clock tree: region %s at %.1f ps, %s takes %s, now %.1f ps against %.1f; segment %.1f ps (limit %.1f)" \
+        $name $before [$inst getName] $best [mid_arrival $sinks] $target \
+        [expr {[pin_arrival $segment_end] - [pin_arrival $segment_start]}] $segment_limit]
+    return $best
+}

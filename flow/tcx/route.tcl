@@ -51,8 +51,12 @@ set output_segment_limit 88
 # record of the clock balance). Each tap also feeds its staging gate, whose region is retrimmed after.
 set branch_segment_limit 53
 set tap_segment_limit 43
+# sizes that a band tap's buffer may take for the step under half a pad
+set tap_trim_cells {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 proc eco_trunk_partitions {} {
     global region_target region_pad_cell region_pad_delay region_trim_cells branch_segment_limit tap_segment_limit
+    global tap_trim_cells
     set block [ord::get_db_block]
     set file [open build/tcx_ch/$::abstract_dir/tcx_ch.insertion_spread]
     set spread [string trim [read $file]]
@@ -72,9 +76,12 @@ proc eco_trunk_partitions {} {
             $region_trim_cells ${branch}_pad $centre $branch_segment_limit [$inst findITerm Y]
         foreach channel $channels {
             set tap [$block findInst trunk_tap$channel]
-            retrim_gate_pads "partition $channel" [$tap findITerm A] [list [[$block findInst u_ch$channel] findITerm core_clk]] \
-                $pin_target $region_pad_cell $region_pad_delay $region_trim_cells trunk_tap${channel}_pad [$inst findITerm Y] \
-                $tap_segment_limit [[$block findInst u_ch$channel] findITerm core_clk]
+            set pin [[$block findInst u_ch$channel] findITerm core_clk]
+            retrim_gate_pads "partition $channel" [$tap findITerm A] [list $pin] $pin_target $region_pad_cell $region_pad_delay \
+                $region_trim_cells trunk_tap${channel}_pad [$inst findITerm Y] $tap_segment_limit $pin
+            # what is left under half a pad goes to the tap buffer's size
+            retrim_buffer_size "partition $channel" $tap [list $pin] $pin_target $tap_trim_cells [$inst findITerm Y] $pin \
+                $tap_segment_limit
         }
     }
     set_dont_touch $kept
