@@ -690,5 +690,14 @@ routed database (171.8 ps) give 193.0 to 232.0 ps, about 5 ps later than
 its own session reads (the pin's arrival on the final database was not
 read), so pins at 172 to 173 ps put the partitions near the window's low
 edge, as partitions 0 and 1 were in that build (3 flip-flops of partition 0
-at 364.8 ps). A finer step than a pad, such as the tap buffer's own size,
-is not written. Not built through routing or sign-off.
+at 364.8 ps).
+
+Commit 1e73768 adds the finer step: after its pads, each band tap's buffer
+takes the size (BUFx4 to BUFx24, T2 held at 43 ps) that puts its
+partition's pin nearest the target, and the partition's spread is read with
+a 15 ps edge at its pin, as the band tap gives it (191.4 to 230.4 ps; 187.9
+to 226.9 ps with the constraints' edge). Re-timed on the same routed
+database: the taps took BUFx5, BUFx8, BUFx8 and BUFx5, the pins landed at
+177.2 to 178.6 ps against 179.1 ps, so the partitions' flip-flops would
+read about 368.6 to 409.0 ps; T1 45.3 and 51.1 ps, T2 up to 42.7 ps. Not
+built through the ECO's routing or sign-off.

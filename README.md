@@ -74,11 +74,12 @@ top-final-12, no `signoff run`) read on the flow's netlists and extraction:
 flat timing +8.3 ps setup at SS, +2.8 ps hold at FF; T3 88.1 ps, the output
 region 372.4 to 402.3 ps; partitions 2 and 3 early (from 352.7 ps, their
 T1 39.5 ps where the release reads 48.0), which that ECO did not retrim.
-Commit 95af885 adds pads ahead of the branch points and band taps at the
-first ECO round, within T1 and T2; re-timed on that scratch top's routed
-database it brings partitions 2 and 3's clock pins level with partitions 0
-and 1 (172.5 to 173.0 ps against 171.8 to 172.9 ps), but has not been built
-through routing or sign-off.
+Commits 95af885 and 1e73768 add pads ahead of the branch points and band
+taps at the first ECO round, and a size for each tap buffer, within T1 and
+T2; re-timed on that scratch top's routed database they put every
+partition's clock pin at 177.2 to 178.6 ps against a target of 179.1 ps
+(the partitions' flip-flops at about 368.6 to 409.0 ps), but have not been
+built through routing or sign-off.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
