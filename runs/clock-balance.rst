@@ -701,3 +701,108 @@ database: the taps took BUFx5, BUFx8, BUFx8 and BUFx5, the pins landed at
 177.2 to 178.6 ps against 179.1 ps, so the partitions' flip-flops would
 read about 368.6 to 409.0 ps; T1 45.3 and 51.1 ps, T2 up to 42.7 ps. Not
 built through the ECO's routing or sign-off.
+
+The trunk retrim read on a wire that it had left out (closure run of 8332b62)
+-----------------------------------------------------------------------------
+
+``make signoff THREADS=8`` in a clean clone of commit 8332b62 (which holds
+96b6c4e, 4574b67, 95af885 and 1e73768), started 21:55 UTC. The partition and
+the top up to global routing came out as in the scratch build of 96b6c4e to
+the digit (runs ch-final-16, top-route-18). Sign-off: ``tcx_ch`` SIGNOFF
+PASS, 28 passed with ``--record`` and 29 with ``--release`` (setup +8.4 ps,
+hold +5.3 ps); ``tcx`` SIGNOFF PASS, 29 passed with ``--record`` (run
+top-final-13, setup +19.9 ps, hold +2.0 ps, 438.9 mW). Every project
+check but the trunk report passed: flat timing (function mode SS setup
++8.3 ps, hold +8.3 ps; FF hold +2.0 ps; scan shift SS and FF), scan shift
+(12 and 56 chains), both simulations, SLVT share (5.90% and 0.46%),
+floorplan checks, IR sum (2.21% VDD, 2.18% VSS), GDS layer counts, and the
+hand-off views, which built in full this time (the ``scan_en`` fix of
+7d6f58a). The run ended at 02:21 UTC (4 h 26 min) and failed on the trunk
+report alone. It was not released, since its trunk report is worse than
+release 1.3's. The trunk report (``make clock-report`` of the run, on
+sign-off's netlists and extraction; excerpt ``runs/tcx_clock_SS_8332b62.rpt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - this run (top-final-13)
+     - release 1.3 (top-final-11)
+   * - T0 / T3
+     - 90.5 / 89.5 ps: pass
+     - 93.5 / 68.5 ps (T3 missed)
+   * - T1 upper / lower
+     - 56.2 / 69.2 ps against 45 +/- 10: both missed
+     - 48.0 / 48.6 ps
+   * - T2
+     - 35.1 to 43.6 ps: pass
+     - 32.2 to 36.4 ps
+   * - region R, partitions
+     - 382.5 to 429.3 ps; 561, 490, 2,249 and 2,613 of 5,295 late
+     - gated 366.7 to 407.7 ps, inside; ungated 355.4 to 357.6 ps, early
+   * - region R, output region
+     - 371.1 to 402.1 ps: inside
+     - 722 of 2,955 early (from 353.7 ps)
+   * - region R, staging 0 to 3
+     - staging 2 and 3 late (61 and 103 of 308, to 419.7 ps)
+     - inside
+   * - register files
+     - 5 of 64 pins late (partitions 2 and 3, staging 3, to 394.0 ps)
+     - inside
+   * - skew top / partition / block
+     - 52.8 / 58.7 / 66.4 ps
+     - 63.1 / 58.7 / 63.1 ps
+
+The first ECO round (run top-eco-12) had read every partition's pin at
+178.1 to 179.7 ps against its target of 179.1 ps, T1 at 47.1 and 51.9 ps
+and staging 2 and 3 at 386.8 and 394.2 ps; the routed top read the pins at
+189.3, 189.9, 196.2 and 196.8 ps. Two causes, read on the flow's own
+databases of the run (the flow's and sign-off's extraction gave the same
+trunk report to the digit):
+
+- The pad ahead of the lower branch buffer was read at a third of its
+  delay. The round put one BUFx10 ahead of ``trunk_branch_lower`` and read
+  T1 from 39.4 to 51.9 ps. Its input took the branch buffer's place on the
+  spine centre's net, whose extracted parasitics name the branch buffer's
+  pin and not the pad's, so the timer read the pad's input at the driver's
+  arrival and slew with no wire: on the routed database with the same pad
+  alone, the pad's input read 90.2 ps and 33.8 ps of slew, where the branch
+  buffer's input had read 98.8 ps and 42.0 ps, and the branch point moved
+  from 130.0 to 142.1 ps (+12.1). Routed, the pad's input read 103.6 ps
+  and 54.5 ps of slew, and the branch point 159.7 ps (+29.7). The lower
+  taps were then sized, and staging 2 and 3 and the output gate's pad set,
+  on the early figure, so the lower partitions came 17 ps late and staging
+  2 and 3 some 19 ps late.
+- The full reroute after DRT-1231 (at ``u_output.skid_entry0[208]/SE``,
+  33,678 nets) routed the spine centre's net again, since the pad had
+  changed its pins: its wire went from 26.8 to 32.7 fF, the upper branch
+  buffer's input from 99.3 ps and 42.8 ps of slew to 105.9 ps and 59.3
+  ps, and T1 to the upper branch from 47.1 to 56.2 ps, on a branch that the
+  round had not padded. The reroute destroys every signal wire, clock nets
+  included, so the trunk's other nets are routed anew as well.
+
+Fixes (committed with this record):
+
+- A pad whose input takes a load pin's place on an extracted net, and the
+  load pin when the pad comes out again, is given the wire delay and slew
+  that the load pin read before (``set_assigned_delay -net`` and
+  ``set_assigned_transition`` at SS, flow/lib/clock_tree.tcl). With the same
+  BUFx10 on the same routed database, the branch point then read 153.0 ps
+  (+23.0; routed +29.7, of which 4.8 ps came from the rerouted centre net).
+- Each branch buffer first takes the size that brings its pair to 6 ps
+  short of the pins' target (T1 held at 53 ps), leaving the rest to the
+  taps' sizes, and pads follow only where a whole pad is still wanted.
+  Sizing keeps the extracted wires, and the nets that it changes are only
+  the branch's own. Re-timed on this run's routed top: the upper branch
+  kept BUFx10 (T1 47.1 ps), the lower took BUFx8 (T1 47.2 ps), no pad was
+  added ahead of a branch or tap, the taps took BUFx5, BUFx8, BUFx5 and
+  BUFx5 (T2 39.7 to 42.7 ps), and the pins read 175.2 to 179.7 ps.
+- The full reroute after DRT-1231 keeps the wires of every clock net whose
+  pins the round left as they were (those it changed were destroyed by the
+  round already), unless the net holds the pin without access point
+  (flow/lib/reroute.tcl).
+
+The branch buffer's new size still reroutes the spine centre's net, which
+T1 to the other branch, T3 and the ungated tree share; its spread on
+rerouting (26.8 to 32.7 fF here) is not under the flow's control.

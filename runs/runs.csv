@@ -186,3 +186,15 @@ top-eco-10,tcx,7_eco,not recorded,not recorded,not recorded,not recorded,not run
 top-eco-11,tcx,7_eco,13.9,0.0,1.5,0,0,45924.6,4574b67,2026-12-25,1468221,91.7,not run
 top-eco2-10,tcx,7_eco2,13.9,0.0,1.5,0,0,45924.6,4574b67,2026-12-25,1468221,91.7,not run
 top-final-12,tcx,8_final,13.9,0.0,1.5,0,0,45924.6,4574b67,2026-12-25,1468221,91.7,not run
+ch-place-15,tcx_ch,5_place,11.8,0.0,8.0,not run,not run,6180.5,8332b62,2026-12-25,44655,59.8,not run
+ch-clock-14,tcx_ch,6_clock,10.3,0.0,4.8,not run,not run,6610.6,8332b62,2026-12-25,48215,63.3,not run
+ch-route-18,tcx_ch,7_route,19.7,0.0,5.0,0,0,6625.8,8332b62,2026-12-25,48349,63.4,not run
+ch-eco-18,tcx_ch,7_eco,5.5,0.0,5.3,0,0,10228.5,8332b62,2026-12-25,179071,92.9,not run
+ch-eco2-18,tcx_ch,7_eco2,5.5,0.0,5.3,0,0,10228.5,8332b62,2026-12-25,179071,92.9,not run
+ch-final-16,tcx_ch,8_final,5.5,0.0,5.3,0,0,10228.5,8332b62,2026-12-25,179071,92.9,not run
+top-place-20,tcx,5_place,-3.5,-3.5,11.9,not run,not run,3957.3,8332b62,2026-12-25,29029,53.9,not run
+top-clock-19,tcx,6_clock,13.7,0.0,-30.0,not run,not run,4179.3,8332b62,2026-12-25,30468,54.1,not run
+top-route-18,tcx,7_route,6.8,0.0,5.3,0,0,4182.0,8332b62,2026-12-25,30496,54.1,not run
+top-eco-12,tcx,7_eco,-8.3,-24.4,-1.1,0,0,45924.6,8332b62,2026-12-26,1468239,91.7,not run
+top-eco2-11,tcx,7_eco2,15.1,0.0,4.3,0,0,45924.6,8332b62,2026-12-26,1468193,91.7,not run
+top-final-13,tcx,8_final,15.1,0.0,4.3,0,0,45924.6,8332b62,2026-12-26,1468193,91.7,not run

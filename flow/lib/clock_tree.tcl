@@ -712,6 +712,36 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells} {
     return $change
 }
 
+# The extracted parasitics of a net name its pins. A pad whose input takes a load pin's place on such a net
+# is read by the timer at the driver's arrival and slew, with the wire between left out, and so is the load
+# pin when it goes back on the net: a pad ahead of the lower branch point, read as adding 12.1 ps to T1, added
+# 29.7 ps once routed, and the lower partitions, their staging regions and the output gate's pad were
+# trimmed on that early figure (run record of the clock balance, make signoff of 8332b62). The pin that
+# takes the place gets the wire delay and slew that the load pin read before, at the slow corner.
+proc wire_reading {iterm} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [pin_name $other]
+        }
+    }
+    if {$driver eq ""} {
+        return {}
+    }
+    set pin [get_pins [pin_name $iterm]]
+    set delay [expr {[pin_arrival $iterm] - [get_property [get_pins $driver] arrival_max_rise]}]
+    return [list $driver $delay [get_property $pin slew_max]]
+}
+proc assign_wire_reading {reading iterm} {
+    if {[llength $reading] != 3} {
+        return
+    }
+    lassign $reading driver delay slew
+    set pin [get_pins [pin_name $iterm]]
+    set_assigned_delay -scene SS -net -from [get_pins $driver] -to $pin [expr {max(0.0, $delay)}]
+    set_assigned_transition -scene SS $slew $pin
+}
+
 # A region whose gate drives several tree roots has no pad chain below the gate, so its pads stand ahead of
 # the gate, in the trunk segment that ends there. Pads go in one at a time ahead of the gate's clock pin
 # until the middle of the region's flip-flop arrivals lies within half a pad of the target, and the last pad
@@ -735,6 +765,7 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
     while {[mid_arrival $sinks] < $target - $pad_delay / 2.0 && $added < 4} {
         set prior [mid_arrival $sinks]
         set from_net [$gate_pin getNet]
+        set reading [wire_reading $gate_pin]
         set pad [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_eco_$added]
         set pad_net [odb::dbNet_create $block ${prefix}_eco_net_$added]
         $pad_net setSigType CLOCK
@@ -744,6 +775,7 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
         [$pad findITerm Y] connect $pad_net
         lassign [location_of $gate] x y
         place_cell_near $pad [expr {double($x) / $units - 1.0}] [expr {double($y) / $units}]
+        assign_wire_reading $reading [$pad findITerm A]
         if {[pin_arrival $segment_end] - [pin_arrival $segment_start] > $segment_limit} {
             # the segment would pass its limit: the pad takes the trim cell that lands nearest the target
             # within it, or comes out again
@@ -770,6 +802,7 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
             odb::dbInst_destroy $pad
             odb::dbNet_destroy $pad_net
             $gate_pin connect $from_net
+            assign_wire_reading $reading $gate_pin
             break
         }
         set last $pad

@@ -51,12 +51,14 @@ set output_segment_limit 88
 # record of the clock balance). Each tap also feeds its staging gate, whose region is retrimmed after.
 set branch_segment_limit 53
 set tap_segment_limit 43
+# what a band tap's size is left to add after the branch buffer's size (6 ps of its range of about 12)
+set tap_reach 6
 # sizes that a band tap's buffer may take for the step under half a pad
 set tap_trim_cells {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 proc eco_trunk_partitions {} {
     global region_target region_pad_cell region_pad_delay region_trim_cells branch_segment_limit tap_segment_limit
-    global tap_trim_cells
+    global tap_trim_cells tap_reach
     set block [ord::get_db_block]
     set file [open build/tcx_ch/$::abstract_dir/tcx_ch.insertion_spread]
     set spread [string trim [read $file]]
@@ -72,6 +74,10 @@ proc eco_trunk_partitions {} {
     foreach {branch channels} {trunk_branch_upper {0 1} trunk_branch_lower {2 3}} {
         set pins [lmap channel $channels {[$block findInst u_ch$channel] findITerm core_clk}]
         set inst [$block findInst $branch]
+        # The branch buffer's size first, for what the taps' sizes would not reach: its new size reroutes the
+        # spine centre's net, which the other branch, T3 and the ungated tree share.
+        retrim_buffer_size "partitions $channels" $inst $pins [expr {$pin_target - $tap_reach}] $tap_trim_cells $centre \
+            [$inst findITerm Y] $branch_segment_limit
         retrim_gate_pads "partitions $channels" [$inst findITerm A] $pins $pin_target $region_pad_cell $region_pad_delay \
             $region_trim_cells ${branch}_pad $centre $branch_segment_limit [$inst findITerm Y]
         foreach channel $channels {

@@ -65,21 +65,24 @@ What changed since release 1.2 (run records `runs/flat-reset-setup.rst`,
   35.9 ps and 34.4 ps on the block's. The top's repair then closes the
   partition-boundary paths that flat timing missed.
 
-Committed since release 1.3 and not yet built through sign-off (commits
-96b6c4e, 4574b67): the partition's ECO brings its ungated flip-flops to its
-gated ones, the top's ECO pads the output region ahead of its gate within
-T3, and the top's flow derates the partition views' delay arcs 2% beyond
-the level's derate. A scratch build of them (runs ch-final-15 and
-top-final-12, no `signoff run`) read on the flow's netlists and extraction:
-flat timing +8.3 ps setup at SS, +2.8 ps hold at FF; T3 88.1 ps, the output
-region 372.4 to 402.3 ps; partitions 2 and 3 early (from 352.7 ps, their
-T1 39.5 ps where the release reads 48.0), which that ECO did not retrim.
-Commits 95af885 and 1e73768 add pads ahead of the branch points and band
-taps at the first ECO round, and a size for each tap buffer, within T1 and
-T2; re-timed on that scratch top's routed database they put every
-partition's clock pin at 177.2 to 178.6 ps against a target of 179.1 ps
-(the partitions' flip-flops at about 368.6 to 409.0 ps), but have not been
-built through routing or sign-off.
+After release 1.3, one more `make signoff THREADS=8` ran in a clean clone of
+commit 8332b62, which holds the clock fixes 96b6c4e, 4574b67, 95af885 and
+1e73768 (runs ch-final-16 and top-final-13; `runs/clock-balance.rst`, last
+section). Both levels gave SIGNOFF PASS with `--record` (`tcx_ch` 28
+passed, setup +8.4 ps, hold +5.3 ps, and 29 with `--release`; `tcx` 29
+passed, setup +19.9 ps, hold +2.0 ps), flat timing passed (function mode SS
+setup +8.3 ps, FF hold +2.0 ps) and so did every other project check but
+the trunk report. That report met T3 (89.5 ps) and the output region, but
+missed T1 (56.2 and 69.2 ps against 45 +/- 10) and region R in all four
+partitions (late, up to 429.3 ps) and in staging 2 and 3, which is worse
+than release 1.3, so it was not released. The cause: the ECO's pad ahead of
+the lower branch buffer was read without the wire ahead of it (+12.1 ps
+read, +29.7 ps routed), and the full reroute after DRT-1231 routed the
+spine centre's net again (T1 to the upper branch 47.1 to 56.2 ps). The fix
+that is committed after that run (pads read with their input wire, branch
+and tap buffers sized before any pad is added, clock nets kept through the
+full reroute) has been checked only on a scratch ECO of that run's routed
+top (see the record); it has not been through a `make signoff`.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
