@@ -806,3 +806,44 @@ Fixes (committed with this record):
 The branch buffer's new size still reroutes the spine centre's net, which
 T1 to the other branch, T3 and the ungated tree share; its spread on
 rerouting (26.8 to 32.7 fF here) is not under the flow's control.
+
+Scratch build of the fixes on that run's routed top (runs top-eco-13 to top-final-14)
+-------------------------------------------------------------------------------------
+
+The top's two ECO rounds and final stage were run again, with the flow
+files of eecab48 (as committed but for comments), on the routed top and
+partition views of the make signoff of 8332b62 (run top-route-18), at 6
+threads. No ``make signoff``; figures on the flow's netlists and
+extraction, which gave the same trunk report as sign-off's to the digit in
+that run.
+
+- First round: the upper branch kept BUFx10 (T1 47.1 ps), the lower took
+  BUFx8 (T1 47.2 ps), no pad went ahead of a branch point or tap, the taps
+  took BUFx5, BUFx8, BUFx5 and BUFx5, and the pins read 175.2 to 179.7 ps
+  against 179.1; one BUFx3 pad ahead of the output gate (T3 68.5 to 87.7
+  ps); staging 0 to 3 at 378.6 to 390.9 ps and the ungated region at 388.0
+  ps on the round's reading.
+- The incremental route stopped on DRT-1231 at the same pin as before
+  (``u_output.skid_entry0[208]/SE``); the full reroute destroyed 33,265
+  nets' wires and kept those of 405 clock nets, with 0 router violations.
+  Setup +11.1 ps, hold +20.0 ps at SS and +2.2 ps at FF after the round;
+  the second round found nothing to repair.
+- ``make clock-report`` (excerpt ``runs/tcx_clock_SS_scratch_eecab48.rpt``):
+  CLOCK REPORT PASS. T0 93.2, T1 45.8 and 45.5, T2 38.3 to 42.5, T3 88.1
+  ps; region R: partitions 371.5 to 413.7 ps, output region 371.7 to 402.5
+  ps, staging 0 to 3 374.5 to 402.6 ps, the 103 flip-flops without a
+  planned gate 372.4 to 412.6 ps, register files 351.8 to 378.5 ps, all
+  inside; skew 59.8 ps top, 58.6 to 58.7 ps each partition, 61.8 ps
+  block-wide; insertion 413.7 ps; axi_clk offset -2.7 ps.
+- Flat timing, function mode: SS setup +8.3 ps, hold +20.0 ps; FF hold
+  +1.2 ps (thin: the partition's own hold is +5.3 ps, and flat timing reads
+  it a few ps worse across the hierarchy). Scan shift mode was not run on
+  this build.
+
+The branch points read 1.3 and 1.7 ps earlier routed than the round read
+them, where the same step had read 9.1 and 17.3 ps late before the fixes.
+What this build does not show: a ``make signoff`` of the committed files
+from a clean clone, which builds the partition again (its ECO stage reads
+clock_tree.tcl and reroute.tcl, so it reruns; it calls neither changed step,
+since it adds no pad ahead of a gate and its route did not stop on
+DRT-1231 in that run) and the top from its clock stage on.

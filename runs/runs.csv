@@ -198,3 +198,6 @@ top-route-18,tcx,7_route,6.8,0.0,5.3,0,0,4182.0,8332b62,2026-12-25,30496,54.1,no
 top-eco-12,tcx,7_eco,-8.3,-24.4,-1.1,0,0,45924.6,8332b62,2026-12-26,1468239,91.7,not run
 top-eco2-11,tcx,7_eco2,15.1,0.0,4.3,0,0,45924.6,8332b62,2026-12-26,1468193,91.7,not run
 top-final-13,tcx,8_final,15.1,0.0,4.3,0,0,45924.6,8332b62,2026-12-26,1468193,91.7,not run
+top-eco-13,tcx,7_eco,11.1,0.0,2.2,0,0,45924.6,eecab48,2026-12-26,1468232,91.7,not run
+top-eco2-12,tcx,7_eco2,11.1,0.0,2.2,0,0,45924.6,eecab48,2026-12-26,1468232,91.7,not run
+top-final-14,tcx,8_final,11.1,0.0,2.2,0,0,45924.6,eecab48,2026-12-26,1468232,91.7,not run
