@@ -798,10 +798,9 @@ Fixes (committed with this record):
   kept BUFx10 (T1 47.1 ps), the lower took BUFx8 (T1 47.2 ps), no pad was
   added ahead of a branch or tap, the taps took BUFx5, BUFx8, BUFx5 and
   BUFx5 (T2 39.7 to 42.7 ps), and the pins read 175.2 to 179.7 ps.
-- The full reroute after DRT-1231 keeps the wires of every clock net whose
-  pins the round left as they were (those it changed were destroyed by the
-  round already), unless the net holds the pin without access point
-  (flow/lib/reroute.tcl).
+- The full reroute after DRT-1231 kept the wires of every clock net whose
+  pins the round left as they were (flow/lib/reroute.tcl in eecab48). This
+  part is taken out again after the scratch build's sign-off run below.
 
 The branch buffer's new size still reroutes the spine centre's net, which
 T1 to the other branch, T3 and the ungated tree share; its spread on
@@ -847,3 +846,20 @@ from a clean clone, which builds the partition again (its ECO stage reads
 clock_tree.tcl and reroute.tcl, so it reruns; it calls neither changed step,
 since it adds no pad ahead of a gate and its route did not stop on
 DRT-1231 in that run) and the top from its clock stage on.
+
+``signoff run signoff/tcx.toml --record -j 8`` on this scratch top (02:44 to
+03:29 UTC): SIGNOFF FAIL, 27 passed; failed routing and levels. Routing:
+36 ``rules/Metal_Spacing/M5`` errors, each between a signal net and the
+kept wire of ``trunk_root_net`` (the first at 263.088, 133.374 um), which
+the router had reported clean (0 violations); the full reroute had
+destroyed the other nets' wires and routed them beside the kept clock
+wires. Levels: the scratch clone held no sign-off run of the partition, so
+its GDS counted as unjudged, and the power figure (170.0 mW) is the top's
+alone for the same reason. Setup +18.3 ps and hold +2.1 ps passed, and so
+did every other check. The kept clock wires are therefore taken out of
+flow/lib/reroute.tcl again (the version of 8332b62 stands), so a full
+reroute destroys every signal wire as before; the other two fixes stay.
+Why the router passed wires that the deck refuses beside a kept wire was
+not traced. Without the kept wires the trunk's untouched nets are routed
+anew in a full reroute, so the trunk report of the next ``make signoff``
+may differ from this build's.

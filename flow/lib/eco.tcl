@@ -221,9 +221,7 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0 || $region_retrim)} {
             exit
         }
         puts "stage $stage: DRT-1231 at $pin, routed again in full"
-        set marker [open $build_dir/$stage.reroute w]
-        puts $marker $pin
-        close $marker
+        close [open $build_dir/$stage.reroute w]
         exit
     }
 

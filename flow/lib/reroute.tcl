@@ -13,37 +13,11 @@ read_constraints func
 source flow/$level/route.tcl
 set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
 
-# every signal wire again, but the clock nets' that the round left as they were
-# Routed again in full, the trunk's nets came out with other wires: the spine centre's net from 26.8 to
-# 32.7 fF, and T1 to the upper branch point from 47.1 to 56.2 ps, on a net that the round had not touched
-# (make signoff of 8332b62; runs top-final-11 and top-final-12 read T1 to the lower branch point at 48.0 and
-# 39.5 ps on one clock-stage trunk). A clock net keeps its wires unless the round changed its pins, which
-# destroyed them already, or it holds the pin that the router found no access point for.
+# every signal wire again
 set block [ord::get_db_block]
-set marker [open $build_dir/$stage.reroute]
-set blocked_pin [string trim [read $marker]]
-close $marker
-set blocked_net ""
-if {[regexp {^(.+)/([^/]+)$} $blocked_pin -> blocked_inst blocked_term]} {
-    # the router's message escapes the name as the database holds it
-    set inst [$block findInst $blocked_inst]
-    if {$inst ne "NULL" && [$inst findITerm $blocked_term] ne "NULL"} {
-        set blocked_net [[$inst findITerm $blocked_term] getNet]
-    }
-}
-if {$blocked_net eq "" || $blocked_net eq "NULL"} {
-    puts "stage $stage: the pin without access point ($blocked_pin) is not found in the database, so no clock net keeps its wires"
-    set blocked_net ""
-}
 set destroyed 0
-set kept_clock 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {$blocked_net ne "" && [$net getSigType] eq "CLOCK" && [$net getName] ne [$blocked_net getName]
-            && [$net getWire] ne "NULL"} {
-        incr kept_clock
         continue
     }
     set wire [$net getWire]
@@ -52,7 +26,7 @@ foreach net [$block getNets] {
         incr destroyed
     }
 }
-puts "stage $stage: wires of $destroyed nets destroyed and of $kept_clock clock nets kept, detailed route on the round's own guides in a session of its own"
+puts "stage $stage: wires of $destroyed nets destroyed, detailed route on the round's own guides in a session of its own"
 
 # The round's guides stay: the database holds the guides of its incremental global route, on which its
 # repair was judged. A new global route moved the partition from -17.8 ps to -18.3 ps setup and from +3.3 ps

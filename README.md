@@ -80,14 +80,19 @@ the lower branch buffer was read without the wire ahead of it (+12.1 ps
 read, +29.7 ps routed), and the full reroute after DRT-1231 routed the
 spine centre's net again (T1 to the upper branch 47.1 to 56.2 ps). The fix
 committed after that run (eecab48: pads read with their input wire, branch
-and tap buffers sized before any pad is added, clock nets kept through the
-full reroute) was run only as a scratch ECO on that run's routed top (runs
-top-eco-13 to top-final-14, flow netlists and extraction, no sign-off run
-counted here): `make clock-report` passed there, with every trunk segment
+and tap buffers sized before any pad is added; its third part, clock nets
+kept through the full reroute, left 36 M5 spacing errors at sign-off and
+is taken out again) was run only as a scratch ECO on that run's routed top (runs
+top-eco-13 to top-final-14, flow netlists and extraction): `make
+clock-report` passed there, with every trunk segment
 and region inside (T1 45.8 and 45.5 ps, T3 88.1 ps, partitions 371.5 to
 413.7 ps; `runs/tcx_clock_SS_scratch_eecab48.rpt`), and flat timing in
-function mode passed (SS setup +8.3 ps, FF hold +1.2 ps). It has not been
-through a `make signoff` from a clean clone.
+function mode passed (SS setup +8.3 ps, FF hold +1.2 ps). `signoff run
+--record` on that scratch top gave SIGNOFF FAIL: routing (36 M5 spacing
+errors between signal wires and the kept wire of `trunk_root_net`) and
+levels (the scratch clone held no sign-off run of the partition); setup
++18.3 ps and hold +2.1 ps passed. The committed flow without the kept
+clock wires has not been through a `make signoff` from a clean clone.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
