@@ -43,8 +43,8 @@ CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
 STAGE_LIBS_5_place := flow/lib/stitch.tcl
 STAGE_LIBS_6_clock := flow/lib/clock_tree.tcl
 STAGE_LIBS_7_route := flow/lib/clock_tree.tcl
-STAGE_LIBS_7_eco := flow/lib/reroute.tcl flow/lib/clock_tree.tcl
-STAGE_LIBS_7_eco2 := flow/lib/clock_tree.tcl
+STAGE_LIBS_7_eco := flow/lib/reroute.tcl flow/lib/clock_tree.tcl flow/lib/router_pin.tcl
+STAGE_LIBS_7_eco2 := flow/lib/clock_tree.tcl flow/lib/router_pin.tcl
 
 level_inputs = flow/lib/common.tcl flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1).*))
 abstract_views = build/tcx_ch/$(1)/tcx_ch.lef $(foreach corner,$(CORNERS),build/tcx_ch/$(1)/tcx_ch_$(corner).lib)
@@ -98,10 +98,13 @@ build/%/$(1).odb: build/%/$(1).stamp
 	@mkdir -p build/$$*/logs build/$$*/reports
 	@rm -f build/$$*/$(1).reroute
 	LEVEL=$$* STAGE=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/$(3).tcl 2>&1 | tee build/$$*/logs/$(1).log > /dev/null
-	@# an ECO round whose incremental route stopped on DRT-1231 is routed again in a session of its own
-	@if [ -f build/$$*/$(1).reroute ]; then \
+	@# an ECO round whose incremental route stopped on DRT-1231 is routed again, each try in a session of its
+	@# own, until the reroute step removes its marker: named nets first, then every signal wire (at most five)
+	@tries=0; while [ -f build/$$*/$(1).reroute ]; do \
+	  tries=$$$$((tries + 1)); \
+	  if [ $$$$tries -gt 5 ]; then echo "stage $(1): reroute marker left after 5 sessions" >&2; exit 1; fi; \
 	  LEVEL=$$* STAGE=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lib/reroute.tcl 2>&1 | tee -a build/$$*/logs/$(1).log > /dev/null; \
-	  rm build/$$*/$(1).reroute; fi
+	done
 	@grep -h "^stage " build/$$*/logs/$(1).log || true
 	@# a stage that keeps its input database copies it with the input's date
 	@touch $$@

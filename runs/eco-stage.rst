@@ -289,3 +289,53 @@ against -18.3 ps (TNS -293.0 ps) and -4.3 ps from the new global route on the
 same placement. The detailed route took about 50 minutes at 4 threads. The
 second round, which repairs on the wires that the first left, was not run on
 this scratch database.
+
+Named nets first, each try in a session of its own
+--------------------------------------------------
+
+Every top build since commit 96b6c4e has stopped its first round's
+incremental route on DRT-1231 at ``u_output.skid_entry0[208]/SE``, and the
+full reroute that follows routes every net again, the trunk's among them. In
+the make signoff of commit 8332b62 it routed the spine centre's net anew
+(26.8 to 32.7 fF of wire) and moved T1 to the upper branch from 47.1 to
+56.2 ps, after the round had retrimmed the trunk on the old wires
+(``runs/clock-balance.rst``).
+
+The router raises DRT-1231 in a worker that holds a wire of the pin's net
+over the pin but finds none of the pin's access points inside its route box
+(``FlexDRWorker::initNet_term_helper`` keeps an access point only where the
+route box holds it). The pin is not damaged: in the round's placed database
+the flip-flop, its neighbours and the net ``net9385`` (a 43-pin leaf of the
+scan enable) are where the routed database had them, and the pin keeps its
+preferred access point in the routed, the placed and the rerouted database.
+
+Run on the round's placed database of the scratch top of eecab48
+(``7_eco_placed.odb``, 6 threads), in a session of its own, with only the
+wire of ``net9385`` destroyed and the round's own guides:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 326.
+   [INFO DRT-0199]   Number of violations = 118.
+   [INFO DRT-0199]   Number of violations = 103.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   elapsed time = 00:21:19, peak = 25753.69 (MB)
+
+The round's own route had stopped in its third iteration at 103 violations;
+here the third iteration passed and the route ended clean in five. The spine
+centre's net kept its 26.77 fF of wire, and the partitions' clock pins, read
+on an extraction of the result, came 0.3 to 2.0 ps from the round's own
+reading of them (178.0, 177.6, 175.9 and 174.9 ps against 179.7, 178.1,
+177.9 and 175.2 ps).
+
+The reroute step (``flow/lib/reroute.tcl``) now reads the nets to destroy
+from the round's marker: the round names the pin's net, a try that stops on
+DRT-1231 at another pin adds that pin's net for the next try (three named
+tries), and a named try that stops again or leaves router violations hands
+over to the full reroute as before. Each try is a session of its own, which
+make starts while the marker stands (at most five). The second round on that
+layout, the final stage and sign-off were not run on this scratch result:
+a scratch top route beside the make signoff of fb0b3bd did not fit in the
+machine's memory (the partition's detailed route peaks at 27.8 GB, the
+top's at 25.8 GB), and the first try of the new step was stopped for it.

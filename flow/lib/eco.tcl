@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/router_pin.tcl
 
 # Two rounds: 7_eco repairs the routed database, and 7_eco2 repairs again on the wires that 7_eco left, since
 # the full reroute after DRT-1231 moves wires that the first round repaired (run ch-final-6: -6.2 ps setup,
@@ -203,8 +204,10 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0 || $region_retrim)} {
     write_db $build_dir/${stage}_placed.odb
 
     # The incremental router can stop on a pin of an untouched net that it finds no access point for
-    # (DRT-1231). Every signal wire is then destroyed and the level is routed again on the round's own guides,
-    # in a session of its own that make starts on the marker left here: routed again in this session, after
+    # (DRT-1231): a worker that holds a wire of the net over the pin finds none of the pin's access points in
+    # its route box. The level is then routed again on the round's own guides in a session of its own that
+    # make starts on the marker left here, first with the wires of that pin's net destroyed and, if that
+    # fails, with every signal wire destroyed (flow/lib/reroute.tcl): routed again in this session, after
     # the failed run, the same placement came out with 367 router violations twice, with and without filled
     # rows, and a session started from here would hold this one's memory as well.
     set failed [catch {tee -variable route_log [list detailed_route -output_drc $build_dir/reports/$stage.drc.rpt \
@@ -220,8 +223,12 @@ if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0 || $region_retrim)} {
             file copy -force $build_dir/$eco_input.odb $build_dir/$stage.odb
             exit
         }
-        puts "stage $stage: DRT-1231 at $pin, routed again in full"
-        close [open $build_dir/$stage.reroute w]
+        # the marker names the pin's net, whose wires the reroute step destroys first (flow/lib/reroute.tcl)
+        set pin_net [pin_net_name $pin]
+        puts "stage $stage: DRT-1231 at $pin (net $pin_net), routed again in a session of its own"
+        set marker [open $build_dir/$stage.reroute w]
+        puts $marker $pin_net
+        close $marker
         exit
     }
 
