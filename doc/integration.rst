@@ -9,11 +9,11 @@ core and register clocks and resets, the register port and the time base enter
 on the north edge. What is seen at the ports is specified in the Interface
 specification, and the floorplan and clocking in the Design plan.
 
-This note describes release 1.3, whose layouts come from one ``make
-signoff`` in a clean clone of commit 5bbecf7 (runs ch-final-14 and
-top-final-11). Both levels are signed off (SIGNOFF PASS with ``--record``
-and ``--release``), and flat timing passes in both modes at SS and FF. The
-trunk report misses T3 and region R. Figures are those of the release run unless another run is named; where a
+This note describes release 1.4, whose layouts come from one ``make
+signoff`` in a clean clone of commit fb0b3bd (runs ch-final-17 and
+top-final-15). Both levels are signed off (SIGNOFF PASS with ``--record``
+and ``--release``), flat timing passes in both modes at SS and FF, and the
+trunk report shows every segment within its plan. Figures are those of the release run unless another run is named; where a
 section still names an earlier run (release 1.0's ch-final-8 and
 top-final-5, or the first full pass), its figure was not measured again.
 What is not yet met is listed under Open items.
@@ -212,7 +212,7 @@ trunk and gating). A segment T0 to T3 meets its plan when it lies within
 flip-flop lands at 390 ps and every register-file clock pin at 365 ps, each
 within 25 ps of the ``core_clk`` pin. The measured figures are at SS with 5%
 OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
-(``make clock-report`` in the release run, layouts of commit 5bbecf7).
+(``make clock-report`` in the release run, layouts of commit fb0b3bd).
 
 .. list-table::
    :header-rows: 1
@@ -227,39 +227,36 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - ``core_clk`` pin
      - root buffer and spine centre
      - 90
-     - 93.5
+     - 90.3
      - met
    * - T1
      - spine centre
      - upper and lower branch points
      - 45
-     - 48.0 to 48.6
+     - 45.2 to 45.5
      - met
    * - T2
      - branch point
      - band tap n (partition ``core_clk`` pin and staging gate)
      - 35
-     - 32.2 to 36.4
+     - 38.2 to 42.4
      - met
    * - T3
      - spine centre
      - output region gate
      - 80
-     - 68.5
-     - missed by 1.5 ps
+     - 87.4
+     - met
    * - R
      - region gate
      - flip-flops (390 ps from the pin) and register-file clock pins (365 ps)
      - 220
-     - partition gated flip-flops 366.7 to 407.7 from the pin; output
-       region 353.7 to 389.3; staging 368.8 to 397.3; ungated flip-flops
-       355.4 to 408.7 (the partitions' eight each 355.4 to 357.6, the
-       top's 71 inside); partition register files 347.0 to 372.5, staging
-       register files 345.6 to 367.1
-     - missed: 722 of 2,955 output-region flip-flops and the 32 ungated
-       partition flip-flops lie early; met by the partitions' gated
-       flip-flops, the four staging regions, the top's ungated flip-flops
-       and every register file
+     - partition gated flip-flops 368.5 to 410.3 from the pin; output
+       region 368.0 to 399.4; staging 370.9 to 399.8; the 103 flip-flops
+       without a planned gate (the partitions' eight ungated each and the
+       top's 71) 369.1 to 410.3; partition register files 348.9 to 375.1,
+       staging register files 349.3 to 368.6
+     - met by every flip-flop and register-file clock pin
 
 .. list-table::
    :header-rows: 1
@@ -270,23 +267,23 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - Result
    * - ``core_clk`` insertion, every sink
      - at most 595 ps
-     - 408.7 ps
+     - 410.3 ps
      - met
    * - ``core_clk`` skew within a partition
      - at most 80 ps
-     - 58.7 ps
+     - 58.6 to 58.7 ps
      - met
    * - ``core_clk`` skew within the top
      - at most 80 ps
-     - 63.1 ps
+     - 61.0 ps
      - met
    * - ``core_clk`` skew block-wide
      - at most 100 ps
-     - 63.1 ps
+     - 61.4 ps
      - met
    * - register files ahead of the flip-flops, mean
      - 25 ps, within 25 ps
-     - 34.6 ps
+     - 35.3 ps
      - met
    * - ``core_clk`` flip-flops behind a regional gate
      - at least 90%
@@ -298,7 +295,7 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - met
    * - ``axi_clk`` against the output region's ``core_clk`` mean
      - 0 ps, within 25 ps
-     - +4.4 ps
+     - +1.0 ps
      - met
 
 For the chip's clock plan, the block's
@@ -445,7 +442,7 @@ the east output register with that TLP's record, and fails above 18. The
 testbench's latency run counts from the rx pin edge that samples the
 completing beat and allows 6 cycles more for the crossing. It measured at most
 20 cycles from the pin with staging empty in sign-off's bench run of the
-release (top-final-11), as in releases 1.0 to 1.2 and the closure pass.
+release (top-final-15), as in releases 1.0 to 1.3 and the closure pass.
 
 Supplies and IR drop
 --------------------
@@ -466,14 +463,14 @@ The block has one supply, ``VDD``, and one ground, ``VSS``.
        (0.288 um) every 5.4 um, register files joined to M5 from their M4
        supply pins
      - 1.5%
-     - 1.14% on ``VDD`` and 1.09% on ``VSS`` (ch-final-14)
+     - 1.14% on ``VDD`` and 1.09% on ``VSS`` (ch-final-17)
    * - ``tcx``
      - M7 straps
      - the same M1, M2, M5 and M6 grid over the top's own logic, and M7 straps
        (0.544 um) every 5.4 um joined to the top's M6 straps and to the
        partitions' M6 supply pins
      - 1.5%
-     - 1.07% on ``VDD`` and 1.09% on ``VSS`` (top-final-11)
+     - 1.07% on ``VDD`` and 1.09% on ``VSS`` (top-final-15)
 
 The drops of the two levels add, so the block's 3% per rail is split into
 1.5% for the partition and 1.5% for the top. Each level counts 4 mW for each
@@ -543,16 +540,14 @@ Hand-off views
 folder a level, with a manifest that gives the commit and each file's size
 and SHA-256. ``make signoff`` runs it last, after the sign-off runs of both
 levels and the project's own checks. The views are written from the same
-final databases and GDS that sign-off judges. The views of release 1.3 were
-written in the clean clone of the ``make signoff`` of commit 5bbecf7 (runs
-ch-final-14 and top-final-11), from layouts that both give SIGNOFF PASS.
-That run's hand-off step stopped at the top's Liberty view (the derate-loss
-step chose a clock for ``scan_en`` that sign-off's constraints refuse), so
-``make handoff`` was run again in the same clone with
-``flow/lib/view_derate.tcl`` taken from commit 7d6f58a, which fixes it; the
-manifest therefore reads "commit 5bbecf7 with local changes" (that file,
-and the run's own ``runs/signoff.csv`` and layout picture). The partition's
-views came out as the abstract that the top read (1,183 values of 296
+final databases and GDS that sign-off judges. The views of release 1.4 were
+written by the ``make signoff`` of commit fb0b3bd in its clean clone (runs
+ch-final-17 and top-final-15), from layouts that both give SIGNOFF PASS, as
+that run's last step. Its manifest reads "commit fb0b3bd with local
+changes": the run's own ``runs/signoff.csv``, which ``--record`` writes,
+and the two layout pictures of the routed levels, which were written into
+the clone while the hand-off step ran. The partition's views came out as
+the abstract that the top read (derate losses on 1,183 values of 296
 inputs); the block's take 5,014 values of 1,254 inputs. The manifest
 names the commit of the clone's checkout when the views were written.
 
@@ -620,42 +615,26 @@ netlists of both levels.
 Open items
 ----------
 
-Release 1.3: both levels are signed off (SIGNOFF PASS with ``--record``,
-runs ch-final-14 and top-final-11, and with ``--release``), and flat timing
-passes in both modes at SS and FF (worst setup +0.1 ps at SS in function
-mode, worst hold +5.2 ps at FF). Each item below stands in the pending list
-with its figure.
+Release 1.4: both levels are signed off (SIGNOFF PASS with ``--record``,
+runs ch-final-17 and top-final-15, and with ``--release``), flat timing
+passes in both modes at SS and FF (worst setup +6.6 ps at SS in function
+mode, worst hold +1.4 ps at FF), and the trunk report shows every segment
+and region within its plan. The pending list is empty: no item is open.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Limit
-     - Figure
-   * - Region segment R, flip-flops
-     - 390 ps within 25 ps
-     - 722 of the 2,955 output-region flip-flops early (from 353.7 ps); the
-       eight ungated flip-flops of each partition early (355.4 to 357.6
-       ps); the partitions' gated flip-flops, the staging regions and the
-       top's ungated flip-flops meet it
-   * - Trunk T3
-     - 80 ps within 10 ps
-     - 68.5 ps (T0, T1 and T2 meet their plan)
-
-Both misses come from balancing on the placement estimate: the output
-region has no pad chain below its gate and T3's pad is set at the clock
-stage, and the partitions' ungated pads are set at the partition's clock
-stage. Retrimming both on the routed extraction is committed after the
-release and not yet built through sign-off (run record Clock: region R on
-the routed extraction).
+The figures with the least room are T2 (up to 42.4 ps against 35 +/- 10),
+T3 (87.4 ps against 80 +/- 10) and flat hold at FF (+1.4 ps). T2 and T3
+follow the routes of the trunk's own nets, which the full reroute after the
+router's DRT-1231 stop in the top's first ECO round routes again (run
+record ECO stage).
 
 The hand-off's Liberty views take the block's internal 5% derate on their
 input setup and hold arcs: up to 32.6 ps of setup and 27.2 ps of hold on
-the partition's inputs and up to 35.9 ps and 34.4 ps on the block's, at SS
+the partition's inputs and up to 36.9 ps and 30.5 ps on the block's, at SS
 (``flow/lib/view_derate.tcl``). Their delay arcs carry no derate, as the
 chip's own derate is expected to scale them.
 
-Skew meets its limits (58.7 ps in each partition, 63.1 ps in the top,
-63.1 ps block-wide), and the top's setup, hold, port budgets, port-register
-spread (20.4 ps) and IR drop pass sign-off. The trunk report of the release
-run is kept with the run records (``runs/tcx_clock_SS.rpt``).
+Skew meets its limits (58.6 to 58.7 ps in each partition, 61.0 ps in the
+top, 61.4 ps block-wide), and the top's setup, hold, port budgets,
+port-register spread (12.8 ps at SS) and IR drop pass sign-off. The trunk
+report of the release run is kept with the run records
+(``runs/tcx_clock_SS.rpt``).

@@ -863,3 +863,95 @@ Why the router passed wires that the deck refuses beside a kept wire was
 not traced. Without the kept wires the trunk's untouched nets are routed
 anew in a full reroute, so the trunk report of the next ``make signoff``
 may differ from this build's.
+
+Release 1.4: the make signoff of fb0b3bd (runs ch-final-17 and top-final-15)
+-----------------------------------------------------------------------------
+
+One ``make signoff THREADS=8`` in a clean clone of commit fb0b3bd (03:39 to
+07:33 UTC), which holds the pad reading and branch sizing of eecab48
+without its kept clock wires. The partition came out as in the 8332b62 run
+(same stage figures; setup +8.4 ps, hold +5.3 ps at sign-off), and the top's
+first ECO round made the same choices as the scratch build above: the upper
+branch kept BUFx10 and the lower took BUFx8 (T1 47.1 and 47.2 ps on the
+round's reading), no pad went ahead of a branch point or tap, the taps took
+BUFx5, BUFx8, BUFx5 and BUFx5 (pins 175.2 to 179.7 ps against 179.1), and
+one pad went ahead of the output gate (T3 87.7 ps). The incremental route
+stopped on DRT-1231 at ``u_output.skid_entry0[208]/SE`` once more, and the
+full reroute (33,670 nets' wires destroyed) ended with 0 router violations;
+setup +5.4 ps, hold +21.0 ps at SS and +2.4 ps at FF after the round, and the
+second round found nothing to repair.
+
+This time the full reroute gave the spine centre's net 26.82 fF of wire
+(26.77 fF before the round; 32.66 fF in the 8332b62 run), and the partitions'
+clock pins read 177.8, 177.6, 175.8 and 175.1 ps on the round's extraction,
+within 2 ps of the round's reading. Which of the two the router gives is not
+under the flow's control; the reroute step of 3cb1c0b, which destroys only
+the stopped pin's net first, keeps the trunk's wires and is not in this
+run.
+
+``make clock-report`` on sign-off's netlists and parasitics (excerpt
+``runs/tcx_clock_SS.rpt``): **CLOCK REPORT PASS**, every trunk segment and
+region inside its plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Release 1.3 (top-final-11)
+     - Release 1.4 (top-final-15)
+   * - T0
+     - 90 +/- 10 ps
+     - 93.5
+     - 90.3
+   * - T1 upper / lower
+     - 45 +/- 10 ps
+     - 48.6 / 48.0
+     - 45.5 / 45.2
+   * - T2
+     - 35 +/- 10 ps
+     - 32.2 to 36.4
+     - 38.2 to 42.4
+   * - T3
+     - 80 +/- 10 ps
+     - 68.5 (missed)
+     - 87.4
+   * - R, partitions' gated flip-flops
+     - 390 +/- 25 ps
+     - 366.7 to 407.7
+     - 368.5 to 410.3
+   * - R, output region
+     - 390 +/- 25 ps
+     - 353.7 to 389.3 (722 early)
+     - 368.0 to 399.4
+   * - R, staging 0 to 3
+     - 390 +/- 25 ps
+     - 368.8 to 397.3
+     - 370.9 to 399.8
+   * - R, flip-flops without a planned gate (103)
+     - 390 +/- 25 ps
+     - 355.4 to 408.7 (32 early)
+     - 369.1 to 410.3
+   * - R, register files (64 pins)
+     - 365 +/- 25 ps
+     - 345.6 to 372.5
+     - 348.9 to 375.1
+   * - Skew: top, each partition, block-wide
+     - 80, 80, 100 ps
+     - 63.1, 58.7, 63.1
+     - 61.0, 58.6 to 58.7, 61.4
+   * - Largest insertion
+     - at most 595 ps
+     - 408.7
+     - 410.3
+   * - axi_clk against the output region
+     - 0 +/- 25 ps
+     - +4.4
+     - +1.0
+
+T2 (up to 42.4 ps against 45) and T3 (87.4 ps, held at 88 by the flow,
+against 90) are the segments with the least room. Flat timing passed in
+both modes (function mode SS setup +6.6 ps, hold +20.9 ps; FF hold +1.4 ps,
+excerpt ``runs/tcx_flat_timing.rpt``); the FF hold figure is thin, as in the
+scratch build (+1.2 ps), and is the flat reading of paths that the
+partition alone times at +5.3 ps.

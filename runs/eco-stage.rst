@@ -337,5 +337,5 @@ over to the full reroute as before. Each try is a session of its own, which
 make starts while the marker stands (at most five). The second round on that
 layout, the final stage and sign-off were not run on this scratch result:
 a scratch top route beside the make signoff of fb0b3bd did not fit in the
-machine's memory (the partition's detailed route peaks at 27.8 GB, the
-top's at 25.8 GB), and the first try of the new step was stopped for it.
+machine's memory (the partition's detailed route peaks at 27.8 GB, and
+this scratch top route at 25.8 GB), and the first try of the new step was stopped for it.

@@ -201,3 +201,15 @@ top-final-13,tcx,8_final,15.1,0.0,4.3,0,0,45924.6,8332b62,2026-12-26,1468193,91.
 top-eco-13,tcx,7_eco,11.1,0.0,2.2,0,0,45924.6,eecab48,2026-12-26,1468232,91.7,not run
 top-eco2-12,tcx,7_eco2,11.1,0.0,2.2,0,0,45924.6,eecab48,2026-12-26,1468232,91.7,not run
 top-final-14,tcx,8_final,11.1,0.0,2.2,0,0,45924.6,eecab48,2026-12-26,1468232,91.7,not run
+ch-place-16,tcx_ch,5_place,11.8,0.0,8.0,not run,not run,6180.5,fb0b3bd,2026-12-26,44655,59.8,not run
+ch-clock-15,tcx_ch,6_clock,10.3,0.0,4.8,not run,not run,6610.6,fb0b3bd,2026-12-26,48215,63.3,not run
+ch-route-19,tcx_ch,7_route,19.7,0.0,5.0,0,0,6625.8,fb0b3bd,2026-12-26,48349,63.4,not run
+ch-eco-19,tcx_ch,7_eco,5.5,0.0,5.3,0,0,10228.5,fb0b3bd,2026-12-26,179071,92.9,not run
+ch-eco2-19,tcx_ch,7_eco2,5.5,0.0,5.3,0,0,10228.5,fb0b3bd,2026-12-26,179071,92.9,not run
+ch-final-17,tcx_ch,8_final,5.5,0.0,5.3,0,0,10228.5,fb0b3bd,2026-12-26,179071,92.9,not run
+top-place-21,tcx,5_place,-3.5,-3.5,11.9,not run,not run,3957.3,fb0b3bd,2026-12-26,29029,53.9,not run
+top-clock-20,tcx,6_clock,13.7,0.0,-30.0,not run,not run,4179.3,fb0b3bd,2026-12-26,30468,54.1,not run
+top-route-19,tcx,7_route,6.8,0.0,5.3,0,0,4182.0,fb0b3bd,2026-12-26,30496,54.1,not run
+top-eco-14,tcx,7_eco,5.4,0.0,2.4,0,0,45924.6,fb0b3bd,2026-12-26,1468232,91.7,not run
+top-eco2-13,tcx,7_eco2,5.4,0.0,2.4,0,0,45924.6,fb0b3bd,2026-12-26,1468232,91.7,not run
+top-final-15,tcx,8_final,5.4,0.0,2.4,0,0,45924.6,fb0b3bd,2026-12-26,1468232,91.7,not run

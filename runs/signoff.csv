@@ -3,24 +3,24 @@ tcx,bench_beats_per_kcycle,999
 tcx,bench_cycles,4390
 tcx,bench_latency_cycles,22
 tcx,bench_latency_empty_cycles,20
-tcx,cell_area_um2,4184.68
+tcx,cell_area_um2,4185.23
 tcx,core_area_um2,111118
 tcx,die_area_um2,112651
 tcx,excepted_endpoints,32
 tcx,exceptions,7
-tcx,hold_slack_ns,0.005383
+tcx,hold_slack_ns,0.002408
 tcx,max_delays_ns,1
 tcx,period_ns,1
-tcx,power_mw,438.896
-tcx,setup_slack_ns,0.004111
+tcx,power_mw,438.874
+tcx,setup_slack_ns,0.012555
 tcx,synth_cells,22631
 tcx,timed_endpoints,27695
-tcx,wire_length_um,423640
+tcx,wire_length_um,423839
 tcx_ch,bench_beats_per_kcycle,999
 tcx_ch,bench_cycles,4390
 tcx_ch,bench_latency_cycles,22
 tcx_ch,bench_latency_empty_cycles,20
-tcx_ch,cell_area_um2,6628.21
+tcx_ch,cell_area_um2,6628.32
 tcx_ch,core_area_um2,12221.1
 tcx_ch,die_area_um2,12871.5
 tcx_ch,excepted_endpoints,1152
@@ -28,8 +28,8 @@ tcx_ch,exceptions,11
 tcx_ch,hold_slack_ns,0.005255
 tcx_ch,max_delays_ns,1
 tcx_ch,period_ns,1
-tcx_ch,power_mw,67.2104
-tcx_ch,setup_slack_ns,0.008394
+tcx_ch,power_mw,67.2139
+tcx_ch,setup_slack_ns,0.008406
 tcx_ch,synth_cells,45459
 tcx_ch,timed_endpoints,37346
-tcx_ch,wire_length_um,310145
+tcx_ch,wire_length_um,310149

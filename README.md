@@ -15,145 +15,113 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-**Release 1.3: commit c173b26, the layouts of one `make signoff
-THREADS=8` in a clean clone of commit 5bbecf7 (runs ch-final-14 and
-top-final-11). Both levels are signed off: `tcx_ch` and `tcx` give
-SIGNOFF PASS with `--record` and with `--release`. Flat timing now passes in both modes at SS and FF. One project check fails: the
-trunk report misses T3 and region R, so the job as the requirements define
-it (every trunk segment at its latency) is not done.**
+**Release 1.4: the layouts of one `make signoff THREADS=8` in a clean clone
+of commit fb0b3bd (runs ch-final-17 and top-final-15), recorded in the
+commit that states this release. Both levels are signed off: `tcx_ch` and
+`tcx` give SIGNOFF PASS with `--record` and with `--release`. Every project
+check of the run passes, the trunk report among them: every trunk segment
+(T0 to T3) and region R meet their plan.**
 
-- **The trunk report misses T3 and region R** (`runs/tcx_clock_SS.rpt`): T3
-  reads 68.5 ps against 80 +/- 10; in region R 722 of the output region's
-  2,955 flip-flops are early (353.7 to 389.3 ps) and so are the eight
-  ungated flip-flops of each partition (355.4 to 357.6 ps). T0 (93.5 ps),
-  T1, T2, the axi_clk offset (+4.4 ps), every skew and insertion limit, the
-  partitions' gated flip-flops (366.7 to 407.7 ps), the staging regions, the
-  top's 71 ungated flip-flops and every register file meet their plan. Both
-  groups are balanced on the placement estimate; fixes that retrim them on
-  the routed extraction are committed (96b6c4e, 4574b67) and a scratch
-  build of them met T3 (88.1 ps), the output region and the upper
-  partitions' ungated flip-flops, but routing put partitions 2 and 3 12 ps
-  earlier there (see below). Not in this release.
-- The hand-off step of the release run stopped at the top's Liberty view
-  (the derate-loss step picked a clock that sign-off's constraints refuse
-  for `scan_en`); fixed in 7d6f58a, and the hand-off views were then
-  written in the release clone with that one file taken from 7d6f58a
-  (`build/handoff/manifest.txt` says "with local changes";
-  `doc/integration.rst`).
-
-- `tcx_ch`: **SIGNOFF PASS**, 28 passed with `--record` (run ch-final-14),
+- `tcx_ch`: **SIGNOFF PASS**, 28 passed with `--record` (run ch-final-17),
   29 with `--release`: setup +8.4 ps at SS, hold +5.3 ps at FF.
-- `tcx`: **SIGNOFF PASS**, 29 passed with `--record` (run top-final-11),
-  30 with `--release`: setup +4.1 ps, hold +5.4 ps.
+- `tcx`: **SIGNOFF PASS**, 29 passed with `--record` (run top-final-15),
+  30 with `--release`: setup +12.6 ps, hold +2.4 ps.
 - Project checks of the run: scan shift (12 and 56 chains), four-state and
-  latency simulations, flat timing (four runs), SLVT share, floorplan
-  checks, IR sum and GDS layer counts pass; `make clock-report` fails as
-  above; `make handoff` failed as above and passed once re-run.
-- Release 1.2 (commit 703f94b, layouts of 72108f6) is superseded. Against
-  it, this release meets flat timing (-13.3 ps before, +0.1 ps now), every
-  register file (one staging 3 pin at 327.7 ps before) and the top's
-  ungated flip-flops (38 outside before), and its hand-off Liberty views
-  carry the block's derate on their input checks.
+  latency simulations, flat timing (four runs), the clock and trunk report
+  (`runs/tcx_clock_SS.rpt`), SLVT share, floorplan checks, IR sum, GDS
+  layer counts and the hand-off views (`make handoff`) pass.
+- Release 1.3 (commit c173b26, layouts of 5bbecf7) is superseded. Against
+  it, this release meets T3 (87.4 ps, was 68.5) and region R in the output
+  region (368.0 to 399.4 ps, 722 of 2,955 flip-flops were early) and in the
+  partitions' ungated flip-flops (32 were early).
 
-What changed since release 1.2 (run records `runs/flat-reset-setup.rst`,
-`runs/clock-balance.rst`):
+What changed since release 1.3 (run record `runs/clock-balance.rst`: the end
+of its section on region R on the routed extraction, and its last three
+sections):
 
-- The partition's timing views, which the top reads, and every hand-off
-  Liberty view add to each input's setup and hold arcs what the level's
-  5% derate costs that input (`write_timing_model` leaves the derate out):
-  up to 32.6 ps setup and 27.2 ps hold on the partition's inputs, up to
-  35.9 ps and 34.4 ps on the block's. The top's repair then closes the
-  partition-boundary paths that flat timing missed.
+- The first ECO round retrims the clock regions on the routed extraction:
+  the ungated region's pads and the output region's pad ahead of its gate
+  (96b6c4e, 4574b67), the branch points and band taps that bring each
+  partition's clock pin to region R (95af885, 1e73768), each branch buffer
+  sized before any pad, and a pad read with the wire ahead of it
+  (eecab48).
+- The make signoff of 8332b62, between the two releases, gave SIGNOFF PASS
+  at both levels but missed T1 and region R, because its pad was read
+  without its wire and its full reroute routed the spine centre's net
+  again; that run was not released.
 
-After release 1.3, one more `make signoff THREADS=8` ran in a clean clone of
-commit 8332b62, which holds the clock fixes 96b6c4e, 4574b67, 95af885 and
-1e73768 (runs ch-final-16 and top-final-13; `runs/clock-balance.rst`, last
-section). Both levels gave SIGNOFF PASS with `--record` (`tcx_ch` 28
-passed, setup +8.4 ps, hold +5.3 ps, and 29 with `--release`; `tcx` 29
-passed, setup +19.9 ps, hold +2.0 ps), flat timing passed (function mode SS
-setup +8.3 ps, FF hold +2.0 ps) and so did every other project check but
-the trunk report. That report met T3 (89.5 ps) and the output region, but
-missed T1 (56.2 and 69.2 ps against 45 +/- 10) and region R in all four
-partitions (late, up to 429.3 ps) and in staging 2 and 3, which is worse
-than release 1.3, so it was not released. The cause: the ECO's pad ahead of
-the lower branch buffer was read without the wire ahead of it (+12.1 ps
-read, +29.7 ps routed), and the full reroute after DRT-1231 routed the
-spine centre's net again (T1 to the upper branch 47.1 to 56.2 ps). The fix
-committed after that run (eecab48: pads read with their input wire, branch
-and tap buffers sized before any pad is added; its third part, clock nets
-kept through the full reroute, left 36 M5 spacing errors at sign-off and
-is taken out again) was run only as a scratch ECO on that run's routed top (runs
-top-eco-13 to top-final-14, flow netlists and extraction): `make
-clock-report` passed there, with every trunk segment
-and region inside (T1 45.8 and 45.5 ps, T3 88.1 ps, partitions 371.5 to
-413.7 ps; `runs/tcx_clock_SS_scratch_eecab48.rpt`), and flat timing in
-function mode passed (SS setup +8.3 ps, FF hold +1.2 ps). `signoff run
---record` on that scratch top gave SIGNOFF FAIL: routing (36 M5 spacing
-errors between signal wires and the kept wire of `trunk_root_net`) and
-levels (the scratch clone held no sign-off run of the partition); setup
-+18.3 ps and hold +2.1 ps passed. The committed flow without the kept
-clock wires has not been through a `make signoff` from a clean clone.
+Figures with the least room: T2 up to 42.4 ps (limit 45), T3 87.4 ps (limit
+90), and flat hold at FF +1.4 ps (function and scan shift mode). The full
+reroute that follows DRT-1231 in the top's first ECO round (at
+`u_output.skid_entry0[208]/SE`, in every top build since 96b6c4e) routes the
+trunk's untouched nets again, and how it routes them is not under the
+flow's control: it gave the spine centre's net 26.8 fF of wire here and
+32.7 fF in the 8332b62 run. Commit 3cb1c0b, after this release's run and
+not in its layouts, reroutes the stopped pin's net alone first and keeps
+every other wire; it was run only on a scratch top, through the detailed
+route (`runs/eco-stage.rst`, last section).
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`), 29 passed (`--release`) | ch-final-14 (5bbecf7; `--release` in the same clone) |
-| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`), 30 passed (`--release`) | top-final-11 (5bbecf7; `--release` in the same clone) |
-| Setup SS / hold FF, `tcx_ch` | 0 ps | +8.4 ps / +5.3 ps | ch-final-14 |
-| Setup SS / hold FF, `tcx` | 0 ps | +4.1 ps / +5.4 ps | top-final-11 |
-| IR drop, `tcx_ch` / `tcx` | at most 1.5% | 1.14% / 1.09% (worst rail) | ch-final-14, top-final-11 |
+| `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`), 29 passed (`--release`) | ch-final-17 (fb0b3bd; `--release` in the same clone) |
+| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`), 30 passed (`--release`) | top-final-15 (fb0b3bd; `--release` in the same clone) |
+| Setup SS / hold FF, `tcx_ch` | 0 ps | +8.4 ps / +5.3 ps | ch-final-17 |
+| Setup SS / hold FF, `tcx` | 0 ps | +12.6 ps / +2.4 ps | top-final-15 |
+| IR drop, `tcx_ch` / `tcx` | at most 1.5% | 1.14% / 1.09% (worst rail) | ch-final-17, top-final-15 |
 | IR drop, both levels | at most 3% | 2.21% VDD, 2.18% VSS | `make ir-sum`, release run |
-| Port-register clock spread, `tcx` | 50 ps | 20.4 ps | top-final-11 |
-| Power, workload | | 67.2 mW a partition, 438.9 mW block (register files from Liberty and 4 mW each: an estimate) | ch-final-14, top-final-11 |
-| `core_clk` skew | 80 ps a level, 100 ps block-wide | 58.7 ps each partition, 63.1 ps top, 63.1 ps block-wide: met | `make clock-report`, release run |
-| `core_clk` insertion | at most 595 ps | 408.7 ps | `make clock-report`, release run |
-| Trunk T0 / T1 / T2 / T3 | 90, 45, 35, 80 ps +/- 10 | 93.5 / 48.0 to 48.6 / 32.2 to 36.4 / 68.5 (missed by 1.5 ps) | `make clock-report`, release run |
-| Region segment R, flip-flops | 390 +/- 25 ps | partitions' gated flip-flops (366.7 to 407.7 ps), staging 0 to 3 and the top's ungated flip-flops met; 722 of 2,955 early in the output region (from 353.7 ps) and the 32 ungated partition flip-flops early (355.4 to 357.6 ps): missed | `make clock-report`, release run |
-| Region segment R, register files | 365 +/- 25 ps | every pin met (345.6 to 372.5 ps) | `make clock-report`, release run |
-| axi_clk against the output region | 0 +/- 25 ps | +4.4 ps | `make clock-report`, release run |
-| Flat timing, both modes, SS and FF | 0 ps | function mode SS: setup +0.1 ps, hold +15.2 ps; FF: hold +5.2 ps; scan shift SS and FF: hold +15.2 and +5.2 ps: met | `make flat-timing`, release run |
+| Port-register clock spread, `tcx` | 50 ps | 12.8 ps at SS (19.2 ps TT, 24.3 ps FF) | top-final-15 |
+| Power, workload | | 67.2 mW a partition, 438.9 mW block (register files from Liberty and 4 mW each: an estimate) | ch-final-17, top-final-15 |
+| `core_clk` skew | 80 ps a level, 100 ps block-wide | 58.6 to 58.7 ps each partition, 61.0 ps top, 61.4 ps block-wide: met | `make clock-report`, release run |
+| `core_clk` insertion | at most 595 ps | 410.3 ps | `make clock-report`, release run |
+| Trunk T0 / T1 / T2 / T3 | 90, 45, 35, 80 ps +/- 10 | 90.3 / 45.2 to 45.5 / 38.2 to 42.4 / 87.4: met | `make clock-report`, release run |
+| Region segment R, flip-flops | 390 +/- 25 ps | partitions' gated flip-flops 368.5 to 410.3 ps, output region 368.0 to 399.4 ps, staging 0 to 3 370.9 to 399.8 ps, the 103 flip-flops without a planned gate 369.1 to 410.3 ps: met | `make clock-report`, release run |
+| Region segment R, register files | 365 +/- 25 ps | every pin met (348.9 to 375.1 ps) | `make clock-report`, release run |
+| axi_clk against the output region | 0 +/- 25 ps | +1.0 ps | `make clock-report`, release run |
+| Flat timing, both modes, SS and FF | 0 ps | function mode SS: setup +6.6 ps, hold +20.9 ps; FF: hold +1.4 ps; scan shift SS and FF: hold +20.9 and +1.4 ps: met | `make flat-timing`, release run |
 | Scan shift | every chain | 12 of 12 partition chains, 56 of 56 top chains | `make scan-shift`, release run |
-| SLVT share | at most 32% | 5.90% partition, 0.30% top | `make cell-share`, release run |
-| Bench, coverage, mutants | pass | pass at both levels | ch-final-14, top-final-11 |
-| LVS, DRC, equivalence, crossings | pass | pass at both levels | ch-final-14, top-final-11 |
+| SLVT share | at most 32% | 5.90% partition, 0.44% top | `make cell-share`, release run |
+| Bench, coverage, mutants | pass | pass at both levels | ch-final-17, top-final-15 |
+| LVS, DRC, equivalence, crossings | pass | pass at both levels | ch-final-17, top-final-15 |
 
-Each open item has its row in `signoff/pending`. Timing of the top rests on
-the partition abstract and the register files' typical-only model, so its
-figures, and every path through a register file, are estimates; flat timing
-runs on both netlists. The run table `runs/runs.csv` holds every run, and the
-records in `runs/` give causes, fixes and figures before and after:
-`runs/flat-reset-setup.rst` (the flat miss of release 1.2, its fix and this
-release's flat timing), `runs/clock-balance.rst` (the partition's root split
-and balance, its ECO sized alone, T0, T3, the top's region retrim, and the
-scratch build of the ungated and output-region retrim),
+`signoff/pending` is empty at this release: no item is open. Timing of the
+top rests on the partition abstract and the register files' typical-only
+model, so its figures, and every path through a register file, are
+estimates; flat timing runs on both netlists. Power and IR drop count each
+register file at 4 mW and are estimates too. The run table `runs/runs.csv`
+holds every run, and the records in `runs/` give causes, fixes and figures
+before and after: `runs/clock-balance.rst` (the partition's root split and
+balance, its ECO sized alone, T0, T3, the top's region retrim, the trunk
+retrim at the first ECO round and this release's trunk report),
+`runs/flat-reset-setup.rst` (the flat miss of release 1.2 and its fix),
 `runs/route-repair.rst` (repair on global routes and its margin),
-`runs/eco-stage.rst` (the ECO rounds and the reroute on their own guides),
-`runs/clock-region-r.rst` (T0, the axi_clk offset and region R after release
-1.0), `runs/top-output-clock.rst` (the output region's tree and the
-port-register spread), `runs/top-ir.rst` (the partitions' feed point in the
-IR solver), `runs/clock-skew.rst`, `runs/scan-ports.rst`,
-`runs/partition-signoff.rst`, and the excerpts `runs/tcx_clock_SS.rpt`
-(trunk report), `runs/tcx_flat_timing.rpt` and the scan shift reports of the
-release run.
+`runs/eco-stage.rst` (the ECO rounds, the reroute after DRT-1231 and the
+named-net reroute of 3cb1c0b), `runs/clock-region-r.rst` (T0, the axi_clk
+offset and region R after release 1.0), `runs/top-output-clock.rst` (the
+output region's tree and the port-register spread), `runs/top-ir.rst` (the
+partitions' feed point in the IR solver), `runs/clock-skew.rst`,
+`runs/scan-ports.rst`, `runs/partition-signoff.rst`, and the excerpts
+`runs/tcx_clock_SS.rpt` (trunk report), `runs/tcx_flat_timing.rpt` and the
+scan shift reports of the release run.
 
 `make signoff` builds both levels, runs the partition's sign-off beside the
 top's build and the top's after it, both with `--record`, then the project's
 checks and the hand-off views (`build/handoff`, with a manifest of commit,
 sizes and SHA-256), and fails unless both levels give SIGNOFF PASS and every
-check passes. The release run took 4 h 13 min (16:26 to 20:39 UTC) at the
-pinned thread counts, beside scratch runs of four and eight threads on the
-same machine.
+check passes. The release run took 3 h 54 min (03:39 to 07:33 UTC) at
+the pinned thread counts, beside scratch detailed routes of six threads on
+the same machine in its first 47 minutes.
 
-The routed partition of the release (ch-final-14, the same layout as release
-1.2's). Its congestion map from the router's final grid puts 7,430 of 35,916
-bins outside the macros over 100%, peaking at 187% at (7.7, 44.2) um.
+The routed partition of the release (ch-final-17). Its congestion map from
+the router's final grid puts 7,430 of 35,916 bins outside the macros over
+100%, peaking at 187% at (7.7, 44.2) um.
 
-![Routed partition, ch-final-14](runs/tcx_ch_final.png)
+![Routed partition, ch-final-17](runs/tcx_ch_final.png)
 
-The routed top of the release (top-final-11). Its congestion map puts 6,113
-of 174,066 bins outside the macros over 100%, peaking at 181% at (332.0,
-93.2) um in the arbiter region.
+The routed top of the release (top-final-15). Its congestion map puts 6,055
+of 174,066 bins outside the macros over 100%, peaking at 188% at (289.3,
+128.5) um.
 
-![Routed top level, top-final-11](runs/tcx_final.png)
+![Routed top level, top-final-15](runs/tcx_final.png)
 
 ## Tools
 
