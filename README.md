@@ -15,9 +15,9 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-**Release 1.4: the layouts of one `make signoff THREADS=8` in a clean clone
-of commit fb0b3bd (runs ch-final-17 and top-final-15), recorded in the
-commit that states this release. Both levels are signed off: `tcx_ch` and
+**Release 1.4: commit fd9eb39, the layouts of one `make signoff
+THREADS=8` in a clean clone of commit fb0b3bd (runs ch-final-17 and
+top-final-15). Both levels are signed off: `tcx_ch` and
 `tcx` give SIGNOFF PASS with `--record` and with `--release`. Every project
 check of the run passes, the trunk report among them: every trunk segment
 (T0 to T3) and region R meet their plan.**
