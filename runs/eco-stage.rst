@@ -334,8 +334,30 @@ from the round's marker: the round names the pin's net, a try that stops on
 DRT-1231 at another pin adds that pin's net for the next try (three named
 tries), and a named try that stops again or leaves router violations hands
 over to the full reroute as before. Each try is a session of its own, which
-make starts while the marker stands (at most five). The second round on that
-layout, the final stage and sign-off were not run on this scratch result:
-a scratch top route beside the make signoff of fb0b3bd did not fit in the
-machine's memory (the partition's detailed route peaks at 27.8 GB, and
-this scratch top route at 25.8 GB), and the first try of the new step was stopped for it.
+make starts while the marker stands (at most five).
+
+The step itself (commit 3cb1c0b, its files copied into the scratch clone)
+was then run on the same placed database, after the make signoff of
+fb0b3bd had ended, followed by the second round and the final stage (6
+threads; runs top-eco-15, top-eco2-14 and top-final-16 in the run table,
+scratch, on the 8332b62 run's partition views):
+
+.. code-block:: text
+
+   stage 7_eco: wires of 1 named nets (net9385) destroyed, 1 had wires; incremental detailed route on the round's own guides in a session of its own
+   stage 7_eco: router violations 0
+   stage 7_eco: repaired setup SS 5.5 tns 0.0 hold 21.4, FF hold 4.2
+   stage 7_eco2: routed setup SS 5.5 tns 0.0 hold 21.4, FF 245.8 tns 0.0 hold 4.2
+   stage 7_eco2: repaired setup SS 5.5 tns 0.0 hold 21.4, FF 245.8 tns 0.0 hold 4.2
+
+The same round rerouted in full in release 1.4's run (top-eco-14) read +5.4
+ps setup and +2.4 ps FF hold. On the flow's netlists and extraction (not
+sign-off's), ``make clock-report`` gave CLOCK REPORT PASS: T0 90.3, T1 45.8
+and 45.3, T2 38.2 to 42.4, T3 88.0 ps; region R 368.3 to 410.5 ps over
+every flip-flop and inside for every register file; skew 59.6 ps top, 58.6
+to 58.7 ps each partition, 61.8 ps block-wide; axi_clk offset +0.6 ps.
+``make flat-timing`` passed in all four runs (function mode SS setup +5.4
+ps, hold +21.4 ps; FF hold +2.0 ps, on ``axi_clk``; ``core_clk`` +3.2 ps).
+Sign-off's ``routing`` and ``drc`` checks (``signoff run --only``) were
+started on this scratch top; their result is not in this record. The step
+has not been through a ``make signoff`` from a clean clone.

@@ -213,3 +213,6 @@ top-route-19,tcx,7_route,6.8,0.0,5.3,0,0,4182.0,fb0b3bd,2026-12-26,30496,54.1,no
 top-eco-14,tcx,7_eco,5.4,0.0,2.4,0,0,45924.6,fb0b3bd,2026-12-26,1468232,91.7,not run
 top-eco2-13,tcx,7_eco2,5.4,0.0,2.4,0,0,45924.6,fb0b3bd,2026-12-26,1468232,91.7,not run
 top-final-15,tcx,8_final,5.4,0.0,2.4,0,0,45924.6,fb0b3bd,2026-12-26,1468232,91.7,not run
+top-eco-15,tcx,7_eco,5.5,0.0,4.2,0,0,45924.6,3cb1c0b,2026-12-26,1468232,91.7,not run
+top-eco2-14,tcx,7_eco2,5.5,0.0,4.2,0,0,45924.6,3cb1c0b,2026-12-26,1468232,91.7,not run
+top-final-16,tcx,8_final,5.5,0.0,4.2,0,0,45924.6,3cb1c0b,2026-12-26,1468232,91.7,not run
