@@ -358,6 +358,10 @@ every flip-flop and inside for every register file; skew 59.6 ps top, 58.6
 to 58.7 ps each partition, 61.8 ps block-wide; axi_clk offset +0.6 ps.
 ``make flat-timing`` passed in all four runs (function mode SS setup +5.4
 ps, hold +21.4 ps; FF hold +2.0 ps, on ``axi_clk``; ``core_clk`` +3.2 ps).
-Sign-off's ``routing`` and ``drc`` checks (``signoff run --only``) were
-started on this scratch top; their result is not in this record. The step
-has not been through a ``make signoff`` from a clean clone.
+``signoff run --only routing --only drc`` on this scratch top ran the
+``drc`` check alone and failed it on ``gds/wires`` (377,824 shapes of the
+database missing from the GDS). That is the scratch harness's fault and no
+judgement of the layout: the harness ran the ECO rounds and the final stage
+but not the GDS stage, so the check compared the new database with the GDS
+of the earlier scratch build (the kept clock wires). Neither check was run
+again. The step has not been through a ``make signoff`` from a clean clone.
