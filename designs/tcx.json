@@ -95,7 +95,9 @@
       "+test=capture +seed=4",
       "+test=reset_alone +seed=5",
       "+test=reset_min +seed=6",
-      "+test=registers"
+      "+test=registers",
+      "+test=repeat_cut",
+      "+test=enable_time"
     ]
   },
   "spec": "doc/interface.rst",

@@ -276,7 +276,8 @@ A dictionary record reads its entry, compares and writes the entry back.
 * If the entry is valid, field j is sent when it differs from the entry. The
   record is counted as a hit.
 * The repeat flag is 1 when the entry is valid, ``n`` is not 0 and the payload
-  hash equals the entry's. The cut is then left out of the record.
+  hash equals the entry's. The record carries its cut all the same, since equal
+  hashes do not prove equal cuts.
 * The entry is then written with the record's header dwords 0 to 2 and its
   payload hash, and marked valid. Every later lookup sees this write.
 
@@ -347,7 +348,7 @@ Each record starts with a 24-bit header, least significant byte first.
      - bit 2+j set when field j is sent
    * - 8
      - ``repeat``
-     - the cut equals the entry's and is left out
+     - the cut's payload hash equals the entry's
    * - 9
      - ``bank``
      - dictionary bank
@@ -365,10 +366,10 @@ Each record starts with a 24-bit header, least significant byte first.
      - zero
 
 The header is followed by the sent fields in increasing j (2 bytes each),
-header dword 3 when ``long`` is set (4 bytes), and the n cut dwords unless
-``repeat`` is set (4 bytes each). Multi-byte values are sent least significant
-byte first. A record is therefore ``3 + 2 * popcount(mask) + 4 * long + 4 * n *
-(1 - repeat)`` bytes long, from 3 to 35 bytes.
+header dword 3 when ``long`` is set (4 bytes), and the n cut dwords (4 bytes
+each). Multi-byte values are sent least significant byte first. A record is
+therefore ``3 + 2 * popcount(mask) + 4 * long + 4 * n`` bytes long, from 3 to 35
+bytes.
 
 A plain record has ``mask`` 0x3F, ``repeat`` 0, ``bank`` 0 and ``index`` 0. A
 gap record is the 3-byte header 0x000003. It says that TLPs of this channel may
@@ -377,12 +378,12 @@ be missing at this point, and leaves the dictionary as it is.
 Decoding
 ~~~~~~~~
 
-The decoder keeps, for each channel, a copy of both dictionary banks with the
-valid bits, and the cut of the last record written into each entry.
+The decoder keeps, for each channel, a copy of header dwords 0 to 2 of both
+dictionary banks with the valid bits.
 
 * For a dictionary record, fields that are not sent are taken from the entry,
-  and a left-out cut is the entry's cut. The entry is then written as the
-  hardware writes it.
+  and the cut is the record's own. The entry is then written as the hardware
+  writes it.
 * For a plain record, nothing is read or written.
 * At a gap slot the decoder clears its copy of the channel's dictionary and
   drops a partly received record. The channel's next data slot has ``resync``

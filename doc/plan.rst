@@ -189,7 +189,7 @@ Encoder and packer
 ~~~~~~~~~~~~~~~~~~
 
 A record is a 24-bit header, the sent fields, header dword 3 when present and
-the cut unless the repeat flag is set. Every dictionary record carries its bank
+the cut. Every dictionary record carries its bank
 and index, because the key fields that chose the entry are left out when they
 did not change.
 

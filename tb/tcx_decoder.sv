@@ -17,8 +17,6 @@ package tcx_decoder_pkg;
     bit valid[256];
     bit [3:0][31:0] entry_header[256];
     bit [31:0] entry_hash[256];
-    int entry_cut_length[256];
-    bit [3:0][31:0] entry_cut[256];
 
     // record in progress
     byte unsigned pending[$];
@@ -218,7 +216,7 @@ package tcx_decoder_pkg;
         record_header = {pending[2], pending[1], pending[0]};
         count = 0;
         for (int j = 0; j < 6; j++) count += record_header[2 + j];
-        pending_length = 3 + 2 * count + 4 * record_header[20] + 4 * record_header[19:17] * (1 - record_header[8]);
+        pending_length = 3 + 2 * count + 4 * record_header[20] + 4 * record_header[19:17];
         if (record_header[1:0] == 0) error($sformatf("record header %06h has kind 0", record_header));
         if (record_header[23:21] != 0) error($sformatf("record header %06h has reserved bits set", record_header));
         if (record_header[19:17] > 4) error($sformatf("record header %06h has cut length over 4", record_header));
@@ -271,9 +269,7 @@ package tcx_decoder_pkg;
       end
       if (record.long_header) record.header[3] = take_dword(position);
       else record.header[3] = 0;
-      if (!record.repeat_flag) begin
-        for (int i = 0; i < 4; i++) record.cut[i] = i < record.cut_length ? take_dword(position) : 32'h0;
-      end
+      for (int i = 0; i < 4; i++) record.cut[i] = i < record.cut_length ? take_dword(position) : 32'h0;
       pending.delete();
 
       if (record.kind == 2) begin
@@ -296,13 +292,10 @@ package tcx_decoder_pkg;
             record.header[j / 2][16 * (j % 2) +: 16] = entry_field;
           end
         end
-        if (record.repeat_flag) begin
-          if (record.cut_length == 0 || entry_cut_length[entry] != record.cut_length)
-            error($sformatf("repeat record header %06h against a cut of %0d dwords", record_header,
-                            entry_cut_length[entry]));
-          record.cut = entry_cut[entry];
-        end
         hash = payload_hash(record.cut, record.cut_length);
+        if (record.repeat_flag && (record.cut_length == 0 || hash != entry_hash[entry]))
+          error($sformatf("repeat record header %06h with payload hash %08h against the entry's %08h", record_header,
+                          hash, entry_hash[entry]));
         if (!record.repeat_flag && valid[entry] && record.cut_length != 0 && hash == entry_hash[entry])
           error($sformatf("record header %06h sends a cut that repeats its entry", record_header));
         if (key_hash(record.header[0], record.header[1]) != entry[7:0])
@@ -313,8 +306,6 @@ package tcx_decoder_pkg;
         valid[entry] = 1;
         entry_header[entry] = record.header;
         entry_hash[entry] = hash;
-        entry_cut_length[entry] = record.cut_length;
-        entry_cut[entry] = record.cut;
       end
       if (record.long_header) long_records++;
       cut_lengths[record.cut_length]++;

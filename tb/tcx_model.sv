@@ -381,7 +381,7 @@ package tcx_model_pkg;
       matched++;
       delivered++;
       matched_since_gap_slot++;
-      if (record.mask == 6'h3F && !record.repeat_flag) full_records++;
+      if (record.mask == 6'h3F) full_records++;
 
       // lookup replay in delivered order
       entry = key_hash(tlp.header[0], tlp.header[1]);

@@ -1495,6 +1495,84 @@ module tcx_tb;
     require(model.channels[3].matched == 9 && model.channels[1].matched == 4, "sparse records");
   endtask
 
+  // Two TLPs with one header on channel 0 whose 4-dword cuts differ in dword 1 only. Their CRC-32C differ
+  // only in bit 29, so both payload hashes are 0x99D3EF7C and the second record is a repeat; the model
+  // matches each record's cut against its own TLP's payload.
+  task automatic test_repeat_cut();
+    bit [31:0] header[3];
+    bit [3:0][31:0] cuts[2];
+    header = '{32'hCEA7_C947, 32'h536D_DACA, 32'hAF3F_E315};
+    cuts[0] = {32'h39B2_1489, 32'h7D05_5564, 32'h2DC0_9DE2, 32'h7BB3_875C};
+    cuts[1] = {32'h39B2_1489, 32'h7D05_5564, 32'h42F8_AFAD, 32'h7BB3_875C};
+    require(payload_hash(cuts[0], 4) == 32'h99D3_EF7C && payload_hash(cuts[1], 4) == 32'h99D3_EF7C,
+            "two different cuts with one payload hash");
+    start_bench(64'h0000_000A_0000_0000);
+    set_cut(0, 4);
+    set_ctrl(32'h0000_0201);
+    wait_core(40);
+    // beat 1: token, header, four payload dwords; beat 2: LCRC, token, header, three payload dwords;
+    // beat 3: the last payload dword and the LCRC
+    for (int t = 0; t < 2; t++) begin
+      streams[0].push({8'hFB, 24'(token_count++)}, 1, 0);
+      for (int i = 0; i < 3; i++) streams[0].push(header[i], 0, 0);
+      for (int i = 0; i < 4; i++) streams[0].push(cuts[t][i], 0, 0);
+      streams[0].push(32'h5EC0_0000 + 32'(t), 0, 1);
+    end
+    valid_percent[0] = 100;
+    idle_period[0] = 0;
+    traffic_on[0] = 1;
+    wait_sent(200);
+    wait_quiet(60, 2000);
+    finish_channels(0);
+    check(model.channels[0].matched == 2, $sformatf("channel 0 has %0d records, expected 2",
+                                                    model.channels[0].matched));
+    check(model.channels[0].hits == 1 && model.channels[0].repeats == 1,
+          $sformatf("channel 0 has %0d hits and %0d repeats, expected 1 and 1", model.channels[0].hits,
+                    model.channels[0].repeats));
+    check_counters(0, 1, 1);
+  endtask
+
+  // Time slots of channel 0 when its enable rises 33,000 cycles after the core reset, with no traffic: one
+  // slot at the rise and the next 32,768 counts later.
+  task automatic test_enable_time();
+    longint rise;
+    longint first;
+    longint second;
+    int after;
+    start_bench(64'h0000_000B_0000_0000);
+    wait_core(33000);
+    rise = longint'(ts_value);
+    set_ctrl(32'h0000_0201);
+    wait_core(33000);
+    after = 0;
+    first = -1;
+    second = -1;
+    foreach (decoders[0].time_slot_values[i]) begin
+      if (decoders[0].time_slot_values[i] >= rise) begin
+        after++;
+        if (first < 0) first = decoders[0].time_slot_values[i];
+        else if (second < 0) second = decoders[0].time_slot_values[i];
+      end
+    end
+    check(first >= 0 && first <= rise + 64, "channel 0: no time slot at its enable rise");
+    check(after == 2, $sformatf("channel 0: %0d time slots from the enable rise on, expected 2 (at %0d, then at %0d)",
+                                after, first, second));
+    check(second - first >= 32768 && second - first <= 32768 + 64,
+          $sformatf("channel 0: time slots at %0d and %0d, expected 32,768 counts apart", first, second));
+    for (int c = 1; c < 4; c++)
+      check(decoders[c].time_slots == 1, $sformatf("channel %0d (disabled) wrote %0d time slots, expected 1",
+                                                   c, decoders[c].time_slots));
+    // one TLP, so that the run ends with a checked record
+    set_cut(0, 0);
+    push_sustained(0);
+    valid_percent[0] = 100;
+    idle_period[0] = 0;
+    traffic_on[0] = 1;
+    wait_sent(200);
+    wait_quiet(60, 2000);
+    finish_channels(0);
+  endtask
+
   // capture disable and enable
   task automatic test_capture();
     start_bench(64'h0000_0006_0000_0000);
@@ -2252,7 +2330,7 @@ module tcx_tb;
     end
     bench_ready = 1;
 
-    watchdog_cycles = test_name == "time_wrap" ? 60000 : 40000;
+    watchdog_cycles = test_name == "enable_time" ? 70000 : test_name == "time_wrap" ? 60000 : 40000;
     fork
       begin
         wait_core(watchdog_cycles);
@@ -2273,6 +2351,8 @@ module tcx_tb;
       "reset_alone": test_reset_alone();
       "reset_min": test_reset_min();
       "registers": test_registers();
+      "repeat_cut": test_repeat_cut();
+      "enable_time": test_enable_time();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

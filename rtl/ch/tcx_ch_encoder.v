@@ -67,8 +67,8 @@ module tcx_ch_encoder (
     wire [255:0] first_body = first_tail | {160'd0, first_sent};
     wire [1:0] first_kind = 2'd1;
     wire [23:0] first_record_header = {3'b000, first_long, first_count, first_index, first_bank, first_repeat, first_mask, first_kind};
-    wire [2:0] first_cut_sent = first_repeat ? 3'd0 : first_count;
-    wire [5:0] first_length_next = 6'd3 + {2'b00, first_fields, 1'b0} + {3'b000, first_long, 2'b00} + {1'b0, first_cut_sent, 2'b00};
+    // the cut is sent in every record: an entry holds only the payload hash, so a repeat proves no equal cut
+    wire [5:0] first_length_next = 6'd3 + {2'b00, first_fields, 1'b0} + {3'b000, first_long, 2'b00} + {1'b0, first_count, 2'b00};
 
     // second record, plain when it meets a busy bank
     wire [2:0] second_fields = ones(second_mask);
@@ -78,8 +78,7 @@ module tcx_ch_encoder (
     wire [191:0] second_body = second_tail | {96'd0, second_sent};
     wire [1:0] second_kind = second_lookup ? 2'd1 : 2'd2;
     wire [23:0] second_record_header = {3'b000, second_long, 1'b0, second_count, second_index, second_bank, second_repeat, second_mask, second_kind};
-    wire [1:0] second_cut_sent = second_repeat ? 2'd0 : second_count;
-    wire [4:0] second_length_next = 5'd3 + {1'b0, second_fields, 1'b0} + {2'b00, second_long, 2'b00} + {1'b0, second_cut_sent, 2'b00};
+    wire [4:0] second_length_next = 5'd3 + {1'b0, second_fields, 1'b0} + {2'b00, second_long, 2'b00} + {1'b0, second_count, 2'b00};
 
     always @(posedge clk) begin
         first_bytes <= {first_body, first_record_header};

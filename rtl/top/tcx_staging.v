@@ -197,7 +197,7 @@ module tcx_staging #(
             time_pending <= 1'b1;
             time_elapsed <= ELAPSED_LIMIT;
         end else begin
-            time_pending <= enable_rise | (time_pending & !time_write);
+            time_pending <= (enable_rise | time_pending) & !time_write;
             if (gap_write | time_write) begin
                 time_elapsed <= 16'd1;
             end else if (!time_expired) begin
