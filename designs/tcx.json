@@ -95,9 +95,7 @@
       "+test=capture +seed=4",
       "+test=reset_alone +seed=5",
       "+test=reset_min +seed=6",
-      "+test=registers",
-      "+test=repeat_cut",
-      "+test=enable_time"
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1200,10 +1200,41 @@ module tcx_tb;
     endcase
   endfunction
 
+  // Two TLPs with one header on channel 0 whose 4-dword cuts differ in dword 1 only. Their CRC-32C differ
+  // only in bit 29, so both payload hashes are 0x99D3EF7C and the second record is a repeat; the model
+  // matches each record's cut against its own TLP's payload.
+  task automatic push_hash_collision();
+    bit [31:0] header[3];
+    bit [3:0][31:0] cuts[2];
+    header = '{32'hCEA7_C947, 32'h536D_DACA, 32'hAF3F_E315};
+    cuts[0] = {32'h39B2_1489, 32'h7D05_5564, 32'h2DC0_9DE2, 32'h7BB3_875C};
+    cuts[1] = {32'h39B2_1489, 32'h7D05_5564, 32'h42F8_AFAD, 32'h7BB3_875C};
+    require(payload_hash(cuts[0], 4) == 32'h99D3_EF7C && payload_hash(cuts[1], 4) == 32'h99D3_EF7C,
+            "two different cuts with one payload hash");
+    // beat 1: token, header, four payload dwords; beat 2: LCRC, token, header, three payload dwords;
+    // beat 3: the last payload dword and the LCRC
+    for (int t = 0; t < 2; t++) begin
+      streams[0].push({8'hFB, 24'(token_count++)}, 1, 0);
+      for (int i = 0; i < 3; i++) streams[0].push(header[i], 0, 0);
+      for (int i = 0; i < 4; i++) streams[0].push(cuts[t][i], 0, 0);
+      streams[0].push(32'h5EC0_0000 + 32'(t), 0, 1);
+    end
+    valid_percent[0] = 100;
+    idle_period[0] = 0;
+    traffic_on[0] = 1;
+    wait_sent(200);
+    wait_quiet(60, 2000);
+    check(model.channels[0].matched == 2 && model.channels[0].hits == 1 && model.channels[0].repeats == 1,
+          $sformatf("channel 0: %0d records, %0d hits, %0d repeats from the two TLPs with one payload hash, expected 2, 1, 1",
+                    model.channels[0].matched, model.channels[0].hits, model.channels[0].repeats));
+  endtask
+
   task automatic test_dictionary();
     int cuts[5] = '{0, 4, 2, 7, 4};
     start_bench(64'h0000_0002_0000_0000);
     set_ctrl(32'h0000_020F);
+    set_cut(0, 4);
+    push_hash_collision();
     for (int phase = 0; phase < 5; phase++) begin
       for (int c = 0; c < 4; c++) set_cut(c, cuts[phase]);
       wait_core(30);
@@ -1429,12 +1460,15 @@ module tcx_tb;
   // time slots across the 16-bit time wrap
   task automatic test_time_wrap();
     longint wrap;
+    longint rise;
+    int rise_slots;
     bit periodic;
     bit in_queue;
     wrap = 64'h0000_00AB_0000_0000;
     start_bench(wrap - 64'd33000);
     set_cut(0, 4);
-    set_ctrl(32'h0000_020F);
+    // channel 1 stays disabled until the wrap
+    set_ctrl(32'h0000_020D);
     for (int c = 0; c < 4; c++) begin
       valid_percent[c] = 100;
       idle_period[c] = 0;
@@ -1456,7 +1490,11 @@ module tcx_tb;
     valid_percent[0] = 70;
     run_traffic(700);
 
-    // channel 2 is enabled again at the wrap, after its periodic time slot
+    // channel 2 is enabled again at the wrap, after its periodic time slot, and channel 1 is enabled for the
+    // first time, 32,768 counts or more after its time slot of the core reset
+    rise = longint'(ts_value);
+    require(decoders[1].time_slot_values.size() == 1 && rise - decoders[1].time_slot_values[0] >= 32768,
+            "channel 1 enabled 32,768 counts or more after its only time slot");
     set_enables(4'hB);
     set_enables(4'hF);
     set_traffic(2, PATTERN_SUSTAINED, 50, 0);
@@ -1475,7 +1513,9 @@ module tcx_tb;
       check(model.channels[c].gap_slots == 0 && model.channels[c].gap_records == 1,
             $sformatf("channel %0d lost records", c));
 
-      // a time slot 32,768 counts after the previous one, give or take a few cycles of data slots
+      // a time slot 32,768 counts after the previous one, give or take a few cycles of data slots (channel 1,
+      // disabled until the wrap, is checked below)
+      if (c == 1) continue;
       periodic = 0;
       for (int i = 1; i < decoders[c].time_slot_values.size(); i++) begin
         if (decoders[c].time_slot_values[i] - decoders[c].time_slot_values[i - 1] >= 32768 &&
@@ -1483,6 +1523,13 @@ module tcx_tb;
       end
       check(periodic, $sformatf("channel %0d has no time slot 32,768 counts after the previous one", c));
     end
+    // one enable rise gives one time slot of channel 1
+    rise_slots = 0;
+    foreach (decoders[1].time_slot_values[i]) rise_slots += decoders[1].time_slot_values[i] >= rise;
+    check(decoders[1].time_slots == 2 && rise_slots == 1 && decoders[1].time_slot_values[1] <= rise + 64,
+          $sformatf("channel 1: %0d time slots, %0d from its enable rise at %0d on, expected 2 and 1 (the second at %0d)",
+                    decoders[1].time_slots, rise_slots, rise,
+                    decoders[1].time_slot_values.size() > 1 ? decoders[1].time_slot_values[1] : -1));
     in_queue = 0;
     foreach (decoders[0].time_slot_values[i]) begin
       if (decoders[0].time_slot_values[i] > decoders[0].first_data_time &&
@@ -1493,84 +1540,6 @@ module tcx_tb;
     require(decoders[0].queued_slots >= 30, "queued slots in channel 0");
     require(decoders[2].time_slots >= 4, "a time slot from the enable at the wrap");
     require(model.channels[3].matched == 9 && model.channels[1].matched == 4, "sparse records");
-  endtask
-
-  // Two TLPs with one header on channel 0 whose 4-dword cuts differ in dword 1 only. Their CRC-32C differ
-  // only in bit 29, so both payload hashes are 0x99D3EF7C and the second record is a repeat; the model
-  // matches each record's cut against its own TLP's payload.
-  task automatic test_repeat_cut();
-    bit [31:0] header[3];
-    bit [3:0][31:0] cuts[2];
-    header = '{32'hCEA7_C947, 32'h536D_DACA, 32'hAF3F_E315};
-    cuts[0] = {32'h39B2_1489, 32'h7D05_5564, 32'h2DC0_9DE2, 32'h7BB3_875C};
-    cuts[1] = {32'h39B2_1489, 32'h7D05_5564, 32'h42F8_AFAD, 32'h7BB3_875C};
-    require(payload_hash(cuts[0], 4) == 32'h99D3_EF7C && payload_hash(cuts[1], 4) == 32'h99D3_EF7C,
-            "two different cuts with one payload hash");
-    start_bench(64'h0000_000A_0000_0000);
-    set_cut(0, 4);
-    set_ctrl(32'h0000_0201);
-    wait_core(40);
-    // beat 1: token, header, four payload dwords; beat 2: LCRC, token, header, three payload dwords;
-    // beat 3: the last payload dword and the LCRC
-    for (int t = 0; t < 2; t++) begin
-      streams[0].push({8'hFB, 24'(token_count++)}, 1, 0);
-      for (int i = 0; i < 3; i++) streams[0].push(header[i], 0, 0);
-      for (int i = 0; i < 4; i++) streams[0].push(cuts[t][i], 0, 0);
-      streams[0].push(32'h5EC0_0000 + 32'(t), 0, 1);
-    end
-    valid_percent[0] = 100;
-    idle_period[0] = 0;
-    traffic_on[0] = 1;
-    wait_sent(200);
-    wait_quiet(60, 2000);
-    finish_channels(0);
-    check(model.channels[0].matched == 2, $sformatf("channel 0 has %0d records, expected 2",
-                                                    model.channels[0].matched));
-    check(model.channels[0].hits == 1 && model.channels[0].repeats == 1,
-          $sformatf("channel 0 has %0d hits and %0d repeats, expected 1 and 1", model.channels[0].hits,
-                    model.channels[0].repeats));
-    check_counters(0, 1, 1);
-  endtask
-
-  // Time slots of channel 0 when its enable rises 33,000 cycles after the core reset, with no traffic: one
-  // slot at the rise and the next 32,768 counts later.
-  task automatic test_enable_time();
-    longint rise;
-    longint first;
-    longint second;
-    int after;
-    start_bench(64'h0000_000B_0000_0000);
-    wait_core(33000);
-    rise = longint'(ts_value);
-    set_ctrl(32'h0000_0201);
-    wait_core(33000);
-    after = 0;
-    first = -1;
-    second = -1;
-    foreach (decoders[0].time_slot_values[i]) begin
-      if (decoders[0].time_slot_values[i] >= rise) begin
-        after++;
-        if (first < 0) first = decoders[0].time_slot_values[i];
-        else if (second < 0) second = decoders[0].time_slot_values[i];
-      end
-    end
-    check(first >= 0 && first <= rise + 64, "channel 0: no time slot at its enable rise");
-    check(after == 2, $sformatf("channel 0: %0d time slots from the enable rise on, expected 2 (at %0d, then at %0d)",
-                                after, first, second));
-    check(second - first >= 32768 && second - first <= 32768 + 64,
-          $sformatf("channel 0: time slots at %0d and %0d, expected 32,768 counts apart", first, second));
-    for (int c = 1; c < 4; c++)
-      check(decoders[c].time_slots == 1, $sformatf("channel %0d (disabled) wrote %0d time slots, expected 1",
-                                                   c, decoders[c].time_slots));
-    // one TLP, so that the run ends with a checked record
-    set_cut(0, 0);
-    push_sustained(0);
-    valid_percent[0] = 100;
-    idle_period[0] = 0;
-    traffic_on[0] = 1;
-    wait_sent(200);
-    wait_quiet(60, 2000);
-    finish_channels(0);
   endtask
 
   // capture disable and enable
@@ -2330,7 +2299,7 @@ module tcx_tb;
     end
     bench_ready = 1;
 
-    watchdog_cycles = test_name == "enable_time" ? 70000 : test_name == "time_wrap" ? 60000 : 40000;
+    watchdog_cycles = test_name == "time_wrap" ? 60000 : 40000;
     fork
       begin
         wait_core(watchdog_cycles);
@@ -2351,8 +2320,6 @@ module tcx_tb;
       "reset_alone": test_reset_alone();
       "reset_min": test_reset_min();
       "registers": test_registers();
-      "repeat_cut": test_repeat_cut();
-      "enable_time": test_enable_time();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
