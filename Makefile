@@ -210,10 +210,10 @@ ci:
 	@echo "ci: all checks passed"
 
 ci-signoff-tcx:
-	signoff run signoff/tcx.toml --only lock,design,bench,mutants --out build/signoff/ci_tcx -j $(CI_CORES)
+	signoff run signoff/tcx.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tcx -j $(CI_CORES)
 
 ci-signoff-tcx_ch:
-	signoff run signoff/tcx_ch.toml --only lock,design,bench,mutants --out build/signoff/ci_tcx_ch -j $(CI_CORES)
+	signoff run signoff/tcx_ch.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tcx_ch -j $(CI_CORES)
 
 ci-layout: build/tcx/1_synth.v
 	$(MAKE) ci-flow ci-flow-bad check-floorplan-bad

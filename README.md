@@ -137,7 +137,7 @@ make ci
 ```
 
 runs the checks that CI runs (`.ci/run` calls it): sign-off's lock, design,
-bench and mutants at both levels, the partition through placement with its
+bench, mutants and coverage at both levels, the partition through placement with its
 floorplan and constraint checks, sign-off's early checks, and the four-state
 and latency simulations (`make sims`).
 
