@@ -784,7 +784,9 @@ header fields and the register block's constant responses and unused inputs
 are listed in the sign-off configurations with their reasons. Coverage on the
 frozen RTL is 100% of lines and 99.26% of branches (``signoff run
 signoff/tcx.toml --only coverage``). A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. CI runs sign-off's coverage check at both
+levels on every landing, so a change that takes lines or branches below its
+bar fails there.
 
 One change followed, in the register block. Gate-level simulation from a
 random start failed every run at both levels with an AXI ready or valid output
@@ -809,6 +811,11 @@ value for two edges of the reset. The ``rec_valid`` output is now gated by the
 core reset synchronizer's output, which asserts asynchronously; the register
 and the logic behind it are unchanged. Release 1.0 was built before this
 change and does not hold it.
+
+A third change followed release 1.4. Every record carries its cut, because
+an entry holds only the payload hash and a hash match cannot prove two cuts
+equal, and a time slot written in the cycle of an enable rise serves the
+rise's request. The ``dictionary`` and ``time_wrap`` runs test both.
 
 The top's die is 474.66 um by 237.33 um, 112,651 um², the outline that 53%
 starting utilization gives with the partitions counted as macros (run

@@ -110,8 +110,7 @@ Each channel has its own decoder, fed with the slots of every word taken at
 the record port. It follows the Decoding section of the Interface
 specification: the record byte stream across data slots, the offset of the
 first record in each slot, zero padding, record headers, the dictionary copy
-with valid bits and the cut of the last record written into each entry, gap
-records, gap and time slots, and full time reconstruction from the last gap or
+with valid bits and each entry's payload hash, gap records, gap and time slots, and full time reconstruction from the last gap or
 time slot. Besides rebuilding every header and cut, it checks:
 
 * reserved bits, idle slots all zero, gap and time slots with offset 31, no
@@ -124,9 +123,9 @@ time slot. Besides rebuilding every header and cut, it checks:
 * a continuation ends exactly at the slot's offset, an offset never points
   into a record or at a zero byte, and no data slot is empty;
 * a dictionary record never refers to an empty entry with fields left out or
-  a repeat, never sends a field that equals the entry, never omits the repeat
-  flag when the cut hash equals the entry's, and names the entry that its
-  rebuilt key hashes to;
+  a repeat, never sends a field that equals the entry, sets the repeat flag
+  exactly when its cut's payload hash equals the entry's, and names the entry
+  that its rebuilt key hashes to;
 * a plain record has mask 0x3F and no repeat, bank or index, and a gap record
   is exactly 0x000003.
 
@@ -202,7 +201,10 @@ Runs
        slot.
      - 1, 10
    * - ``+test=dictionary``
-     - Directed: one requester with only the tag changing, two keys on one
+     - Directed: first, two TLPs of one header on channel 0 (cut 4, entry not
+       valid) whose cuts differ in dword 1 and share the payload hash
+       0x99D3EF7C, so the second record is a repeat and must carry its own
+       cut. Then one requester with only the tag changing, two keys on one
        entry, one entry in consecutive beats (bypass), lookup groups in one
        bank and in opposite banks, each field changing alone and no field
        changing, repeats with cuts of 4 and 2, payloads longer and shorter than
@@ -243,10 +245,12 @@ Runs
    * - ``+test=time_wrap``
      - About 33,400 cycles. Channel 3 sends a TLP every 4,000 cycles, channels
        1 and 2 nothing. Channel 0 queues about 90 slots that drain across its
-       periodic time slot and across a 16-bit wrap, and channel 2 is disabled
-       and enabled again at the wrap. Every slot time must decode correctly,
-       and every channel must write a time slot 32,768 to 32,832 counts after
-       the previous one.
+       periodic time slot and across a 16-bit wrap, channel 2 is disabled and
+       enabled again at the wrap, and channel 1, disabled since the core
+       reset, is enabled there for the first time. Every slot time must decode
+       correctly, channels 0, 2 and 3 must write a time slot 32,768 to 32,832
+       counts after the previous one, and channel 1's enable rise must give
+       exactly one time slot.
      - 5, 17
    * - ``+test=capture +seed=4``
      - Long TLPs on four channels. Each channel is disabled and enabled twice,
@@ -305,10 +309,11 @@ of rx to core phase, read register).
 Results
 -------
 
-All twelve runs were run on the RTL with Verilator 5.046 (``--binary
---timing``, ``+period_ns=1``). The times are wall times of each simulation on
-one thread. Under ``signoff run`` with ``--only bench`` all runs passed in
-3.2 s of simulation together.
+All twelve runs were run on the RTL of commit 70dbf99 with Verilator 5.046
+(``--binary --timing``, ``+period_ns=1``), beside a layout run. The times are
+wall times of each simulation on one thread. Under ``signoff run`` (``make
+ci-signoff-tcx`` on the same commit) all runs passed in 4.0 s of simulation
+together.
 
 .. list-table::
    :header-rows: 1
@@ -323,79 +328,84 @@ one thread. Under ``signoff run`` with ``--only bench`` all runs passed in
      - pass
      - 4,390
      - 24,024
-     - 0.11
+     - 0.28
      - ``beats_per_kcycle`` 999, ``latency_cycles`` 22
    * - ``backpressure``
      - pass
      - 6,562
      - 7,396
-     - 0.12
+     - 0.30
      - 
    * - ``random``
      - pass
-     - 12,556
-     - 16,644
-     - 0.20
+     - 12,560
+     - 16,675
+     - 0.42
      - 
    * - ``dictionary``
      - pass
-     - 2,122
-     - 2,380
-     - 0.03
+     - 2,208
+     - 2,382
+     - 0.08
      - 
    * - ``overflow``
      - pass
      - 9,710
-     - 15,978
-     - 0.20
+     - 15,954
+     - 0.30
      - 
    * - ``burst``
      - pass
      - 28,507
      - 54,107
-     - 0.47
+     - 0.78
      - 
    * - ``latency``
      - pass
      - 4,882
      - 204
-     - 0.06
+     - 0.08
      - ``latency_empty_cycles`` 20
    * - ``time_wrap``
      - pass
      - 33,577
      - 1,720
-     - 0.42
+     - 0.80
      - 
    * - ``capture``
      - pass
      - 27,286
      - 2,937
-     - 0.29
+     - 0.79
      - 
    * - ``reset_alone``
      - pass
-     - 4,860
-     - 4,705
-     - 0.08
+     - 4,842
+     - 4,713
+     - 0.21
      - 
    * - ``reset_min``
      - pass
      - 12,294
      - 5,573
-     - 0.19
+     - 0.44
      - 
    * - ``registers``
      - pass
      - 1,564
      - 80
-     - 0.02
+     - 0.03
      - 
 
-The mutants were drawn by ``signoff run`` with ``--only mutants`` on the same
-runs. The coverage figures come from the bench before the stop points of the
-capture run and the third overflow round were added, and were not measured
-again.
+Coverage and mutants come from sign-off's ``coverage`` and ``mutants`` checks
+on the same runs (``make ci-signoff-tcx``, commit 70dbf99), which CI runs on
+every landing. Sign-off prints no coverage percentage; it passes the 90% bar
+of lines and of branches and lists the points that no run reached
+(``coverage/uncovered.txt``): the clamp of a cut length above 4 in the aligner
+(``tcx_ch_aligner.v`` line 34, unreachable, since ``CUT<n>`` stores such a
+value as 4) and the saturated elapsed count of staging (``tcx_staging.v`` line
+203, reached only by a channel that writes no gap or time slot for 61,440
+counts, which no run holds that long).
 
 .. list-table::
    :header-rows: 1
@@ -403,12 +413,9 @@ again.
    * - Check
      - Result
      - Bar
-   * - line coverage
-     - 99.3% (696 of 701)
-     - 90%
-   * - branch coverage
-     - 98.2% (266 of 271)
-     - 90%
+   * - line and branch coverage
+     - pass, 2 points not reached (above)
+     - 90% of each
    * - mutants over all modules
      - 26 of 30 caught
      - 26 (85%)
@@ -444,17 +451,20 @@ specification.
   enable register and not the gate's pin, and a stopped partition holds no
   state that a running clock would change.
 * Bit 20 of ``BEATS`` of channel 1 needs 2\ :sup:`20` beats, about 1,050,000
-  core cycles. At the speed of the workload run (4,390 cycles in 0.11 s) that
-  is about 26 s on the RTL, most of the 40 s that all runs may take together,
-  and the netlist and mutant checks repeat every run.
+  core cycles. At the speed of the workload run under sign-off (4,390 cycles
+  in 0.22 s, commit 70dbf99) that is about 50 s on the RTL, more than the 40 s
+  that all runs may take together, and the netlist and mutant checks repeat
+  every run.
 
 The partition's own draw (``signoff/tcx_ch.toml``, the same bench through
 ``u_ch0``) first caught 26 of 30 over all modules and 18 of 20 in control
 logic. Five of its six survivors are now caught by the checks added to the
-``random``, ``burst`` and ``capture`` runs, and the draw catches 30 of 30 and 19 of 20 (bars 85% and 70%). The top's
-own draw, run again in the release run (top-final-5) and on the output stage's
-``rec_valid`` change after it, caught 26 of 30 (86.7%) and every mutant in
-control logic, with the same four survivors.
+``random``, ``burst`` and ``capture`` runs, and the draw catches 30 of 30
+and 19 of 20 (bars 85% and 70%), with the aligner's ``first_valid`` survivor
+below (``make ci-signoff-tcx_ch``, commit 70dbf99, where coverage leaves one
+point, the aligner's clamp above, not reached). The top's own draw on the
+same commit caught 26 of 30 (86.7%) and every mutant in control logic, with
+the same four survivors.
 
 .. list-table::
    :header-rows: 1
