@@ -177,10 +177,11 @@ Capture stream
 
 A beat is taken at a rising ``rx_clk<n>`` edge where ``rx<n>_valid`` is high.
 Dword i of the beat (i = 0 to 7) is ``rx<n>_data[32i+31:32i]``, and dword 0 comes
-first on the link. The capture front end keeps each TLP's framing token and its
-LCRC, so a TLP as seen here is a token dword, three or four header dwords, zero
-or more payload dwords and an LCRC dword. The start flag marks the token and the
-end flag marks the LCRC.
+first on the link. The capture front end keeps each TLP's framing token and
+its LCRC, so a TLP as seen here is a token dword, three or four header dwords,
+zero or more payload dwords and an LCRC dword. The start flag marks the token
+and the end flag marks the LCRC. ``rx_clk<n>`` must run while channel n is
+enabled and until ``STATUS`` shows its clock stopped.
 
 Header dword 0 follows the usual bit numbering of the PCIe specification:
 ``Fmt`` is bits 31 to 29, ``Type`` bits 28 to 24. The header has four dwords
@@ -212,8 +213,8 @@ once in the ``FRAMING`` counter.
 
 * A start flag while a TLP is in progress. The new TLP is gathered. The old one
   is dropped without a record if it was not yet complete.
-* An end flag on the token or a header dword. The TLP is dropped without a
-  record.
+* An end flag on the token or a header dword, the last one included when the
+  cut length is 0. The TLP is dropped without a record.
 * An end flag outside a TLP. It is ignored.
 
 Lost beats
@@ -225,7 +226,8 @@ reset, and a valid beat that finds the elastic buffer full. The first beat
 after reset or after the channel is enabled is therefore always marked. When a
 marked beat is read, the channel emits a gap record, drops the TLP in progress
 without a record unless it was already complete, and ignores the beat's dwords
-ahead of its first start flag. TLPs that start in a marked beat are gathered.
+ahead of its first start flag. An end flag among those dwords is no framing
+error. TLPs that start in a marked beat are gathered.
 
 When capture stops and the elastic buffer has drained, a TLP that is still in
 progress and not complete is dropped, and a gap record is emitted for it.
@@ -305,7 +307,7 @@ slot header, and bytes 4 to 31 are the record area.
        begins, 31 when none starts there
    * - 21
      - ``resync``
-     - the first data slot after a dictionary clear
+     - the first data slot after a resync clear
    * - 23:22
      - ``channel``
      - channel number
@@ -388,6 +390,8 @@ dictionary banks with the valid bits.
 * At a gap slot the decoder clears its copy of the channel's dictionary and
   drops a partly received record. The channel's next data slot has ``resync``
   set and starts with a record at ``offset`` 0.
+* A data slot with ``offset`` 0 starts a new record, and a record still partly
+  received is dropped there.
 * Data slots of a channel between two gap slots are never dropped.
 
 Time
@@ -408,10 +412,12 @@ in it has waited ``cfg_age_limit`` cycles. A slot is emitted at most once a
 cycle.
 
 Legal traffic never fills the packer faster than it drains, because a record
-is at most 7/8 of its TLP. TLPs cut short by framing errors can, and then the
-records that do not fit are dropped, the dictionary is cleared as for a
-resync, and a gap record is sent. Records after the clear find their entries
-not valid and send every field, so a decoder that keeps its own entries stays
+is at most 7/8 of its TLP. TLPs cut short by framing errors can. The lookup
+group that does not fit is then dropped, with every record that leaves the
+dictionary stage after it up to the clear at the next edge, while the records
+already in the packer are kept. The dictionary is cleared as for a resync, and
+a gap record is sent. Records after the clear find their entries not valid and
+send every field, so a decoder that keeps its own entries stays
 consistent without clearing them. Its valid bits then no longer tell which
 records the channel counted in ``HITS``.
 
@@ -419,7 +425,11 @@ Overflow and resync
 -------------------
 
 Staging holds 128 slots for each channel. It counts as full when fewer than two
-entries are free.
+entries are free, so it keeps 127 slots of the channel, gap and time slots
+included. Through a stall, the four words between staging and ``rec_data``
+(the arbiter's word, the output register and a two-word skid buffer) hold at
+most one slot of a channel each, so a channel holds at most 131 slots before a
+data slot finds staging full.
 
 * A data slot that finds staging full is dropped and counted, and the channel's
   dictionary must be cleared.
@@ -435,10 +445,12 @@ entries are free.
 * After a drop, the top drops every data slot of the channel until a slot with
   ``resync`` set arrives, and counts each. A resync slot that arrives while a
   clear request is still open is older than the clear and is dropped too.
-* A gap slot is written into staging as soon as there is a dropped slot not yet
-  reported, staging is not full and no data slot of the channel is written in
-  that cycle. It does not wait for a resync slot, so a trace that ends after an
-  overflow still ends with a gap slot.
+* A gap slot is written into staging, from the cycle after the drop, as soon as
+  there is a dropped slot not yet reported, staging is not full and no data
+  slot of the channel is written in that cycle. A time slot that is due in the
+  drop's cycle is therefore written ahead of it. The gap slot does not wait for
+  a resync slot, so a trace that ends after an overflow still ends with a gap
+  slot.
 * A resync slot is taken only when every dropped slot has been reported by a
   gap slot ahead of it and staging is not full. Otherwise it is dropped as
   well, and a new clear is requested.
@@ -466,6 +478,11 @@ channels, round robin, and forms one record word. The first slot taken goes to
 bits 255 to 0, and an unused slot is idle. A word of two idle slots is never
 sent. Slots of one channel leave in the order in which they were written into
 its staging. The order between channels is free.
+
+While two or more channels have slots waiting in staging, every word carries
+two slots. Otherwise a word can carry one slot while another channel has one:
+a slot read from staging is offered a cycle later than one that bypasses it,
+and a word formed during a stall leaves as it was formed.
 
 Latency
 -------
@@ -501,7 +518,8 @@ written. Address bits 1 and 0 are ignored.
      - ``CTRL``
      - RW
      - 0x00000200
-     - bits 3:0 channel enable, bits 10:8 packer age limit in cycles
+     - bits 3:0 channel enable, bits 10:8 packer age limit in cycles. The other
+       bits read as zero and ignore writes.
    * - 0x008
      - ``STATUS``
      - RO
@@ -511,7 +529,8 @@ written. Address bits 1 and 0 are ignored.
      - ``CUT<n>``
      - RW
      - 0
-     - bits 2:0 payload cut length of channel n, values above 4 are stored as 4
+     - bits 2:0 payload cut length of channel n, values above 4 are stored as
+       4. Bits 31:3 read as zero and ignore writes.
    * - 0x100 + 0x20n + 4k
      - counters
      - RO
@@ -579,8 +598,9 @@ forces the clock gates that it must reach open.
        ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` stay low.
    * - ``rx<n>_rst_n``
      - clears channel n's elastic buffer write side. The core side empties the
-       elastic buffer, drops the TLP in progress with a gap record, and goes on
-       with the first marked beat after the reset. Other channels run on.
+       elastic buffer, drops a TLP in progress that is not complete with a gap
+       record, and goes on with the first marked beat after the reset. Other
+       channels run on.
 
 No port accepts a transfer while the logic behind it is in reset, or before its
 reset synchronizer has released. A request held at a port across the release
