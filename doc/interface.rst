@@ -479,10 +479,10 @@ bits 255 to 0, and an unused slot is idle. A word of two idle slots is never
 sent. Slots of one channel leave in the order in which they were written into
 its staging. The order between channels is free.
 
-While two or more channels have slots waiting in staging, every word carries
-two slots. Otherwise a word can carry one slot while another channel has one:
-a slot read from staging is offered a cycle later than one that bypasses it,
-and a word formed during a stall leaves as it was formed.
+Every word formed while two or more channels have slots waiting in staging
+carries two slots. Otherwise a word can carry one slot while another channel
+has one, because a slot read from staging is offered a cycle later than one
+that bypasses it, and a word formed during a stall leaves as it was formed.
 
 Latency
 -------
