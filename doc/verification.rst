@@ -110,8 +110,12 @@ Each channel has its own decoder, fed with the slots of every word taken at
 the record port. It follows the Decoding section of the Interface
 specification: the record byte stream across data slots, the offset of the
 first record in each slot, zero padding, record headers, the dictionary copy
-with valid bits and each entry's payload hash, gap records, gap and time slots, and full time reconstruction from the last gap or
-time slot. Besides rebuilding every header and cut, it checks:
+with valid bits and each entry's payload hash, gap records, gap and time
+slots, and full time reconstruction from the last gap or time slot. One rule
+is not taken from the stream: the bench resets the decoders and the model at
+the core reset, so the rule that a data slot with offset 0 drops a partly
+received record is not exercised. Besides rebuilding every header and cut, it
+checks:
 
 * reserved bits, idle slots all zero, gap and time slots with offset 31, no
   resync flag and zero bytes beyond their fields, a gap count above zero;
