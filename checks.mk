@@ -15,7 +15,7 @@ flat_inputs = TOP_NETLIST=$(SIGNOFF_OUT)/tcx/layout/final.v PARTITION_NETLIST=$(
   $(if $(filter 1,$(WITHOUT_PARASITICS)),WITHOUT_PARASITICS=1,TOP_SPEF=$(SIGNOFF_OUT)/tcx/parasitics/$(1).spef PARTITION_SPEF=$(SIGNOFF_OUT)/tcx_ch/parasitics/$(1).spef)
 flat_sta = $(STA) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 
-.PHONY: flat-timing clock-report clock-report-FF cell-share checks checks-bad flat-timing-bad clock-report-bad cell-share-bad
+.PHONY: flat-timing clock-report clock-report-FF capture-hold cell-share checks checks-bad flat-timing-bad clock-report-bad cell-share-bad
 checks: flat-timing clock-report cell-share
 
 # flat timing, every mode and corner
@@ -33,6 +33,15 @@ clock-report:
 	@mkdir -p $(FLAT_DIR)
 	MODE=func CORNER=SS $(call flat_inputs,SS) TRUNK_PLAN=$(TRUNK_PLAN) REPORT=$(FLAT_DIR)/clock_SS.rpt \
 	  $(flat_sta) scripts/clock_report.tcl 2>&1 | tee $(FLAT_DIR)/clock_SS.log | grep -v -E "^(Warning|\[WARN)"
+
+# hold delay that the partition's capture inputs carry, a report without a verdict
+capture-hold: $(foreach corner,SS FF,capture-hold-$(corner))
+
+capture-hold-%:
+	@mkdir -p $(FLAT_DIR)
+	LEVEL=tcx_ch CORNER=$* REPORT=$(FLAT_DIR)/capture_hold_$*.rpt \
+	  $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/capture_hold.tcl 2>&1 | tee $(FLAT_DIR)/capture_hold_$*.log | grep -E "^CAPTURE HOLD"
+	@grep -q "^CAPTURE HOLD REPORT" $(FLAT_DIR)/capture_hold_$*.log
 
 clock-report-FF:
 	@mkdir -p $(FLAT_DIR)

@@ -627,9 +627,15 @@ Budgets
        Clock-to-output and the pin wire take about 150 ps
      - 150 ps against 570 ps (estimate)
    * - rx input hold
-     - timed at the pin. Hold needs 250 ps + input path > 180 ps x 1.05 +
-       hold time + 8 ps, that is input path > hold time - 53 ps
-     - met without hold buffers at SS and FF
+     - timed at the pin. In function mode hold needs 250 ps + input path >
+       180 ps x 1.05 + hold time + 8 ps. Scan shift times the capture D
+       paths from 0 ps with ``scan_en`` free, so every stage repairs hold on
+       the capture inputs against a 0 ps minimum input delay at the rx clock
+       pin, which covers both modes at both levels
+     - each input carries its flip-flop's rx clock arrival plus hold time,
+       102 to 131 ps at FF. The 273 inputs take 121.6 to 212.0 ps from pin
+       to flip-flop at FF (241.4 to 442.4 ps at SS), hold at least +9.8 ps
+       at FF against 0 ps (``make capture-hold``, run ch-final-18)
    * - rx input setup
      - 999.7 ps + 180 ps x 0.95 - 450 ps - 30 ps - setup time
      - about 650 ps of input path
@@ -658,9 +664,9 @@ Budgets
 The latency bound of 18 cycles holds for ``cfg_age_limit`` up to 4, since each
 cycle of age limit adds one cycle of latency.
 
-The rx inputs are why the rx trees are shallow. With the 350 ps insertion that
-the limit allows, every one of the 1,092 capture inputs would need about 130 ps
-of hold buffering.
+The capture inputs are why the rx trees are shallow. Each one carries the rx
+tree's insertion at FF as hold delay, so every picosecond of insertion is paid
+on all 1,092 capture inputs.
 
 Scan
 ----
