@@ -403,13 +403,12 @@ together.
 
 Coverage and mutants come from sign-off's ``coverage`` and ``mutants`` checks
 on the same runs (``make ci-signoff-tcx``, commit 70dbf99), which CI runs on
-every landing. Sign-off prints no coverage percentage; it passes the 90% bar
-of lines and of branches and lists the points that no run reached
-(``coverage/uncovered.txt``): the clamp of a cut length above 4 in the aligner
-(``tcx_ch_aligner.v`` line 34, unreachable, since ``CUT<n>`` stores such a
-value as 4) and the saturated elapsed count of staging (``tcx_staging.v`` line
-203, reached only by a channel that writes no gap or time slot for 61,440
-counts, which no run holds that long).
+every landing. Two branch arms were not reached (``coverage/uncovered.txt``):
+the clamp of a cut length above 4 in the aligner (``tcx_ch_aligner.v`` line
+34, unreachable, since ``CUT<n>`` stores such a value as 4) and the saturated
+elapsed count of staging (``tcx_staging.v`` line 203, reached only by a
+channel that writes no gap or time slot for 61,440 counts, which no run holds
+that long).
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +416,12 @@ counts, which no run holds that long).
    * - Check
      - Result
      - Bar
-   * - line and branch coverage
-     - pass, 2 points not reached (above)
-     - 90% of each
+   * - line coverage
+     - 100% (700 of 700)
+     - 90%
+   * - branch coverage
+     - 99.3% (265 of 267)
+     - 90%
    * - mutants over all modules
      - 26 of 30 caught
      - 26 (85%)
@@ -465,8 +467,8 @@ The partition's own draw (``signoff/tcx_ch.toml``, the same bench through
 logic. Five of its six survivors are now caught by the checks added to the
 ``random``, ``burst`` and ``capture`` runs, and the draw catches 30 of 30
 and 19 of 20 (bars 85% and 70%), with the aligner's ``first_valid`` survivor
-below (``make ci-signoff-tcx_ch``, commit 70dbf99, where coverage leaves one
-point, the aligner's clamp above, not reached). The top's own draw on the
+below (``make ci-signoff-tcx_ch``, commit 70dbf99, with 100% of 502 lines
+and 169 of 170 branches, the aligner's clamp above not reached). The top's own draw on the
 same commit caught 26 of 30 (86.7%) and every mutant in control logic, with
 the same four survivors.
 

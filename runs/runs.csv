@@ -216,3 +216,17 @@ top-final-15,tcx,8_final,5.4,0.0,2.4,0,0,45924.6,fb0b3bd,2026-12-26,1468232,91.7
 top-eco-15,tcx,7_eco,5.5,0.0,4.2,0,0,45924.6,3cb1c0b,2026-12-26,1468232,91.7,not run
 top-eco2-14,tcx,7_eco2,5.5,0.0,4.2,0,0,45924.6,3cb1c0b,2026-12-26,1468232,91.7,not run
 top-final-16,tcx,8_final,5.5,0.0,4.2,0,0,45924.6,3cb1c0b,2026-12-26,1468232,91.7,not run
+ch-synth-4,tcx_ch,1_synth,not run,not run,not run,not run,not run,5350.7,70dbf99,2026-12-26,41171,53.0,not run
+ch-place-17,tcx_ch,5_place,8.1,0.0,8.1,not run,not run,6178.5,70dbf99,2026-12-26,44642,59.8,not run
+ch-clock-16,tcx_ch,6_clock,-1.2,-3.5,5.6,not run,not run,6604.4,70dbf99,2026-12-26,48179,63.3,not run
+ch-route-20,tcx_ch,7_route,4.3,0.0,5.3,0,0,6623.0,70dbf99,2026-12-26,48370,63.4,not run
+ch-eco-20,tcx_ch,7_eco,5.9,0.0,4.9,0,0,10223.2,70dbf99,2026-12-26,179076,92.9,not run
+ch-eco2-20,tcx_ch,7_eco2,5.9,0.0,4.9,0,0,10223.2,70dbf99,2026-12-26,179076,92.9,not run
+ch-final-18,tcx_ch,8_final,5.9,0.0,4.9,0,0,10223.2,70dbf99,2026-12-26,179076,92.9,not run
+top-synth-3,tcx,1_synth,not run,not run,not run,not run,not run,2808.4,70dbf99,2026-12-26,20764,52.9,not run
+top-place-22,tcx,5_place,10.1,0.0,12.0,not run,not run,3946.1,70dbf99,2026-12-26,28870,53.9,not run
+top-clock-21,tcx,6_clock,11.8,0.0,6.6,not run,not run,4173.6,70dbf99,2026-12-26,30401,54.1,not run
+top-route-20,tcx,7_route,5.7,0.0,5.2,0,0,4174.5,70dbf99,2026-12-26,30412,54.1,not run
+top-eco-16,tcx,7_eco,5.7,0.0,3.6,0,0,45960.7,70dbf99,2026-12-26,1469606,91.7,not run
+top-eco2-15,tcx,7_eco2,5.1,0.0,4.4,0,0,45960.7,70dbf99,2026-12-26,1469606,91.7,not run
+top-final-17,tcx,8_final,5.1,0.0,4.4,0,0,45960.7,70dbf99,2026-12-26,1469606,91.7,not run
