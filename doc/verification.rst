@@ -22,8 +22,9 @@ and is tested where it stands, through ``dut.u_ch0`` to ``dut.u_ch3``.
      - package ``tcx_decoder_pkg``: slot and record decoder with its own copy
        of each channel's dictionary
    * - ``signoff/pending``
-     - what sign-off finds open, bench and gate-level runs included, one
-       ``NAME:CHECK:ITEM reason`` a line
+     - what is open, one row a line: sign-off's items as ``NAME:CHECK:ITEM
+       reason`` (bench and gate-level runs included), and the project's own
+       checks under their make target, without a colon
 
 The bench is built by Verilator with ``--binary --timing`` and uses no DPI,
 no file output and no reference inside ``dut``. The model and decoder files

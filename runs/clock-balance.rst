@@ -890,7 +890,7 @@ the stopped pin's net first, keeps the trunk's wires and is not in this
 run.
 
 ``make clock-report`` on sign-off's netlists and parasitics (excerpt
-``runs/tcx_clock_SS.rpt``): **CLOCK REPORT PASS**, every trunk segment and
+``runs/tcx_clock_SS_top-final-15.rpt``): **CLOCK REPORT PASS**, every trunk segment and
 region inside its plan.
 
 .. list-table::
