@@ -9,14 +9,12 @@ core and register clocks and resets, the register port and the time base enter
 on the north edge. What is seen at the ports is specified in the Interface
 specification, and the floorplan and clocking in the Design plan.
 
-This note describes release 1.4, whose layouts come from one ``make
-signoff`` in a clean clone of commit fb0b3bd (runs ch-final-17 and
-top-final-15). Both levels are signed off (SIGNOFF PASS with ``--record``
-and ``--release``), flat timing passes in both modes at SS and FF, and the
-trunk report shows every segment within its plan. Figures are those of the release run unless another run is named; where a
-section still names an earlier run (release 1.0's ch-final-8 and
-top-final-5, or the first full pass), its figure was not measured again.
-What is not yet met is listed under Open items.
+This note describes release 1.5, whose layouts come from one ``make
+signoff`` in a clean clone of commit 70dbf99 (runs ch-final-18 and
+top-final-17). Both levels are signed off (SIGNOFF PASS with ``--record``),
+flat timing passes in both modes at SS and FF, and the trunk report meets
+every trunk segment but misses region R in four places. Figures are those of
+the release run. What is not yet met is listed under Open items.
 
 Outline and floorplan
 ---------------------
@@ -171,23 +169,21 @@ Clocks
      - 30 ps, 8 ps
      - 390 ps to flip-flops and 365 ps to register-file clock pins, at most
        595 ps
-     - at most 482.1 ps
+     - at most 415.3 ps
    * - ``axi_clk``
      - chip clock generator, north, edge-aligned with ``core_clk``
      - 500 MHz
      - 100 MHz
      - 60 ps, 8 ps
      - balanced to the ``core_clk`` sinks of the output region
-     - at most 425.5 ps, on the mean 10.6 ps ahead of the output region
-       (first full pass, layouts of commit 772f048)
+     - at most 372.1 ps, on the mean 3.2 ps ahead of the output region
    * - ``rx_clk0`` to ``rx_clk3``
      - capture front end, west, forwarded with each stream
      - 1.0 GHz +300 ppm (999.7 ps)
      - 100 MHz
      - 30 ps, 8 ps
      - 180 ps, at most 350 ps with at most 80 ps of skew
-     - 174.7 to 175.0 ps with 11.9 ps of skew (first full pass, layouts of
-       commit 772f048)
+     - 171.6 to 171.8 ps with 29.1 ps of skew
 
 ``core_clk`` and ``axi_clk`` must reach their pins with their rising edges
 aligned, because the block times the paths between them as related clocks
@@ -212,7 +208,7 @@ trunk and gating). A segment T0 to T3 meets its plan when it lies within
 flip-flop lands at 390 ps and every register-file clock pin at 365 ps, each
 within 25 ps of the ``core_clk`` pin. The measured figures are at SS with 5%
 OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
-(``make clock-report`` in the release run, layouts of commit fb0b3bd).
+(``make clock-report`` in the release run, layouts of commit 70dbf99).
 
 .. list-table::
    :header-rows: 1
@@ -227,36 +223,38 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - ``core_clk`` pin
      - root buffer and spine centre
      - 90
-     - 90.3
+     - 91.5
      - met
    * - T1
      - spine centre
      - upper and lower branch points
      - 45
-     - 45.2 to 45.5
+     - 44.7 to 46.8
      - met
    * - T2
      - branch point
      - band tap n (partition ``core_clk`` pin and staging gate)
      - 35
-     - 38.2 to 42.4
+     - 35.5 to 42.1
      - met
    * - T3
      - spine centre
      - output region gate
      - 80
-     - 87.4
+     - 71.8
      - met
    * - R
      - region gate
      - flip-flops (390 ps from the pin) and register-file clock pins (365 ps)
      - 220
-     - partition gated flip-flops 368.5 to 410.3 from the pin; output
-       region 368.0 to 399.4; staging 370.9 to 399.8; the 103 flip-flops
+     - partition gated flip-flops 367.9 to 415.3 from the pin; output
+       region 361.2 to 385.0; staging 363.6 to 405.3; the 103 flip-flops
        without a planned gate (the partitions' eight ungated each and the
-       top's 71) 369.1 to 410.3; partition register files 348.9 to 375.1,
-       staging register files 349.3 to 368.6
-     - met by every flip-flop and register-file clock pin
+       top's 71) 370.1 to 410.7; partition register files 348.1 to 361.0,
+       staging register files 340.4 to 397.6
+     - missed: 243 output-region and 68 staging 0 flip-flops early, 12
+       flip-flops of partitions 2 and 3 late, six of staging 2's
+       register-file pins late
 
 .. list-table::
    :header-rows: 1
@@ -267,23 +265,23 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - Result
    * - ``core_clk`` insertion, every sink
      - at most 595 ps
-     - 410.3 ps
+     - 415.3 ps
      - met
    * - ``core_clk`` skew within a partition
      - at most 80 ps
-     - 58.6 to 58.7 ps
+     - 61.5 to 61.6 ps
      - met
    * - ``core_clk`` skew within the top
      - at most 80 ps
-     - 61.0 ps
+     - 70.3 ps
      - met
    * - ``core_clk`` skew block-wide
      - at most 100 ps
-     - 61.4 ps
+     - 74.9 ps
      - met
    * - register files ahead of the flip-flops, mean
      - 25 ps, within 25 ps
-     - 35.3 ps
+     - 29.1 ps
      - met
    * - ``core_clk`` flip-flops behind a regional gate
      - at least 90%
@@ -291,11 +289,11 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - met
    * - ``rx_clk<n>`` insertion and skew
      - at most 350 ps and 80 ps
-     - 157.8 to 158.5 ps and 14.1 ps
+     - 171.6 to 171.8 ps and 29.1 ps
      - met
    * - ``axi_clk`` against the output region's ``core_clk`` mean
      - 0 ps, within 25 ps
-     - +1.0 ps
+     - -3.2 ps
      - met
 
 For the chip's clock plan, the block's
@@ -442,7 +440,7 @@ the east output register with that TLP's record, and fails above 18. The
 testbench's latency run counts from the rx pin edge that samples the
 completing beat and allows 6 cycles more for the crossing. It measured at most
 20 cycles from the pin with staging empty in sign-off's bench run of the
-release (top-final-15), as in releases 1.0 to 1.3 and the closure pass.
+release (top-final-17).
 
 Supplies and IR drop
 --------------------
@@ -463,19 +461,19 @@ The block has one supply, ``VDD``, and one ground, ``VSS``.
        (0.288 um) every 5.4 um, register files joined to M5 from their M4
        supply pins
      - 1.5%
-     - 1.14% on ``VDD`` and 1.09% on ``VSS`` (ch-final-17)
+     - 1.16% on ``VDD`` and 1.10% on ``VSS`` (ch-final-18)
    * - ``tcx``
      - M7 straps
      - the same M1, M2, M5 and M6 grid over the top's own logic, and M7 straps
        (0.544 um) every 5.4 um joined to the top's M6 straps and to the
        partitions' M6 supply pins
      - 1.5%
-     - 1.07% on ``VDD`` and 1.09% on ``VSS`` (top-final-15)
+     - 1.00% on ``VDD`` and 1.15% on ``VSS`` (top-final-17)
 
 The drops of the two levels add, so the block's 3% per rail is split into
 1.5% for the partition and 1.5% for the top. Each level counts 4 mW for each
 register file, 32 in all. In the release run the sum (``make ir-sum``) is
-2.21% on ``VDD`` and 2.18% on ``VSS``. The drop in the chip's own grid down to
+2.16% on ``VDD`` and 2.26% on ``VSS``. The drop in the chip's own grid down to
 the block's M7 pins is outside this budget, and sign-off feeds the top over
 all of its M7 straps.
 
@@ -540,13 +538,13 @@ Hand-off views
 folder a level, with a manifest that gives the commit and each file's size
 and SHA-256. ``make signoff`` runs it last, after the sign-off runs of both
 levels and the project's own checks. The views are written from the same
-final databases and GDS that sign-off judges. The views of release 1.4 were
-written by the ``make signoff`` of commit fb0b3bd in its clean clone (runs
-ch-final-17 and top-final-15), from layouts that both give SIGNOFF PASS, as
-that run's last step. Its manifest reads "commit fb0b3bd with local
+final databases and GDS that sign-off judges. The views of release 1.5 were
+written by the ``make signoff`` of commit 70dbf99 in its clean clone (runs
+ch-final-18 and top-final-17), from layouts that both give SIGNOFF PASS, as
+that run's last step. Its manifest reads "commit 70dbf99 with local
 changes": the run's own ``runs/signoff.csv``, which ``--record`` writes,
 and the two layout pictures of the routed levels, which were written into
-the clone while the hand-off step ran. The partition's views came out as
+the clone just before the hand-off step. The partition's views came out as
 the abstract that the top read (derate losses on 1,183 values of 296
 inputs); the block's take 5,014 values of 1,254 inputs. The manifest
 names the commit of the clone's checkout when the views were written.
@@ -615,26 +613,29 @@ netlists of both levels.
 Open items
 ----------
 
-Release 1.4: both levels are signed off (SIGNOFF PASS with ``--record``,
-runs ch-final-17 and top-final-15, and with ``--release``), flat timing
-passes in both modes at SS and FF (worst setup +6.6 ps at SS in function
-mode, worst hold +1.4 ps at FF), and the trunk report shows every segment
-and region within its plan. The pending list is empty: no item is open.
+Release 1.5: both levels are signed off (SIGNOFF PASS with ``--record``,
+runs ch-final-18 and top-final-17), and flat timing passes in both modes at
+SS and FF (worst setup +5.0 ps at SS in function mode, worst hold +4.2 ps at
+FF). The trunk report meets every trunk segment, skew and insertion, and
+misses region R: the output region's flip-flops reach 361.2 ps and staging
+0's 363.6 ps (early against 365 ps), twelve flip-flops of partitions 2 and 3
+reach 415.3 ps (late against 415 ps), and six of staging 2's register-file
+clock pins reach 397.6 ps (late against 390 ps). The block's own sign-off
+and flat timing use the arrivals as built, and pass. The item stands in the
+pending list.
 
-The figures with the least room are T2 (up to 42.4 ps against 35 +/- 10),
-T3 (87.4 ps against 80 +/- 10) and flat hold at FF (+1.4 ps). T2 and T3
-follow the routes of the trunk's own nets, which the full reroute after the
-router's DRT-1231 stop in the top's first ECO round routes again (run
-record ECO stage).
+The figures with the least room are T3 (71.8 ps against 80 +/- 10), the
+partitions' window (their 41.8 ps spread leaves 4 ps each side) and flat hold
+at FF (+4.2 ps).
 
 The hand-off's Liberty views take the block's internal 5% derate on their
-input setup and hold arcs: up to 32.6 ps of setup and 27.2 ps of hold on
-the partition's inputs and up to 36.9 ps and 30.5 ps on the block's, at SS
+input setup and hold arcs: up to 32.9 ps of setup and 27.6 ps of hold on
+the partition's inputs and up to 36.4 ps and 35.8 ps on the block's, at SS
 (``flow/lib/view_derate.tcl``). Their delay arcs carry no derate, as the
 chip's own derate is expected to scale them.
 
-Skew meets its limits (58.6 to 58.7 ps in each partition, 61.0 ps in the
-top, 61.4 ps block-wide), and the top's setup, hold, port budgets,
-port-register spread (12.8 ps at SS) and IR drop pass sign-off. The trunk
+Skew meets its limits (61.5 to 61.6 ps in each partition, 70.3 ps in the
+top, 74.9 ps block-wide), and the top's setup, hold, port budgets,
+port-register spread (25.1 ps at SS) and IR drop pass sign-off. The trunk
 report of the release run is kept with the run records
 (``runs/tcx_clock_SS.rpt``).

@@ -15,83 +15,77 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-**Release 1.4: commit fd9eb39, the layouts of one `make signoff
-THREADS=8` in a clean clone of commit fb0b3bd (runs ch-final-17 and
-top-final-15). Both levels are signed off: `tcx_ch` and
-`tcx` give SIGNOFF PASS with `--record` and with `--release`. Every project
-check of the run passes, the trunk report among them: every trunk segment
-(T0 to T3) and region R meet their plan.**
+**Release 1.5: the layouts of one `make signoff THREADS=8` in a clean
+clone of commit 70dbf99 (runs ch-final-18 and top-final-17), which holds the
+RTL change after release 1.4: every record carries its payload cut, and one
+enable rise gives one time slot. Both levels are signed off: `tcx_ch` and
+`tcx` give SIGNOFF PASS with `--record`, and `tcx_ch` with `--release` too
+(the top's `--release` run was not completed in this session). One project
+check fails: the trunk report misses region R in four regions and at six
+register-file clock pins (listed in `signoff/pending`).**
 
-- `tcx_ch`: **SIGNOFF PASS**, 28 passed with `--record` (run ch-final-17),
-  29 with `--release`: setup +8.4 ps at SS, hold +5.3 ps at FF.
-- `tcx`: **SIGNOFF PASS**, 29 passed with `--record` (run top-final-15),
-  30 with `--release`: setup +12.6 ps, hold +2.4 ps.
+- `tcx_ch`: **SIGNOFF PASS**, 28 passed with `--record` (run ch-final-18),
+  29 with `--release`: setup +7.5 ps at SS, hold +4.9 ps at FF.
+- `tcx`: **SIGNOFF PASS**, 29 passed with `--record` (run top-final-17),
+  `--release` not completed: setup +12.5 ps, hold +4.4 ps.
 - Project checks of the run: scan shift (12 and 56 chains), four-state and
-  latency simulations, flat timing (four runs), the clock and trunk report
-  (`runs/tcx_clock_SS.rpt`), SLVT share, floorplan checks, IR sum, GDS
-  layer counts and the hand-off views (`make handoff`) pass.
-- Release 1.3 (commit c173b26, layouts of 5bbecf7) is superseded. Against
-  it, this release meets T3 (87.4 ps, was 68.5) and region R in the output
-  region (368.0 to 399.4 ps, 722 of 2,955 flip-flops were early) and in the
-  partitions' ungated flip-flops (32 were early).
+  latency simulations, flat timing (four runs: function mode SS setup
+  +5.0 ps, FF hold +4.2 ps), SLVT share, floorplan checks, IR sum, GDS
+  layer counts and the hand-off views (`make handoff`) pass. The clock report (`runs/tcx_clock_SS.rpt`) meets every
+  trunk segment T0 to T3, skew, insertion, the rx clocks and the axi_clk
+  offset, and misses region R.
+- Release 1.4 (commit fd9eb39, layouts of fb0b3bd) is superseded: its RTL
+  holds both faults (a repeat record left its cut out, and an enable rise
+  could give two time slots). It met every trunk segment and region.
 
-What changed since release 1.3 (run record `runs/clock-balance.rst`: the end
-of its section on region R on the routed extraction, and its last three
-sections):
+What changed since release 1.4 (run record `runs/release-1.5.rst`): the
+record length in `rtl/ch/tcx_ch_encoder.v`, the time-slot request in
+`rtl/top/tcx_staging.v`, the bench's decoder and model, and the
+`dictionary` and `time_wrap` runs, which fail on the RTL before the change.
+CI now runs sign-off's coverage check at both levels.
 
-- The first ECO round retrims the clock regions on the routed extraction:
-  the ungated region's pads and the output region's pad ahead of its gate
-  (96b6c4e, 4574b67), the branch points and band taps that bring each
-  partition's clock pin to region R (95af885, 1e73768), each branch buffer
-  sized before any pad, and a pad read with the wire ahead of it
-  (eecab48).
-- The make signoff of 8332b62, between the two releases, gave SIGNOFF PASS
-  at both levels but missed T1 and region R, because its pad was read
-  without its wire and its full reroute routed the spine centre's net
-  again; that run was not released.
-
-Figures with the least room: T2 up to 42.4 ps (limit 45), T3 87.4 ps (limit
-90), and flat hold at FF +1.4 ps (function and scan shift mode). The full
-reroute that follows DRT-1231 in the top's first ECO round (at
-`u_output.skid_entry0[208]/SE`, in every top build since 96b6c4e) routes the
-trunk's untouched nets again, and how it routes them is not under the
-flow's control: it gave the spine centre's net 26.8 fF of wire here and
-32.7 fF in the 8332b62 run. Commit 3cb1c0b, after this release's run and
-not in its layouts, reroutes the stopped pin's net alone first and keeps
-every other wire; it was run only on a scratch top, through the detailed
-route (`runs/eco-stage.rst`, last section).
+Region R is missed in four places, each with its cause read from the run
+(`signoff/pending`, `runs/release-1.5.rst`): the output region is early
+(T3 read 71.5 ps at the first ECO round, and no pad fitted ahead of its gate
+within the 88 ps that the flow holds T3 to), staging 0 is early (its middle
+lay within half a pad of 390 ps, and its 31 ps spread leaves the earliest
+flip-flops outside), partitions 2 and 3 are late by up to 0.3 ps (their pins
+routed about 4 ps later than the round read), and staging 2's register files
+sit on two branches 50 ps apart from the clock stage on. No fix has been
+built yet.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`), 29 passed (`--release`) | ch-final-17 (fb0b3bd; `--release` in the same clone) |
-| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`), 30 passed (`--release`) | top-final-15 (fb0b3bd; `--release` in the same clone) |
-| Setup SS / hold FF, `tcx_ch` | 0 ps | +8.4 ps / +5.3 ps | ch-final-17 |
-| Setup SS / hold FF, `tcx` | 0 ps | +12.6 ps / +2.4 ps | top-final-15 |
-| IR drop, `tcx_ch` / `tcx` | at most 1.5% | 1.14% / 1.09% (worst rail) | ch-final-17, top-final-15 |
-| IR drop, both levels | at most 3% | 2.21% VDD, 2.18% VSS | `make ir-sum`, release run |
-| Port-register clock spread, `tcx` | 50 ps | 12.8 ps at SS (19.2 ps TT, 24.3 ps FF) | top-final-15 |
-| Power, workload | | 67.2 mW a partition, 438.9 mW block (register files from Liberty and 4 mW each: an estimate) | ch-final-17, top-final-15 |
-| `core_clk` skew | 80 ps a level, 100 ps block-wide | 58.6 to 58.7 ps each partition, 61.0 ps top, 61.4 ps block-wide: met | `make clock-report`, release run |
-| `core_clk` insertion | at most 595 ps | 410.3 ps | `make clock-report`, release run |
-| Trunk T0 / T1 / T2 / T3 | 90, 45, 35, 80 ps +/- 10 | 90.3 / 45.2 to 45.5 / 38.2 to 42.4 / 87.4: met | `make clock-report`, release run |
-| Region segment R, flip-flops | 390 +/- 25 ps | partitions' gated flip-flops 368.5 to 410.3 ps, output region 368.0 to 399.4 ps, staging 0 to 3 370.9 to 399.8 ps, the 103 flip-flops without a planned gate 369.1 to 410.3 ps: met | `make clock-report`, release run |
-| Region segment R, register files | 365 +/- 25 ps | every pin met (348.9 to 375.1 ps) | `make clock-report`, release run |
-| axi_clk against the output region | 0 +/- 25 ps | +1.0 ps | `make clock-report`, release run |
-| Flat timing, both modes, SS and FF | 0 ps | function mode SS: setup +6.6 ps, hold +20.9 ps; FF: hold +1.4 ps; scan shift SS and FF: hold +20.9 and +1.4 ps: met | `make flat-timing`, release run |
+| `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`), 29 passed (`--release`) | ch-final-18 (70dbf99; `--release` in the same clone) |
+| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`); `--release` not completed | top-final-17 (70dbf99) |
+| Setup SS / hold FF, `tcx_ch` | 0 ps | +7.5 ps / +4.9 ps | ch-final-18 |
+| Setup SS / hold FF, `tcx` | 0 ps | +12.5 ps / +4.4 ps | top-final-17 |
+| IR drop, `tcx_ch` / `tcx` | at most 1.5% | 1.16% / 1.15% (worst rail) | ch-final-18, top-final-17 |
+| IR drop, both levels | at most 3% | 2.16% VDD, 2.26% VSS | `make ir-sum`, release run |
+| Port-register clock spread, `tcx` | 50 ps | 25.1 ps at SS (28.1 ps TT, 29.1 ps FF) | top-final-17 |
+| Power, workload | | 67.2 mW a partition, 438.7 mW block (register files from Liberty and 4 mW each: an estimate) | ch-final-18, top-final-17 |
+| `core_clk` skew | 80 ps a level, 100 ps block-wide | 61.5 to 61.6 ps each partition, 70.3 ps top, 74.9 ps block-wide: met | `make clock-report`, release run |
+| `core_clk` insertion | at most 595 ps | 415.3 ps | `make clock-report`, release run |
+| Trunk T0 / T1 / T2 / T3 | 90, 45, 35, 80 ps +/- 10 | 91.5 / 44.7 and 46.8 / 35.5 to 42.1 / 71.8: met | `make clock-report`, release run |
+| Region segment R, flip-flops | 390 +/- 25 ps | **missed**: output region 361.2 to 385.0 ps (243 early), staging 0 363.6 to 395.0 ps (68 early), partitions 2 and 3 up to 415.2 and 415.3 ps (5 and 7 late); partitions 0 and 1, staging 1 to 3 and the 103 flip-flops without a planned gate met | `make clock-report`, release run |
+| Region segment R, register files | 365 +/- 25 ps | **missed** at six of staging 2's pins (up to 397.6 ps); every other register file met | `make clock-report`, release run |
+| axi_clk against the output region | 0 +/- 25 ps | -3.2 ps | `make clock-report`, release run |
+| Flat timing, both modes, SS and FF | 0 ps | function mode SS: setup +5.0 ps, hold +14.2 ps; FF: hold +4.2 ps; scan shift SS and FF: hold +14.2 and +4.2 ps: met | `make flat-timing`, release run |
 | Scan shift | every chain | 12 of 12 partition chains, 56 of 56 top chains | `make scan-shift`, release run |
-| SLVT share | at most 32% | 5.90% partition, 0.44% top | `make cell-share`, release run |
-| Bench, coverage, mutants | pass | pass at both levels | ch-final-17, top-final-15 |
-| LVS, DRC, equivalence, crossings | pass | pass at both levels | ch-final-17, top-final-15 |
+| SLVT share | at most 32% | 6.70% partition, 0.51% top | `make cell-share`, release run |
+| Bench, coverage, mutants | pass | pass at both levels (coverage 100% of lines, 99.3% and 99.4% of branches) | ch-final-18, top-final-17 |
+| LVS, DRC, equivalence, crossings | pass | pass at both levels | ch-final-18, top-final-17 |
 
-`signoff/pending` is empty at this release: no item is open. Timing of the
+`signoff/pending` holds one row, the clock report's region R. Timing of the
 top rests on the partition abstract and the register files' typical-only
 model, so its figures, and every path through a register file, are
 estimates; flat timing runs on both netlists. Power and IR drop count each
 register file at 4 mW and are estimates too. The run table `runs/runs.csv`
 holds every run, and the records in `runs/` give causes, fixes and figures
-before and after: `runs/clock-balance.rst` (the partition's root split and
+before and after: `runs/release-1.5.rst` (the RTL change after release 1.4,
+its layout run and its region R misses), `runs/clock-balance.rst` (the partition's root split and
 balance, its ECO sized alone, T0, T3, the top's region retrim, the trunk
-retrim at the first ECO round and this release's trunk report),
+retrim at the first ECO round and release 1.4's trunk report),
 `runs/flat-reset-setup.rst` (the flat miss of release 1.2 and its fix),
 `runs/route-repair.rst` (repair on global routes and its margin),
 `runs/eco-stage.rst` (the ECO rounds, the reroute after DRT-1231 and the
@@ -100,28 +94,29 @@ offset and region R after release 1.0), `runs/top-output-clock.rst` (the
 output region's tree and the port-register spread), `runs/top-ir.rst` (the
 partitions' feed point in the IR solver), `runs/clock-skew.rst`,
 `runs/scan-ports.rst`, `runs/partition-signoff.rst`, and the excerpts
-`runs/tcx_clock_SS.rpt` (trunk report), `runs/tcx_flat_timing.rpt` and the
-scan shift reports of the release run.
+`runs/tcx_clock_SS.rpt` (trunk report), `runs/tcx_flat_timing.rpt`,
+`runs/tcx_ch_capture_hold.rpt` (`make capture-hold`) and the scan shift
+reports of the release run.
 
 `make signoff` builds both levels, runs the partition's sign-off beside the
 top's build and the top's after it, both with `--record`, then the project's
 checks and the hand-off views (`build/handoff`, with a manifest of commit,
 sizes and SHA-256), and fails unless both levels give SIGNOFF PASS and every
-check passes. The release run took 3 h 54 min (03:39 to 07:33 UTC) at
-the pinned thread counts, beside scratch detailed routes of six threads on
-the same machine in its first 47 minutes.
+check passes. The release run started at 15:42 UTC and reached the hand-off
+step at about 20:50 at the pinned thread counts, beside CI checks in its
+first 20 minutes and the `--release` runs of both levels in its last hour.
 
-The routed partition of the release (ch-final-17). Its congestion map from
-the router's final grid puts 7,430 of 35,916 bins outside the macros over
-100%, peaking at 187% at (7.7, 44.2) um.
+The routed partition of the release (ch-final-18). Its congestion map from
+the router's final grid puts 7,476 of 35,916 bins outside the macros over
+100%, peaking at 181% at (7.1, 8.3) um.
 
-![Routed partition, ch-final-17](runs/tcx_ch_final.png)
+![Routed partition, ch-final-18](runs/tcx_ch_final.png)
 
-The routed top of the release (top-final-15). Its congestion map puts 6,055
-of 174,066 bins outside the macros over 100%, peaking at 188% at (289.3,
-128.5) um.
+The routed top of the release (top-final-17). Its congestion map puts 6,559
+of 174,424 bins outside the macros over 100%, peaking at 175% at (288.7,
+127.9) um.
 
-![Routed top level, top-final-15](runs/tcx_final.png)
+![Routed top level, top-final-17](runs/tcx_final.png)
 
 ## Tools
 
