@@ -15,8 +15,8 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-**Release 1.5: the layouts of one `make signoff THREADS=8` in a clean
-clone of commit 70dbf99 (runs ch-final-18 and top-final-17), which holds the
+**Release 1.5: commit 1aaf892, the layouts of one `make signoff
+THREADS=8` in a clean clone of commit 70dbf99 (runs ch-final-18 and top-final-17), which holds the
 RTL change after release 1.4: every record carries its payload cut, and one
 enable rise gives one time slot. Both levels are signed off: `tcx_ch` and
 `tcx` give SIGNOFF PASS with `--record`, and `tcx_ch` with `--release` too
