@@ -185,6 +185,10 @@ Clocks
      - 180 ps, at most 350 ps with at most 80 ps of skew
      - 171.6 to 171.8 ps with 29.1 ps of skew
 
+The measured insertion is that of the release run's trunk report (``make
+clock-report`` on sign-off's netlists and parasitics at SS, runs ch-final-18
+and top-final-17).
+
 ``core_clk`` and ``axi_clk`` must reach their pins with their rising edges
 aligned, because the block times the paths between them as related clocks
 without synchronizers. Skew between the two pins is not budgeted inside the
