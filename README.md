@@ -19,15 +19,18 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 THREADS=8` in a clean clone of commit 70dbf99 (runs ch-final-18 and top-final-17), which holds the
 RTL change after release 1.4: every record carries its payload cut, and one
 enable rise gives one time slot. Both levels are signed off: `tcx_ch` and
-`tcx` give SIGNOFF PASS with `--record`, and `tcx_ch` with `--release` too
-(the top's `--release` run was not completed in this session). One project
+`tcx` give SIGNOFF PASS with `--record`, and `tcx_ch` with `--release` too.
+The top's `--release` run was stopped before it finished, to end the session
+between runs: its 25 checks that had reported passed, DRC and LVS among them,
+and routing, IR drop, levels, goals and record had not yet reported. One project
 check fails: the trunk report misses region R in four regions and at six
 register-file clock pins (listed in `signoff/pending`).**
 
 - `tcx_ch`: **SIGNOFF PASS**, 28 passed with `--record` (run ch-final-18),
   29 with `--release`: setup +7.5 ps at SS, hold +4.9 ps at FF.
 - `tcx`: **SIGNOFF PASS**, 29 passed with `--record` (run top-final-17),
-  `--release` not completed: setup +12.5 ps, hold +4.4 ps.
+  `--release` stopped before it finished (above): setup +12.5 ps, hold
+  +4.4 ps.
 - Project checks of the run: scan shift (12 and 56 chains), four-state and
   latency simulations, flat timing (four runs: function mode SS setup
   +5.0 ps, FF hold +4.2 ps), SLVT share, floorplan checks, IR sum, GDS
@@ -57,7 +60,7 @@ built yet.
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
 | `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`), 29 passed (`--release`) | ch-final-18 (70dbf99; `--release` in the same clone) |
-| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`); `--release` not completed | top-final-17 (70dbf99) |
+| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`); `--release` stopped after 25 passed, 5 not yet reported | top-final-17 (70dbf99) |
 | Setup SS / hold FF, `tcx_ch` | 0 ps | +7.5 ps / +4.9 ps | ch-final-18 |
 | Setup SS / hold FF, `tcx` | 0 ps | +12.5 ps / +4.4 ps | top-final-17 |
 | IR drop, `tcx_ch` / `tcx` | at most 1.5% | 1.16% / 1.15% (worst rail) | ch-final-18, top-final-17 |
