@@ -22,7 +22,7 @@ enable rise gives one time slot. Both levels are signed off: `tcx_ch` and
 `tcx` give SIGNOFF PASS with `--record`, and `tcx_ch` with `--release` too.
 The top's `--release` run was stopped before it finished, to end the session
 between runs: its 25 checks that had reported passed, DRC and LVS among them,
-and routing, IR drop, levels, goals and record had not yet reported. One project
+and routing, IR drop, levels, goals, faults and record had not yet reported. One project
 check fails: the trunk report misses region R in four regions and at six
 register-file clock pins (listed in `signoff/pending`).**
 
@@ -60,7 +60,7 @@ built yet.
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
 | `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`), 29 passed (`--release`) | ch-final-18 (70dbf99; `--release` in the same clone) |
-| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`); `--release` stopped after 25 passed, 5 not yet reported | top-final-17 (70dbf99) |
+| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`); `--release` stopped after 25 passed, the rest not yet reported | top-final-17 (70dbf99) |
 | Setup SS / hold FF, `tcx_ch` | 0 ps | +7.5 ps / +4.9 ps | ch-final-18 |
 | Setup SS / hold FF, `tcx` | 0 ps | +12.5 ps / +4.4 ps | top-final-17 |
 | IR drop, `tcx_ch` / `tcx` | at most 1.5% | 1.16% / 1.15% (worst rail) | ch-final-18, top-final-17 |
