@@ -592,7 +592,7 @@ proc leaf_parents {pattern} {
     return [lmap unit $units {expr {$unit in $nested ? [continue] : $unit}}]
 }
 
-# Regions brought to a target arrival on the routed database's extraction (the top's first ECO round).
+# Regions brought to a target arrival on the routed database's extraction (the top's ECO rounds).
 # The clock stage pads each region below its gate on the placement estimate, and global routes estimate the
 # top's region trees no better: on one routed top, the output region read 24 ps later on the estimate than
 # once extracted while the staging regions read 3 ps earlier (runs top-clock-10, top-route-10), so regions
@@ -600,13 +600,24 @@ proc leaf_parents {pattern} {
 # below its net whose names start with its prefix, grows or shrinks by whole pads until the middle of the
 # region's flip-flop arrivals (halfway between the earliest and the latest, which is what a window around
 # the target needs; a mean put the ungated region's one far flip-flop outside) lies within half a pad of
-# the target, and the last pad then takes the size of the trim cells that lands nearest. A region without a
-# chain is left as it is: on the output region, whose gate drives three roots, a pad ahead of the gate counts
-# in trunk segment T3, and a pad beside each root widened the region from 31.6 to 43.7 ps (re-timed on
-# top-route-10). New pads and the nets that they make have no
-# extracted wires until the round routes them; they stand beside the cell that they drive or follow, so
-# their nets are short. Each region is a list of name, net and prefix; returns the number of pads added
-# less those removed.
+# the target, and the last pad then takes the size of the trim cells that lands nearest. New pads and the
+# nets that they make have no extracted wires until the round routes them; they stand beside the cell that
+# they drive or follow, so their nets are short, and the loads that move onto a new pad keep the wire delay
+# and slew that they read before (wire_reading). Each region is a list of name, net and prefix; returns the
+# number of pads added less those removed.
+#
+# With a window (the top's regions), a region whose earliest and latest flip-flops lie inside the target
+# plus or minus the window, less the margin, is left as it is, so that a second round on the first round's
+# wires touches only what routing moved out. A region outside it
+#  - starts a chain below its gate when it has none: the output region's gate drives three tree roots, and
+#    with no chain below it and no room in trunk segment T3 ahead of it, release 1.5 left the region 361.2
+#    to 385.0 ps (243 early). One pad beside the gate drives the three roots' net, as the clock stage's
+#    own region pad does (pad_loads), and counts in region R, not in T3;
+#  - takes one pad more, with the last pad's size, when whole pads and sizes alone leave it early: staging 0's middle lay 11.0 ps below 390 ps, inside half a pad, and its last pad had no
+#    slower size, so its 31.4 ps spread left 68 flip-flops early (release 1.5). The pad stays where it
+#    lands the middle nearer the target.
+# Without a window (the partition's ungated flip-flops, centred on the gated ones' middle) a region is
+# always trimmed, and a region without a chain is left as it is.
 proc region_chain {net prefix} {
     set chain {}
     while {1} {
@@ -626,56 +637,186 @@ proc mid_arrival {iterms} {
     return [expr {($earliest + $latest) / 2.0}]
 }
 
-proc retrim_region_pads {regions target cell pad_delay trim_cells} {
+# whether every arrival of a set lies inside target +/- (window - margin); a dry round (::clock_retrim_dry)
+# counts the sets outside in ::clock_retrim_outside and changes nothing
+set ::clock_retrim_dry 0
+set ::clock_retrim_outside 0
+set ::clock_retrim_changes 0
+proc inside_window {name iterms target window margin} {
+    lassign [arrival_spread $iterms] earliest latest
+    set inside [expr {$earliest >= $target - $window + $margin && $latest <= $target + $window - $margin}]
+    if {!$inside} {
+        incr ::clock_retrim_outside
+    }
+    puts [format "clock tree: region %s %.1f to %.1f ps against %.1f +/- %.1f (margin %.1f): %s" $name $earliest $latest \
+        $target $window $margin [expr {$inside ? "inside, left as it is" : "outside"}]]
+    return $inside
+}
+
+# a cell or net name that the block does not hold yet: the name itself, or the name with a round's suffix,
+# since a later ECO round adds pads to chains that an earlier round named
+proc free_name {name} {
+    set block [ord::get_db_block]
+    set candidate $name
+    set round 2
+    while {[$block findInst $candidate] ne "NULL" || [$block findNet $candidate] ne "NULL"} {
+        set candidate ${name}_r$round
+        incr round
+    }
+    return $candidate
+}
+
+# the driving cell of a net, or ""
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# a pad after the chain's last pad, or after the region's gate when the chain is empty, driving what that
+# cell drove; with readings, the moved loads keep the wire reading that they had (without, as the partition's
+# ungated chain is trimmed, they are read at the new pad's output)
+proc region_add_pad {net prefix chain cell index {readings 1}} {
     set block [ord::get_db_block]
     set db [$block getDataBase]
     set units [$db getDbuPerMicron]
+    if {[llength $chain] > 0} {
+        set near [lindex $chain end]
+        set from_net [[$near findITerm Y] getNet]
+    } else {
+        set near [net_driver $net]
+        set from_net $net
+    }
+    set moved [net_loads $from_net]
+    if {$near eq ""} {
+        # a port drives the net: the pad stands beside its first load
+        set near [[lindex $moved 0] getInst]
+    }
+    set wires [lmap iterm $moved {expr {$readings ? [wire_reading $iterm] : {}}}]
+    set pad [odb::dbInst_create $block [$db findMaster $cell] [free_name ${prefix}_eco_$index]]
+    set pad_net [odb::dbNet_create $block [free_name ${prefix}_eco_net_$index]]
+    $pad_net setSigType CLOCK
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $pad_net
+    }
+    [$pad findITerm A] connect $from_net
+    [$pad findITerm Y] connect $pad_net
+    lassign [location_of $near] x y
+    place_cell_near $pad [expr {double($x) / $units - 1.0}] [expr {double($y) / $units}]
+    foreach iterm $moved reading $wires {
+        assign_wire_reading $reading $iterm [$pad findITerm Y]
+    }
+    incr ::clock_retrim_changes
+    return $pad
+}
+
+# the chain's last pad taken out, its loads back on its input net, with readings keeping their wire reading
+proc region_remove_pad {last {readings 1}} {
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    set moved [net_loads $output]
+    set wires [lmap iterm $moved {expr {$readings ? [wire_reading $iterm] : {}}}]
+    set driver ""
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    [$last findITerm A] disconnect
+    [$last findITerm Y] disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    if {$driver ne ""} {
+        foreach iterm $moved reading $wires {
+            assign_wire_reading $reading $iterm $driver
+        }
+    }
+    incr ::clock_retrim_changes
+}
+
+# the last pads take the trim cell that lands the middle nearest the target; returns the error left
+proc trim_last_pads {pads sinks target trim_cells} {
+    set start [[[lindex $pads 0] getMaster] getName]
+    set best $start
+    set best_error [expr {abs([mid_arrival $sinks] - $target)}]
+    foreach trim $trim_cells {
+        foreach pad $pads {
+            replace_cell [get_cells [$pad getName]] $trim
+        }
+        set error [expr {abs([mid_arrival $sinks] - $target)}]
+        if {$error < $best_error} {
+            set best $trim
+            set best_error $error
+        }
+    }
+    foreach pad $pads {
+        replace_cell [get_cells [$pad getName]] $best
+    }
+    if {$best ne $start} {
+        incr ::clock_retrim_changes
+    }
+    return $best_error
+}
+
+# a new last pad and the pad before it (none where the new pad follows the gate) take the pair of trim cells
+# that lands the middle nearest the target, a finer step than the last pad's size alone; returns the error left
+proc trim_pad_pair {prior pad sinks target trim_cells} {
+    if {$prior eq ""} {
+        return [trim_last_pads [list $pad] $sinks $target $trim_cells]
+    }
+    set best [list [[$prior getMaster] getName] [[$pad getMaster] getName]]
+    set best_error [expr {abs([mid_arrival $sinks] - $target)}]
+    foreach first $trim_cells {
+        replace_cell [get_cells [$prior getName]] $first
+        foreach second $trim_cells {
+            replace_cell [get_cells [$pad getName]] $second
+            set error [expr {abs([mid_arrival $sinks] - $target)}]
+            if {$error < $best_error} {
+                set best [list $first $second]
+                set best_error $error
+            }
+        }
+    }
+    replace_cell [get_cells [$prior getName]] [lindex $best 0]
+    replace_cell [get_cells [$pad getName]] [lindex $best 1]
+    incr ::clock_retrim_changes
+    return $best_error
+}
+
+proc retrim_region_pads {regions target cell pad_delay trim_cells {window ""} {margin 0}} {
     set change 0
     foreach region $regions {
         lassign $region name net prefix
         set sinks [sinks_below $net]
+        if {$window ne "" && [inside_window $name $sinks $target $window $margin]} {
+            continue
+        }
+        if {$::clock_retrim_dry} {
+            continue
+        }
         set before [mid_arrival $sinks]
         set added 0
         set removed 0
         set last_pads {}
         while {[mid_arrival $sinks] < $target - $pad_delay / 2.0 && $added < 4} {
             set chain [region_chain $net $prefix]
-            if {[llength $chain] == 0} break
-            # after the last pad of the chain, which stands beside the region's tree root
-            set groups [list [list [lindex $chain end] [net_loads [[[lindex $chain end] findITerm Y] getNet]]]]
-            set last_pads {}
-            foreach group $groups {
-                lassign $group near moved
-                set from_net [[lindex $moved 0] getNet]
-                lassign [location_of $near] x y
-                set pad [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_eco_$added]
-                set pad_net [odb::dbNet_create $block ${prefix}_eco_net_$added]
-                $pad_net setSigType CLOCK
-                foreach iterm $moved {
-                    $iterm disconnect
-                    $iterm connect $pad_net
-                }
-                [$pad findITerm A] connect $from_net
-                [$pad findITerm Y] connect $pad_net
-                place_cell_near $pad [expr {double($x) / $units - 1.0}] [expr {double($y) / $units}]
-                lappend last_pads $pad
-                incr added
-            }
+            if {[llength $chain] == 0 && $window eq ""} break
+            set last_pads [list [region_add_pad $net $prefix $chain $cell $added [expr {$window ne ""}]]]
+            incr added
         }
         while {[mid_arrival $sinks] > $target + $pad_delay / 2.0 && $removed < 4} {
             set chain [region_chain $net $prefix]
             if {[llength $chain] == 0} break
-            set last [lindex $chain end]
-            set input [[$last findITerm A] getNet]
-            set output [[$last findITerm Y] getNet]
-            foreach iterm [net_loads $output] {
-                $iterm disconnect
-                $iterm connect $input
-            }
-            [$last findITerm A] disconnect
-            [$last findITerm Y] disconnect
-            odb::dbInst_destroy $last
-            odb::dbNet_destroy $output
+            region_remove_pad [lindex $chain end] [expr {$window ne ""}]
+            set last_pads {}
             incr removed
         }
         if {[llength $last_pads] == 0} {
@@ -684,21 +825,34 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells} {
                 set last_pads [list [lindex $chain end]]
             }
         }
+        set error [expr {abs([mid_arrival $sinks] - $target)}]
         if {[llength $last_pads] > 0} {
-            set best [[[lindex $last_pads 0] getMaster] getName]
-            set best_error [expr {abs([mid_arrival $sinks] - $target)}]
-            foreach trim $trim_cells {
-                foreach pad $last_pads {
-                    replace_cell [get_cells [$pad getName]] $trim
+            set error [trim_last_pads $last_pads $sinks $target $trim_cells]
+        }
+        if {$added > 0 || $removed > 0} {
+            puts [format "clock tree: region %s at %.1f ps by whole pads (%d added, %d removed) and the last pad's size" \
+                $name [mid_arrival $sinks] $added $removed]
+        }
+        # one pad more with the last pad's size, where the window is still missed early
+        if {$window ne ""} {
+            lassign [arrival_spread $sinks] earliest latest
+            if {$earliest < $target - $window + $margin && [mid_arrival $sinks] < $target} {
+                set changes $::clock_retrim_changes
+                set chain [region_chain $net $prefix]
+                set prior [expr {[llength $chain] > 0 ? [lindex $chain end] : ""}]
+                set prior_master [expr {$prior ne "" ? [[$prior getMaster] getName] : ""}]
+                set pad [region_add_pad $net $prefix $chain $cell $added]
+                set more_error [trim_pad_pair $prior $pad $sinks $target $trim_cells]
+                if {$more_error < $error} {
+                    incr added
+                    set error $more_error
+                } else {
+                    region_remove_pad $pad
+                    if {$prior ne ""} {
+                        replace_cell [get_cells [$prior getName]] $prior_master
+                    }
+                    set ::clock_retrim_changes $changes
                 }
-                set error [expr {abs([mid_arrival $sinks] - $target)}]
-                if {$error < $best_error} {
-                    set best $trim
-                    set best_error $error
-                }
-            }
-            foreach pad $last_pads {
-                replace_cell [get_cells [$pad getName]] $best
             }
         }
         lassign [arrival_spread $sinks] earliest latest
@@ -732,11 +886,15 @@ proc wire_reading {iterm} {
     set delay [expr {[pin_arrival $iterm] - [get_property [get_pins $driver] arrival_max_rise]}]
     return [list $driver $delay [get_property $pin slew_max]]
 }
-proc assign_wire_reading {reading iterm} {
+# The reading goes on from the net's driver as read, or from a new driver where the pin moved onto one.
+proc assign_wire_reading {reading iterm {new_driver ""}} {
     if {[llength $reading] != 3} {
         return
     }
     lassign $reading driver delay slew
+    if {$new_driver ne ""} {
+        set driver [pin_name $new_driver]
+    }
     set pin [get_pins [pin_name $iterm]]
     set_assigned_delay -scene SS -net -from [get_pins $driver] -to $pin [expr {max(0.0, $delay)}]
     set_assigned_transition -scene SS $slew $pin
@@ -748,9 +906,16 @@ proc assign_wire_reading {reading iterm} {
 # (or, with none added, the chain's last pad ahead of the gate) then takes the size of the trim cells that
 # lands nearest. No pad or size may take the segment from segment_start to segment_end (the gate's clock
 # pin unless named) past segment_limit. New pads stand beside the gate and have no extracted wires until
-# the round routes them. Returns the number of pads added.
+# the round routes them. With a window, sinks already inside the target plus or minus the window, less the
+# margin, are left as they are (inside_window). Returns the number of pads added.
 proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells prefix segment_start segment_limit
-        {segment_end ""}} {
+        {segment_end ""} {window ""} {margin 0}} {
+    if {$window ne "" && [inside_window $name $sinks $target $window $margin]} {
+        return 0
+    }
+    if {$::clock_retrim_dry} {
+        return 0
+    }
     set block [ord::get_db_block]
     set db [$block getDataBase]
     set units [$db getDbuPerMicron]
@@ -766,8 +931,8 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
         set prior [mid_arrival $sinks]
         set from_net [$gate_pin getNet]
         set reading [wire_reading $gate_pin]
-        set pad [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_eco_$added]
-        set pad_net [odb::dbNet_create $block ${prefix}_eco_net_$added]
+        set pad [odb::dbInst_create $block [$db findMaster $cell] [free_name ${prefix}_eco_$added]]
+        set pad_net [odb::dbNet_create $block [free_name ${prefix}_eco_net_$added]]
         $pad_net setSigType CLOCK
         $gate_pin disconnect
         $gate_pin connect $pad_net
@@ -819,8 +984,10 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
             set last $driver
         }
     }
+    incr ::clock_retrim_changes $added
     if {$last ne ""} {
         set best [[$last getMaster] getName]
+        set start $best
         set best_error [expr {abs([mid_arrival $sinks] - $target)}]
         foreach trim $trim_cells {
             replace_cell [get_cells [$last getName]] $trim
@@ -831,6 +998,9 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
             }
         }
         replace_cell [get_cells [$last getName]] $best
+        if {$best ne $start} {
+            incr ::clock_retrim_changes
+        }
     }
     lassign [arrival_spread $sinks] earliest latest
     puts [format "clock tree: region %s at %.1f ps, %d pads added ahead of its gate, now %.1f ps (%.1f to %.1f) against %.1f; segment to the gate %.1f ps, now %.1f (limit %.1f)" \
@@ -845,6 +1015,7 @@ proc retrim_gate_pads {name gate_pin sinks target cell pad_delay trim_cells pref
 proc retrim_buffer_size {name inst sinks target cells segment_start segment_end segment_limit} {
     set before [mid_arrival $sinks]
     set best [[$inst getMaster] getName]
+    set cells_before [list $best]
     set best_error [expr {abs($before - $target)}]
     foreach cell $cells {
         replace_cell [get_cells [$inst getName]] $cell
@@ -855,8 +1026,101 @@ proc retrim_buffer_size {name inst sinks target cells segment_start segment_end 
         }
     }
     replace_cell [get_cells [$inst getName]] $best
+    if {$best ne [lindex $cells_before 0]} {
+        incr ::clock_retrim_changes
+    }
     puts [format "clock tree: region %s at %.1f ps, %s takes %s, now %.1f ps against %.1f; segment %.1f ps (limit %.1f)" \
         $name $before [$inst getName] $best [mid_arrival $sinks] $target \
         [expr {[pin_arrival $segment_end] - [pin_arrival $segment_start]}] $segment_limit]
     return $best
+}
+
+# Register-file clock pins brought to their target on the routed database's extraction (the top's ECO
+# rounds). The clock stage taps each pin's buffer onto the tree net that lands nearest on the placement
+# estimate, and staging 2's pins came out on two branches about 50 ps apart from that stage on (u_ram0 wclk
+# at 340.4 ps, the other seven at 389.7 to 397.6 ps against 365 +/- 25, release 1.5). Here each pin outside
+# the target plus or minus the window, less the margin, has its buffer's input moved onto the net of its own
+# region's tree (below the same gate, within reach of the pin) that lands it nearest, the buffer keeping its
+# delay as read, and the buffer then takes the size of the trim cells that lands nearest. The moved input
+# has no extracted wire until the round routes it. Returns the number of buffers changed.
+proc retrim_register_files {target window margin reach trim_cells prefix} {
+    set block [ord::get_db_block]
+    set units [[$block getDataBase] getDbuPerMicron]
+    set changed 0
+    foreach buffer [$block getInsts] {
+        if {![string match ${prefix}_* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+        set loads [net_loads [[$buffer findITerm Y] getNet]]
+        if {[llength $loads] != 1} {
+            error "clock tree: register-file buffer [$buffer getName] drives [llength $loads] pins"
+        }
+        set pin [lindex $loads 0]
+        if {[inside_window [pin_name $pin] [list $pin] $target $window $margin] || $::clock_retrim_dry} continue
+        # the region's net: up the buffers from the buffer's input to the net that a clock gate drives
+        set region_net [[$buffer findITerm A] getNet]
+        while {1} {
+            set driver [net_driver $region_net]
+            if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} break
+            set region_net [[$driver findITerm A] getNet]
+        }
+        set box [$pin getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set delay [expr {[pin_arrival $pin] - [pin_arrival [$buffer findITerm A]]}]
+        set before [pin_arrival $pin]
+        # As at the clock stage, a net that no other register-file buffer taps is taken where one lands within
+        # 10 ps of the best, since several buffers on one tree net slow every flip-flop below it.
+        set tapped {}
+        foreach other [$block getInsts] {
+            if {$other ne $buffer && [string match ${prefix}_* [$other getName]]} {
+                lappend tapped [[[$other findITerm A] getNet] getName]
+            }
+        }
+        set best_net [[$buffer findITerm A] getNet]
+        set best_error [expr {abs($before - $target)}]
+        set best_free ""
+        foreach candidate [tree_buffers_below $region_net] {
+            if {[string match ${prefix}_* [$candidate getName]]} continue
+            set candidate_box [$candidate getBBox]
+            set distance [expr {double(abs([$candidate_box xMin] - $px) + abs([$candidate_box yMin] - $py)) / $units}]
+            if {$distance > $reach} continue
+            set candidate_net [[$candidate findITerm A] getNet]
+            set error [expr {abs([pin_arrival [$candidate findITerm A]] + $delay - $target)}]
+            if {$error < $best_error} {
+                set best_net $candidate_net
+                set best_error $error
+            }
+            if {[lsearch -exact $tapped [$candidate_net getName]] < 0 && ($best_free eq "" || $error < $best_free_error)} {
+                set best_free $candidate_net
+                set best_free_error $error
+            }
+        }
+        if {$best_free ne "" && $best_free_error <= $best_error + 10} {
+            set best_net $best_free
+        }
+        set input [$buffer findITerm A]
+        if {$best_net ne [$input getNet]} {
+            $input disconnect
+            $input connect $best_net
+            incr ::clock_retrim_changes
+        }
+        set start [[$buffer getMaster] getName]
+        set best $start
+        set best_error [expr {abs([pin_arrival $pin] - $target)}]
+        foreach trim $trim_cells {
+            replace_cell [get_cells [$buffer getName]] $trim
+            set error [expr {abs([pin_arrival $pin] - $target)}]
+            if {$error < $best_error} {
+                set best $trim
+                set best_error $error
+            }
+        }
+        replace_cell [get_cells [$buffer getName]] $best
+        if {$best ne $start} {
+            incr ::clock_retrim_changes
+        }
+        puts [format "clock tree: register file %s at %.1f ps, %s taps %s and takes %s, now %.1f ps against %.1f" \
+            [pin_name $pin] $before [$buffer getName] [$best_net getName] $best [pin_arrival $pin] $target]
+        incr changed
+    }
+    return $changed
 }

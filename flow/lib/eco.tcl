@@ -77,9 +77,21 @@ proc net_pins {net} {
 
 # repair round
 # Only cells that repair adds or resizes move, and only the nets whose pins change are routed again.
-# clock regions brought to their target on this extraction, in the first round of a level that lists them
-# (flow/lib/clock_tree.tcl, retrim_region_pads)
-set region_retrim [expr {$stage eq "7_eco" && [llength [info procs eco_clock_regions]] > 0}]
+# clock regions brought to their target on this extraction (flow/lib/clock_tree.tcl, retrim_region_pads), in
+# the rounds that the level lists (the first alone unless it says otherwise). A later round first counts the
+# regions outside their windows without changing anything, and opens only for those or for repair.
+if {![info exists region_retrim_stages]} {
+    set region_retrim_stages {7_eco}
+}
+set region_retrim [expr {[lsearch -exact $region_retrim_stages $stage] >= 0 && [llength [info procs eco_clock_regions]] > 0}]
+if {$region_retrim && $stage ne "7_eco"} {
+    set ::clock_retrim_dry 1
+    set ::clock_retrim_outside 0
+    eco_clock_regions
+    set ::clock_retrim_dry 0
+    puts "stage $stage: clock regions outside their windows $::clock_retrim_outside"
+    set region_retrim [expr {$::clock_retrim_outside > 0}]
+}
 
 if {$eco_repair && ($setup < 0 || $hold < 0 || $limits > 0 || $region_retrim)} {
     set block [ord::get_db_block]

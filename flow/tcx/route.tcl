@@ -56,9 +56,23 @@ set tap_reach 6
 # sizes that a band tap's buffer may take for the step under half a pad
 set tap_trim_cells {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-proc eco_trunk_partitions {} {
+# Both ECO rounds bring the regions, the partitions' pins and the register files to their targets, each
+# only where it lies outside its window less a margin: the first on the routed database, the second on the
+# first round's wires, since the first round's reroute moved what it had trimmed (release 1.5: the lower taps
+# read 175.6 and 175.9 ps against 175.6 and the routed pins came about 4 ps later, which took partitions 2
+# and 3 up to 415.3 ps). The second round leaves the branch buffers' sizes as the first round set them, since
+# a new size there reroutes the spine centre's net and every segment on it.
+set region_retrim_stages {7_eco 7_eco2}
+# region R's window, 390 +/- 25 ps for flip-flops and 365 +/- 25 ps for register-file clock pins
+set region_window 25
+set region_margin 4
+set register_file_target 365
+set register_file_reach 40
+# The partitions' pins take what the partition's own spread leaves of the window, each side, less this margin.
+set partition_margin 1.5
+proc eco_trunk_partitions {branches} {
     global region_target region_pad_cell region_pad_delay region_trim_cells branch_segment_limit tap_segment_limit
-    global tap_trim_cells tap_reach
+    global tap_trim_cells tap_reach region_window partition_margin
     set block [ord::get_db_block]
     set file [open build/tcx_ch/$::abstract_dir/tcx_ch.insertion_spread]
     set spread [string trim [read $file]]
@@ -67,6 +81,7 @@ proc eco_trunk_partitions {} {
         error "clock regions: no partition spread in build/tcx_ch/$::abstract_dir/tcx_ch.insertion_spread"
     }
     set pin_target [expr {$region_target - ([lindex $spread 0] + [lindex $spread 1]) / 2.0}]
+    set room [expr {$region_window - ([lindex $spread 1] - [lindex $spread 0]) / 2.0}]
     set centre [[$block findInst trunk_centre] findITerm Y]
     # the trunk's buffers are kept from repair; their inputs move onto the new pads here
     set kept [get_cells {trunk_branch_upper trunk_branch_lower trunk_tap0 trunk_tap1 trunk_tap2 trunk_tap3}]
@@ -74,15 +89,19 @@ proc eco_trunk_partitions {} {
     foreach {branch channels} {trunk_branch_upper {0 1} trunk_branch_lower {2 3}} {
         set pins [lmap channel $channels {[$block findInst u_ch$channel] findITerm core_clk}]
         set inst [$block findInst $branch]
-        # The branch buffer's size first, for what the taps' sizes would not reach: its new size reroutes the
-        # spine centre's net, which the other branch, T3 and the ungated tree share.
-        retrim_buffer_size "partitions $channels" $inst $pins [expr {$pin_target - $tap_reach}] $tap_trim_cells $centre \
-            [$inst findITerm Y] $branch_segment_limit
-        retrim_gate_pads "partitions $channels" [$inst findITerm A] $pins $pin_target $region_pad_cell $region_pad_delay \
-            $region_trim_cells ${branch}_pad $centre $branch_segment_limit [$inst findITerm Y]
+        if {[inside_window "partitions $channels" $pins $pin_target $room $partition_margin] || $::clock_retrim_dry} continue
+        if {$branches} {
+            # The branch buffer's size first, for what the taps' sizes would not reach: its new size reroutes
+            # the spine centre's net, which the other branch, T3 and the ungated tree share.
+            retrim_buffer_size "partitions $channels" $inst $pins [expr {$pin_target - $tap_reach}] $tap_trim_cells $centre \
+                [$inst findITerm Y] $branch_segment_limit
+            retrim_gate_pads "partitions $channels" [$inst findITerm A] $pins $pin_target $region_pad_cell $region_pad_delay \
+                $region_trim_cells ${branch}_pad $centre $branch_segment_limit [$inst findITerm Y]
+        }
         foreach channel $channels {
             set tap [$block findInst trunk_tap$channel]
             set pin [[$block findInst u_ch$channel] findITerm core_clk]
+            if {[inside_window "partition $channel" [list $pin] $pin_target $room $partition_margin]} continue
             retrim_gate_pads "partition $channel" [$tap findITerm A] [list $pin] $pin_target $region_pad_cell $region_pad_delay \
                 $region_trim_cells trunk_tap${channel}_pad [$inst findITerm Y] $tap_segment_limit $pin
             # what is left under half a pad goes to the tap buffer's size
@@ -94,9 +113,10 @@ proc eco_trunk_partitions {} {
 }
 
 proc eco_clock_regions {} {
-    global region_target region_pad_cell region_pad_delay region_trim_cells output_segment_limit
+    global region_target region_pad_cell region_pad_delay region_trim_cells output_segment_limit region_window region_margin
+    global register_file_target register_file_reach
     set block [ord::get_db_block]
-    eco_trunk_partitions
+    eco_trunk_partitions [expr {$::stage eq "7_eco"}]
     set regions [list [list ungated [$block findNet trunk_ungated_net] clock_pad_ungated]]
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^u_([a-z0-9]+)_gate} [$inst getName] -> region]} {
@@ -108,11 +128,16 @@ proc eco_clock_regions {} {
             error "clock regions: no net for region [lindex $region 0]"
         }
     }
-    retrim_region_pads $regions $region_target $region_pad_cell $region_pad_delay $region_trim_cells
+    retrim_region_pads $regions $region_target $region_pad_cell $region_pad_delay $region_trim_cells $region_window \
+        $region_margin
     set gate [$block findInst u_output_gate.u_icg]
     set output [[$gate findITerm GCLK] getNet]
     retrim_gate_pads output [$gate findITerm CLK] [sinks_below $output] $region_target $region_pad_cell $region_pad_delay \
-        $region_trim_cells trunk_east_pad [[$block findInst trunk_centre] findITerm Y] $output_segment_limit
+        $region_trim_cells trunk_east_pad [[$block findInst trunk_centre] findITerm Y] $output_segment_limit "" \
+        $region_window $region_margin
     retrim_region_pads [list [list axi [[$block findBTerm axi_clk] getNet] clock_pad_axi]] \
-        [mid_arrival [sinks_below $output]] $region_pad_cell $region_pad_delay $region_trim_cells
+        [mid_arrival [sinks_below $output]] $region_pad_cell $region_pad_delay $region_trim_cells $region_window \
+        $region_margin
+    retrim_register_files $register_file_target $region_window $region_margin $register_file_reach $region_trim_cells \
+        clock_register_file
 }
