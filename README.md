@@ -15,16 +15,16 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-**Release 1.5: commit 1aaf892, the layouts of one `make signoff
-THREADS=8` in a clean clone of commit 70dbf99 (runs ch-final-18 and top-final-17), which holds the
-RTL change after release 1.4: every record carries its payload cut, and one
-enable rise gives one time slot. Both levels are signed off: `tcx_ch` and
-`tcx` give SIGNOFF PASS with `--record`, and `tcx_ch` with `--release` too.
-The top's `--release` run was stopped before it finished, to end the session
-between runs: its 25 checks that had reported passed, DRC and LVS among them,
-and routing, IR drop, levels, goals, faults and record had not yet reported. One project
-check fails: the trunk report misses region R in four regions and at six
-register-file clock pins (listed in `signoff/pending`).**
+**The design is not signed off.** Release 1.5 (commit 1aaf892, the layouts
+of one `make signoff THREADS=8` in a clean clone of commit 70dbf99, runs
+ch-final-18 and top-final-17) gives SIGNOFF PASS at both levels with
+`--record`, and `tcx_ch` with `--release`, but one project check fails: the
+clock report misses region R in four regions and at six register-file clock
+pins (listed in `signoff/pending`). The top's `--release` run was stopped
+before it finished: its 25 checks that had reported passed, DRC and LVS among
+them; routing, IR drop, levels, goals, faults and record had not reported.
+Release 1.5 holds the RTL change after release 1.4: every record carries its
+payload cut, and one enable rise gives one time slot.
 
 - `tcx_ch`: **SIGNOFF PASS**, 28 passed with `--record` (run ch-final-18),
   29 with `--release`: setup +7.5 ps at SS, hold +4.9 ps at FF.
@@ -48,14 +48,17 @@ record length in `rtl/ch/tcx_ch_encoder.v`, the time-slot request in
 CI now runs sign-off's coverage check at both levels.
 
 Region R is missed in four places, each with its cause read from the run
-(`signoff/pending`, `runs/release-1.5.rst`): the output region is early
-(T3 read 71.5 ps at the first ECO round, and no pad fitted ahead of its gate
-within the 88 ps that the flow holds T3 to), staging 0 is early (its middle
-lay within half a pad of 390 ps, and its 31 ps spread leaves the earliest
-flip-flops outside), partitions 2 and 3 are late by up to 0.3 ps (their pins
-routed about 4 ps later than the round read), and staging 2's register files
-sit on two branches 50 ps apart from the clock stage on. No fix has been
-built yet.
+(`signoff/pending`, `runs/release-1.5.rst`): the output region is early (no
+pad fitted ahead of its gate within trunk segment T3, and it had no pad chain
+below the gate), staging 0 is early (its middle lay within half a pad of
+390 ps, and its 31 ps spread leaves the earliest flip-flops outside),
+partitions 2 and 3 are late by up to 0.3 ps (their pins routed about 4 ps
+later than the ECO round read), and staging 2's register files sit on two
+branches 50 ps apart from the clock stage on. The flow's clock ECO now mends
+each cause (commit e542097: a chain started below a gate, regions judged by
+their earliest and latest flip-flop, a second round on the first round's
+wires, register-file buffers moved to the tree net that lands them nearest);
+no layout of it has been through sign-off yet.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
