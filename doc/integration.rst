@@ -11,10 +11,11 @@ specification, and the floorplan and clocking in the Design plan.
 
 This note describes release 1.5, whose layouts come from one ``make
 signoff`` in a clean clone of commit 70dbf99 (runs ch-final-18 and
-top-final-17). Both levels are signed off (SIGNOFF PASS with ``--record``),
-flat timing passes in both modes at SS and FF, and the trunk report meets
-every trunk segment but misses region R in four places. Figures are those of
-the release run. What is not yet met is listed under Open items.
+top-final-17). The design is not signed off: both levels give SIGNOFF PASS
+with ``--record`` and flat timing passes in both modes at SS and FF, but the
+trunk report, which meets every trunk segment, misses region R in four
+places. Figures are those of the release run. What is not yet met is listed
+under Open items.
 
 Outline and floorplan
 ---------------------
@@ -617,8 +618,8 @@ netlists of both levels.
 Open items
 ----------
 
-Release 1.5: both levels are signed off (SIGNOFF PASS with ``--record``,
-runs ch-final-18 and top-final-17), and flat timing passes in both modes at
+Release 1.5 is not signed off. Both levels give SIGNOFF PASS with
+``--record`` (runs ch-final-18 and top-final-17), and flat timing passes in both modes at
 SS and FF (worst setup +5.0 ps at SS in function mode, worst hold +4.2 ps at
 FF). The trunk report meets every trunk segment, skew and insertion, and
 misses region R: the output region's flip-flops reach 361.2 ps and staging
