@@ -676,9 +676,81 @@ proc net_driver {net} {
     return ""
 }
 
-# a pad after the chain's last pad, or after the region's gate when the chain is empty, driving what that
-# cell drove; with readings, the moved loads keep the wire reading that they had (without, as the partition's
-# ungated chain is trimmed, they are read at the new pad's output)
+# the output pin that drives a net, or "" for a port
+proc net_driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# extracted wire capacitance of a net at the slow corner, in fF
+proc net_wire_cap {net} {
+    if {[info exists ::lumped_wire_cap([$net getName])]} {
+        return $::lumped_wire_cap([$net getName])
+    }
+    return [expr {[sta::Net_wire_capacitance [get_nets [$net getName]] [sta::find_scene SS] max] * 1e15}]
+}
+# a lumped wire load on a net that has no extracted wires yet, kept so that a later split reads it
+proc set_lumped_wire_cap {net cap} {
+    set ::lumped_wire_cap([$net getName]) $cap
+    set_load $cap [get_nets [$net getName]]
+}
+
+# The routed wire of a net as the timer reduces it for its driver: the pi model and each load's Elmore delay,
+# for both edges at both extremes, or {} where the timer holds none. A cell that takes the driver's place
+# beside it is read on the same wire once the model is put on its output pin.
+proc wire_model {driver loads} {
+    set pin [get_pins [pin_name $driver]]
+    set model {}
+    foreach rf {rise fall} {
+        foreach min_max {max min} {
+            set pi [sta::find_pi_elmore $pin $rf $min_max]
+            if {[llength $pi] != 3} {
+                return {}
+            }
+            dict set model pi $rf $min_max $pi
+            foreach load $loads {
+                set elmore [sta::find_elmore $pin [get_pins [pin_name $load]] $rf $min_max]
+                if {$elmore eq ""} {
+                    return {}
+                }
+                dict set model elmore [pin_name $load] $rf $min_max $elmore
+            }
+        }
+    }
+    return $model
+}
+proc apply_wire_model {model driver} {
+    set pin [get_pins [pin_name $driver]]
+    dict for {rf by_min_max} [dict get $model pi] {
+        dict for {min_max pi} $by_min_max {
+            sta::set_pi_model_cmd $pin $rf $min_max {*}$pi
+        }
+    }
+    dict for {load by_rf} [dict get $model elmore] {
+        dict for {rf by_min_max} $by_rf {
+            dict for {min_max elmore} $by_min_max {
+                sta::set_elmore_cmd $pin [get_pins $load] $rf $min_max $elmore
+            }
+        }
+    }
+}
+
+# A pad after the chain's last pad, or after the region's gate when the chain is empty, driving what that
+# cell drove.
+# With readings, the pad and the cell before it each get a new net, the routed net that they split is
+# removed, and the pad's output takes that net's wire model (wire_model). Kept on the cell before the pad,
+# the extracted wire went on loading that cell: a BUFx12f pad after the output gate read as adding 20.9 ps
+# to the region, where it added 0.7 ps once routed (the gate sped up by 15.8 ps on the short net; region at
+# 394.4 ps read, 373.9 ps routed, scratch round on release 1.5's database). With the wire model on the pad
+# the same pad read 372.8 ps, the gate's output 188.1 ps (188.5 routed) and the three roots within 1.6 ps
+# of their routed arrivals; a lumped load of the wire's capacitance read 381.8 ps. Where the timer holds no
+# model for the net, the pad takes the lumped load and each moved load its wire delay and slew.
+# Without readings, as the partition's ungated chain is trimmed, the loads move onto a new net and are read
+# at the new pad's output.
 proc region_add_pad {net prefix chain cell index {readings 1}} {
     set block [ord::get_db_block]
     set db [$block getDataBase]
@@ -695,7 +767,11 @@ proc region_add_pad {net prefix chain cell index {readings 1}} {
         # a port drives the net: the pad stands beside its first load
         set near [[lindex $moved 0] getInst]
     }
-    set wires [lmap iterm $moved {expr {$readings ? [wire_reading $iterm] : {}}}]
+    set driver [net_driver_iterm $from_net]
+    set split [expr {$readings && $driver ne "" && [llength [$from_net getBTerms]] == 0}]
+    set model [expr {$split ? [wire_model $driver $moved] : {}}]
+    set wires [lmap iterm $moved {expr {$readings && $model eq {} ? [wire_reading $iterm] : {}}}]
+    set wire_cap [expr {$split && $model eq {} ? [net_wire_cap $from_net] : 0.0}]
     set pad [odb::dbInst_create $block [$db findMaster $cell] [free_name ${prefix}_eco_$index]]
     set pad_net [odb::dbNet_create $block [free_name ${prefix}_eco_net_$index]]
     $pad_net setSigType CLOCK
@@ -703,10 +779,24 @@ proc region_add_pad {net prefix chain cell index {readings 1}} {
         $iterm disconnect
         $iterm connect $pad_net
     }
-    [$pad findITerm A] connect $from_net
+    if {$split} {
+        set input_net [odb::dbNet_create $block [free_name ${prefix}_eco_in_$index]]
+        $input_net setSigType CLOCK
+        $driver disconnect
+        $driver connect $input_net
+        odb::dbNet_destroy $from_net
+        [$pad findITerm A] connect $input_net
+    } else {
+        [$pad findITerm A] connect $from_net
+    }
     [$pad findITerm Y] connect $pad_net
     lassign [location_of $near] x y
     place_cell_near $pad [expr {double($x) / $units - 1.0}] [expr {double($y) / $units}]
+    if {$split && $model ne {}} {
+        apply_wire_model $model [$pad findITerm Y]
+    } elseif {$split} {
+        set_lumped_wire_cap $pad_net $wire_cap
+    }
     foreach iterm $moved reading $wires {
         assign_wire_reading $reading $iterm [$pad findITerm Y]
     }
@@ -714,26 +804,42 @@ proc region_add_pad {net prefix chain cell index {readings 1}} {
     return $pad
 }
 
-# the chain's last pad taken out, its loads back on its input net, with readings keeping their wire reading
+# The chain's last pad taken out, its loads back on the cell before it. With readings, they share a new net
+# whose driver takes the pad's wire model (the pad stood beside it), or else both old nets' wire capacitance
+# with each load keeping its wire reading.
 proc region_remove_pad {last {readings 1}} {
+    set block [ord::get_db_block]
     set input [[$last findITerm A] getNet]
     set output [[$last findITerm Y] getNet]
     set moved [net_loads $output]
-    set wires [lmap iterm $moved {expr {$readings ? [wire_reading $iterm] : {}}}]
-    set driver ""
-    foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
+    set driver [net_driver_iterm $input]
+    set split [expr {$readings && $driver ne "" && [llength [$input getBTerms]] == 0 && [llength [net_loads $input]] == 1}]
+    set model [expr {$split ? [wire_model [$last findITerm Y] $moved] : {}}]
+    set wires [lmap iterm $moved {expr {$readings && $model eq {} ? [wire_reading $iterm] : {}}}]
+    set wire_cap [expr {$split && $model eq {} ? [net_wire_cap $input] + [net_wire_cap $output] : 0.0}]
     foreach iterm $moved {
         $iterm disconnect
-        $iterm connect $input
     }
     [$last findITerm A] disconnect
     [$last findITerm Y] disconnect
     odb::dbInst_destroy $last
     odb::dbNet_destroy $output
+    if {$split} {
+        set name [$input getName]
+        $driver disconnect
+        odb::dbNet_destroy $input
+        set input [odb::dbNet_create $block $name]
+        $input setSigType CLOCK
+        $driver connect $input
+    }
+    foreach iterm $moved {
+        $iterm connect $input
+    }
+    if {$split && $model ne {}} {
+        apply_wire_model $model $driver
+    } elseif {$split} {
+        set_lumped_wire_cap $input $wire_cap
+    }
     if {$driver ne ""} {
         foreach iterm $moved reading $wires {
             assign_wire_reading $reading $iterm $driver
@@ -802,15 +908,28 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells {window ""} {m
         if {$::clock_retrim_dry} {
             continue
         }
+        # the region's net is found again from its driver after each pad, since a split replaces it
+        set driver [net_driver_iterm $net]
         set before [mid_arrival $sinks]
         set added 0
         set removed 0
         set last_pads {}
+        # With a window, the chain's last pad first takes the size that lands nearest: a size is read on the
+        # routed wires, a new pad on estimates (region_add_pad).
+        if {$window ne ""} {
+            set chain [region_chain $net $prefix]
+            if {[llength $chain] > 0} {
+                trim_last_pads [list [lindex $chain end]] $sinks $target $trim_cells
+            }
+        }
         while {[mid_arrival $sinks] < $target - $pad_delay / 2.0 && $added < 4} {
             set chain [region_chain $net $prefix]
             if {[llength $chain] == 0 && $window eq ""} break
             set last_pads [list [region_add_pad $net $prefix $chain $cell $added [expr {$window ne ""}]]]
             incr added
+            if {$driver ne ""} {
+                set net [$driver getNet]
+            }
         }
         while {[mid_arrival $sinks] > $target + $pad_delay / 2.0 && $removed < 4} {
             set chain [region_chain $net $prefix]
@@ -818,8 +937,11 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells {window ""} {m
             region_remove_pad [lindex $chain end] [expr {$window ne ""}]
             set last_pads {}
             incr removed
+            if {$driver ne ""} {
+                set net [$driver getNet]
+            }
         }
-        if {[llength $last_pads] == 0} {
+        if {[llength $last_pads] == 0 && ($window eq "" || $added > 0 || $removed > 0)} {
             set chain [region_chain $net $prefix]
             if {[llength $chain] > 0} {
                 set last_pads [list [lindex $chain end]]
@@ -842,12 +964,18 @@ proc retrim_region_pads {regions target cell pad_delay trim_cells {window ""} {m
                 set prior [expr {[llength $chain] > 0 ? [lindex $chain end] : ""}]
                 set prior_master [expr {$prior ne "" ? [[$prior getMaster] getName] : ""}]
                 set pad [region_add_pad $net $prefix $chain $cell $added]
+                if {$driver ne ""} {
+                    set net [$driver getNet]
+                }
                 set more_error [trim_pad_pair $prior $pad $sinks $target $trim_cells]
                 if {$more_error < $error} {
                     incr added
                     set error $more_error
                 } else {
                     region_remove_pad $pad
+                    if {$driver ne ""} {
+                        set net [$driver getNet]
+                    }
                     if {$prior ne ""} {
                         replace_cell [get_cells [$prior getName]] $prior_master
                     }
@@ -1075,7 +1203,11 @@ proc retrim_register_files {target window margin reach trim_cells prefix} {
                 lappend tapped [[[$other findITerm A] getNet] getName]
             }
         }
-        set best_net [[$buffer findITerm A] getNet]
+        # Only nets that drive buffers alone are taken: a leaf net's far end came 22 ps after its driver with a
+        # 75 ps edge, and two buffers moved onto one read 370 ps and routed at 405 ps (scratch round on
+        # release 1.5's database). The moved input is read with the wire delay and slew of the candidate
+        # buffer's own input, which stands within reach of the pin too.
+        set best ""
         set best_error [expr {abs($before - $target)}]
         set best_free ""
         foreach candidate [tree_buffers_below $region_net] {
@@ -1084,23 +1216,34 @@ proc retrim_register_files {target window margin reach trim_cells prefix} {
             set distance [expr {double(abs([$candidate_box xMin] - $px) + abs([$candidate_box yMin] - $py)) / $units}]
             if {$distance > $reach} continue
             set candidate_net [[$candidate findITerm A] getNet]
+            set leaf 0
+            foreach load [net_loads $candidate_net] {
+                if {[regexp {^(SDFH|DFF)} [[[$load getInst] getMaster] getName]]} {
+                    set leaf 1
+                }
+            }
+            if {$leaf} continue
             set error [expr {abs([pin_arrival [$candidate findITerm A]] + $delay - $target)}]
             if {$error < $best_error} {
-                set best_net $candidate_net
+                set best $candidate
                 set best_error $error
             }
             if {[lsearch -exact $tapped [$candidate_net getName]] < 0 && ($best_free eq "" || $error < $best_free_error)} {
-                set best_free $candidate_net
+                set best_free $candidate
                 set best_free_error $error
             }
         }
         if {$best_free ne "" && $best_free_error <= $best_error + 10} {
-            set best_net $best_free
+            set best $best_free
         }
         set input [$buffer findITerm A]
-        if {$best_net ne [$input getNet]} {
+        set best_net [$input getNet]
+        if {$best ne "" && [[$best findITerm A] getNet] ne $best_net} {
+            set best_net [[$best findITerm A] getNet]
+            set proxy [wire_reading [$best findITerm A]]
             $input disconnect
             $input connect $best_net
+            assign_wire_reading $proxy $input
             incr ::clock_retrim_changes
         }
         set start [[$buffer getMaster] getName]

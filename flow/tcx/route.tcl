@@ -68,6 +68,9 @@ set region_window 25
 set region_margin 4
 set register_file_target 365
 set register_file_reach 40
+# sizes that a register file's clock buffer may take: the clock stage's BUFx8 and stronger, since a BUFx3
+# chosen by size alone gave its register file a 109 ps clock edge (scratch round on release 1.5's database)
+set register_file_trim_cells {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # The partitions' pins take what the partition's own spread leaves of the window, each side, less this margin.
 set partition_margin 1.5
 proc eco_trunk_partitions {branches} {
@@ -114,7 +117,7 @@ proc eco_trunk_partitions {branches} {
 
 proc eco_clock_regions {} {
     global region_target region_pad_cell region_pad_delay region_trim_cells output_segment_limit region_window region_margin
-    global register_file_target register_file_reach
+    global register_file_target register_file_reach register_file_trim_cells
     set block [ord::get_db_block]
     eco_trunk_partitions [expr {$::stage eq "7_eco"}]
     set regions [list [list ungated [$block findNet trunk_ungated_net] clock_pad_ungated]]
@@ -138,6 +141,6 @@ proc eco_clock_regions {} {
     retrim_region_pads [list [list axi [[$block findBTerm axi_clk] getNet] clock_pad_axi]] \
         [mid_arrival [sinks_below $output]] $region_pad_cell $region_pad_delay $region_trim_cells $region_window \
         $region_margin
-    retrim_register_files $register_file_target $region_window $region_margin $register_file_reach $region_trim_cells \
+    retrim_register_files $register_file_target $region_window $region_margin $register_file_reach $register_file_trim_cells \
         clock_register_file
 }
