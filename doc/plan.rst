@@ -473,6 +473,21 @@ put branch buffers beside the macros' halo 60 to 100 um from their leaves, and
 the output registers' clock spread 72 ps against the 50 ps port-register
 limit; in release 1.0 it is 42.2 ps (run record Top: output-region clock tree).
 
+On the routed database both ECO rounds bring the top's regions, the
+partitions' clock pins and the register-file clock pins back inside their
+windows less a margin, and leave what lies inside untouched: flip-flops
+within 390 +/- 25 ps less 4 ps, register files within 365 +/- 25 ps less
+4 ps, and each partition pin within what the partition's own spread leaves
+of the window, less 1.5 ps. A region is moved by its last pad's size, then
+by whole pads below its gate (a region without a pad chain starts one beside
+its gate, so that the pad counts in R and not in the trunk segment ahead of
+the gate); a partition by its band tap's size and pads; a register file by
+moving its buffer onto another net of its region's tree that drives buffers
+alone. A new pad takes over a routed net, which is split, and the pad is
+read on that net's wire model until the round routes it. The second round
+acts on what the first round's routing moved out (run record Region R after
+release 1.5).
+
 Inside the partition the tree is built of SLVT cells, since in LVT the band's
 flip-flops landed 35 ps later than the 220 ps of R. The regional gate is an
 ``ICGx5_ASAP7_75t_SL`` (the wrapper's ``ICGx2`` drove the band's root wire

@@ -1205,16 +1205,28 @@ proc retrim_register_files {target window margin reach trim_cells prefix} {
         }
         # Only nets that drive buffers alone are taken: a leaf net's far end came 22 ps after its driver with a
         # 75 ps edge, and two buffers moved onto one read 370 ps and routed at 405 ps (scratch round on
-        # release 1.5's database). The moved input is read with the wire delay and slew of the candidate
-        # buffer's own input, which stands within reach of the pin too.
-        set best ""
-        set best_error [expr {abs($before - $target)}]
-        set best_free ""
+        # release 1.5's database). A net is in reach where one of its buffer inputs, register-file buffers'
+        # included, stands within reach of the pin: staging 2's root net passed 25 um from u_ram3, at two
+        # other register files' buffers, while its tree buffers stood 59 um away or more, and u_ram3's pins
+        # stayed on a net 22 ps behind its driver at 402 ps (scratch second round of 24c6342). The moved
+        # input is read with the wire delay and slew of that nearest buffer input.
+        set nearest {}
         foreach candidate [tree_buffers_below $region_net] {
-            if {[string match ${prefix}_* [$candidate getName]]} continue
+            if {$candidate eq $buffer} continue
+            set candidate_net [[$candidate findITerm A] getNet]
             set candidate_box [$candidate getBBox]
             set distance [expr {double(abs([$candidate_box xMin] - $px) + abs([$candidate_box yMin] - $py)) / $units}]
             if {$distance > $reach} continue
+            set name [$candidate_net getName]
+            if {![dict exists $nearest $name] || $distance < [lindex [dict get $nearest $name] 1]} {
+                dict set nearest $name [list $candidate $distance]
+            }
+        }
+        set best ""
+        set best_error [expr {abs($before - $target)}]
+        set best_free ""
+        dict for {name entry} $nearest {
+            set candidate [lindex $entry 0]
             set candidate_net [[$candidate findITerm A] getNet]
             set leaf 0
             foreach load [net_loads $candidate_net] {
@@ -1228,7 +1240,7 @@ proc retrim_register_files {target window margin reach trim_cells prefix} {
                 set best $candidate
                 set best_error $error
             }
-            if {[lsearch -exact $tapped [$candidate_net getName]] < 0 && ($best_free eq "" || $error < $best_free_error)} {
+            if {[lsearch -exact $tapped $name] < 0 && ($best_free eq "" || $error < $best_free_error)} {
                 set best_free $candidate
                 set best_free_error $error
             }
