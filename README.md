@@ -55,10 +55,14 @@ below the gate), staging 0 is early (its middle lay within half a pad of
 partitions 2 and 3 are late by up to 0.3 ps (their pins routed about 4 ps
 later than the ECO round read), and staging 2's register files sit on two
 branches 50 ps apart from the clock stage on. The flow's clock ECO now mends
-each cause (commit e542097: a chain started below a gate, regions judged by
-their earliest and latest flip-flop, a second round on the first round's
-wires, register-file buffers moved to the tree net that lands them nearest);
-no layout of it has been through sign-off yet.
+each cause (commits e542097, 24c6342 and f9600b3; run record
+`runs/region-r-eco.rst`): a region without a pad chain starts one below its
+gate, regions are judged by their earliest and latest flip-flop, a second
+ECO round retrims what the first round's routing moved, a new pad splits the
+routed net and is read on its wire model, and register-file buffers move to
+a buffer-driving net of their tree in reach. Run in scratch on release 1.5's
+routed top, both rounds and the final stage give CLOCK REPORT PASS on the
+flow's netlist and extraction; no `make signoff` of f9600b3 has been run.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
