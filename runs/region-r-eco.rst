@@ -45,8 +45,8 @@ Reading the changes before routing
 ----------------------------------
 
 The first form of the change (e542097) was run in scratch on a copy of the
-release run's routed top (``7_route``), at 6 threads, through both ECO
-rounds. Its first round read the regions inside: output region 382.4 to
+release run's routed top (``7_route`` of top-route-20), at 6 threads, through
+both ECO rounds (runs top-eco-17 and top-eco2-16). Its first round read the regions inside: output region 382.4 to
 406.7 ps, staging 0 374.6 to 406.0 ps, staging 2 374.0 to 405.5 ps. Once
 routed, the second round read the output region at 361.4 to 386.4 ps, no
 later than before its pad, and two register-file pins that had moved onto a
@@ -101,7 +101,8 @@ Commit 24c6342 in scratch
 -------------------------
 
 Both ECO rounds and the final stage of 24c6342 were run in scratch on the
-same copy of release 1.5's routed top (6 threads, against the flow's 8), and
+same copy of release 1.5's routed top (6 threads, against the flow's 8; runs
+top-eco-18, top-eco2-17 and top-final-18), and
 ``make clock-report`` read the result on the flow's netlist and extraction
 with release 1.5's partition. The first round read, and the second round
 found on the first round's wires:
@@ -156,7 +157,8 @@ The commit after 24c6342 counts a net as in reach of a register-file pin where a
 buffer input on it, register-file buffers' included, stands within the
 40 um reach, and reads the moved input on the wire of that nearest input.
 The second round was run again in scratch with it, on the same first round
-(24c6342's), then the final stage and ``make clock-report`` as above. The
+(top-eco-18), then the final stage and ``make clock-report`` as above (runs
+top-eco2-18 and top-final-19). The
 round moved u_ram3's two buffers onto staging 2's root net (read 358.8 and
 367.8 ps) and routed 21 nets (setup +9.4 ps at SS, hold +2.3 ps at FF).
 

@@ -230,3 +230,10 @@ top-route-20,tcx,7_route,5.7,0.0,5.2,0,0,4174.5,70dbf99,2026-12-26,30412,54.1,no
 top-eco-16,tcx,7_eco,5.7,0.0,3.6,0,0,45960.7,70dbf99,2026-12-26,1469606,91.7,not run
 top-eco2-15,tcx,7_eco2,5.1,0.0,4.4,0,0,45960.7,70dbf99,2026-12-26,1469606,91.7,not run
 top-final-17,tcx,8_final,5.1,0.0,4.4,0,0,45960.7,70dbf99,2026-12-26,1469606,91.7,not run
+top-eco-17,tcx,7_eco,-11.2,-22.8,-6.6,0,0,45960.7,e542097,2026-12-26,1469678,91.7,not run
+top-eco2-16,tcx,7_eco2,12.2,0.0,1.6,0,0,45960.7,e542097,2026-12-26,1469686,91.7,not run
+top-eco-18,tcx,7_eco,9.1,0.0,-2.9,0,0,45960.7,24c6342,2026-12-27,1469550,91.7,not run
+top-eco2-17,tcx,7_eco2,9.4,0.0,5.0,0,0,45960.7,24c6342,2026-12-27,1469558,91.7,not run
+top-final-18,tcx,8_final,9.4,0.0,5.0,0,0,45960.7,24c6342,2026-12-27,1469558,91.7,not run
+top-eco2-18,tcx,7_eco2,9.4,0.0,2.3,0,0,45960.7,f9600b3,2026-12-27,1469564,91.7,not run
+top-final-19,tcx,8_final,9.4,0.0,2.3,0,0,45960.7,f9600b3,2026-12-27,1469564,91.7,not run

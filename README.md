@@ -92,8 +92,9 @@ model, so its figures, and every path through a register file, are
 estimates; flat timing runs on both netlists. Power and IR drop count each
 register file at 4 mW and are estimates too. The run table `runs/runs.csv`
 holds every run, and the records in `runs/` give causes, fixes and figures
-before and after: `runs/release-1.5.rst` (the RTL change after release 1.4,
-its layout run and its region R misses), `runs/clock-balance.rst` (the partition's root split and
+before and after: `runs/region-r-eco.rst` (the clock ECO's mend of region R
+and its scratch rounds), `runs/release-1.5.rst` (the RTL change after
+release 1.4, its layout run and its region R misses), `runs/clock-balance.rst` (the partition's root split and
 balance, its ECO sized alone, T0, T3, the top's region retrim, the trunk
 retrim at the first ECO round and release 1.4's trunk report),
 `runs/flat-reset-setup.rst` (the flat miss of release 1.2 and its fix),
