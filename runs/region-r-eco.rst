@@ -185,3 +185,17 @@ Staging 2's flip-flops came 3.1 ps later than the round read (410.2 ps),
 since the two buffers' new wires on the root net are not read until routed;
 they keep 1.7 ps of the window, the least of any region. This is a scratch
 build on release 1.5's routed top, not a ``make signoff``.
+
+The make signoff of 24c6342, stopped
+------------------------------------
+
+A ``make signoff THREADS=8`` of 24c6342 in a clean clone started at 23:10
+UTC. The partition came out the same as release 1.5's to the byte (its
+DEF, less comments, matches ch-final-18's): runs ch-synth-5 to ch-final-19,
+SIGNOFF PASS with ``--record`` (28 passed) and with ``--release`` (29
+passed, setup +7.5 ps, hold +4.9 ps). The top's synthesized netlist and its
+placement and clock-stage databases matched release 1.5's as well (runs
+top-synth-4 to top-clock-22). The run was stopped at 02:09 UTC in the top's
+route stage: its ECO rounds lack the register-file reach above, without
+which the same rounds in scratch missed two register-file pins, so its
+layout could not pass the clock report.

@@ -237,3 +237,13 @@ top-eco2-17,tcx,7_eco2,9.4,0.0,5.0,0,0,45960.7,24c6342,2026-12-27,1469558,91.7,n
 top-final-18,tcx,8_final,9.4,0.0,5.0,0,0,45960.7,24c6342,2026-12-27,1469558,91.7,not run
 top-eco2-18,tcx,7_eco2,9.4,0.0,2.3,0,0,45960.7,f9600b3,2026-12-27,1469564,91.7,not run
 top-final-19,tcx,8_final,9.4,0.0,2.3,0,0,45960.7,f9600b3,2026-12-27,1469564,91.7,not run
+ch-synth-5,tcx_ch,1_synth,not run,not run,not run,not run,not run,5350.7,24c6342,2026-12-26,41171,53.0,not run
+ch-place-18,tcx_ch,5_place,8.1,0.0,8.1,not run,not run,6178.5,24c6342,2026-12-26,44642,59.8,not run
+ch-clock-17,tcx_ch,6_clock,-1.2,-3.5,5.6,not run,not run,6604.4,24c6342,2026-12-26,48179,63.3,not run
+ch-route-21,tcx_ch,7_route,4.3,0.0,5.3,0,0,6623.0,24c6342,2026-12-27,48370,63.4,not run
+ch-eco-21,tcx_ch,7_eco,5.9,0.0,4.9,0,0,10223.2,24c6342,2026-12-27,179076,92.9,not run
+ch-eco2-21,tcx_ch,7_eco2,5.9,0.0,4.9,0,0,10223.2,24c6342,2026-12-27,179076,92.9,not run
+ch-final-19,tcx_ch,8_final,5.9,0.0,4.9,0,0,10223.2,24c6342,2026-12-27,179076,92.9,not run
+top-synth-4,tcx,1_synth,not run,not run,not run,not run,not run,2808.4,24c6342,2026-12-26,20764,52.9,not run
+top-place-23,tcx,5_place,10.1,0.0,12.0,not run,not run,3946.1,24c6342,2026-12-27,28870,53.9,not run
+top-clock-22,tcx,6_clock,11.8,0.0,6.6,not run,not run,4173.6,24c6342,2026-12-27,30401,54.1,not run
