@@ -199,3 +199,18 @@ top-synth-4 to top-clock-22). The run was stopped at 02:09 UTC in the top's
 route stage: its ECO rounds lack the register-file reach above, without
 which the same rounds in scratch missed two register-file pins, so its
 layout could not pass the clock report.
+
+Sign-off of the scratch top
+---------------------------
+
+``signoff run signoff/tcx.toml`` (without ``--record``) on the scratch top
+of top-final-19, with its GDS streamed by hand as the flow's GDS step does
+and release 1.5's partition: SIGNOFF FAIL, 28 passed, setup +16.8 ps at SS
+and hold +2.3 ps at FF. LVS, DRC, routing, IR drop, timing, clocks,
+constraints and every other layout check passed. The two failures come from
+the scratch build, not the layout: ``levels`` found no partition run that
+had judged the partition's GDS at its path in the scratch folder (the
+partition's own run of the stopped 24c6342 build was copied there), and
+``record`` compared the power figure without the partitions (170.0 mW)
+against the recorded 438.7 mW. This judges the layout of the ECO change; it
+is not a sign-off of the design.
