@@ -62,7 +62,13 @@ ECO round retrims what the first round's routing moved, a new pad splits the
 routed net and is read on its wire model, and register-file buffers move to
 a buffer-driving net of their tree in reach. Run in scratch on release 1.5's
 routed top, both rounds and the final stage give CLOCK REPORT PASS on the
-flow's netlist and extraction; no `make signoff` of f9600b3 has been run.
+flow's netlist and extraction, and sign-off's run on that scratch top passes
+every layout check (28 passed: LVS, DRC, routing, timing with setup +16.8 ps
+and hold +2.3 ps; `levels` and `record` fail on the scratch build, which has
+no partition run of its own). No `make signoff` of f9600b3 has been run. A
+`make signoff` of 24c6342 was stopped in the top's route stage, since its
+ECO lacks f9600b3's change; its partition is byte-identical to release
+1.5's and gives SIGNOFF PASS with `--record` (28) and `--release` (29).
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
