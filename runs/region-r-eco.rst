@@ -214,3 +214,61 @@ partition's own run of the stopped 24c6342 build was copied there), and
 ``record`` compared the power figure without the partitions (170.0 mW)
 against the recorded 438.7 mW. This judges the layout of the ECO change; it
 is not a sign-off of the design.
+
+Flat timing of the scratch top
+------------------------------
+
+``make flat-timing`` and ``make clock-report`` on sign-off's netlists and
+parasitics of that scratch run (top-final-19, with release 1.5's partition):
+CLOCK REPORT PASS, and FLAT TIMING PASS in all four runs: function mode at
+SS setup +7.4 ps and hold +13.2 ps, at FF hold +1.9 ps; scan shift at SS
+hold +13.2 ps, at FF hold +1.9 ps. Hold at FF keeps 1.9 ps (release 1.5:
++4.2 ps).
+
+The flow's own rounds at the flow's thread count
+------------------------------------------------
+
+The scratch rounds above ran the second round of f9600b3 on 24c6342's first
+round, at 6 threads. To read what ``make signoff`` of f9600b3 builds, both
+ECO rounds and the final stage were run at the flow's 8 threads in a clean
+clone (a535dcd, whose flow files are f9600b3's) on a copy of release 1.5's
+routed top, which the stopped ``make signoff`` of 24c6342 had reproduced to
+the byte up to its clock stage (runs top-eco-19, top-eco2-19 and
+top-final-20). The first round moved seven of staging 2's register-file
+buffers onto its root net; routed, staging 2 read 381.3 to 417.9 ps and the
+partition pins 2 and 3 181.8 and 182.6 ps, and the second round brought
+them back by staging 2's last pad and the lower taps' sizes (setup +9.4 ps
+at SS, hold +5.0 ps at FF). ``make clock-report`` on the flow's netlist and
+extraction (``runs/tcx_clock_SS_scratch_f9600b3.rpt``): CLOCK REPORT PASS,
+T0 91.5 ps, T1 44.3 / 47.2 ps, T3 72.2 ps, insertion 412.0 ps, skew 66.4 ps
+top and 67.3 ps block-wide, axi_clk offset +1.2 ps, and region R met
+everywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 1.5 (top-final-17)
+     - Scratch of f9600b3 (top-final-20)
+   * - output region
+     - 361.2 to 385.0 ps (243 early)
+     - 383.0 to 407.3 ps
+   * - staging 0
+     - 363.6 to 395.0 ps (68 early)
+     - 377.6 to 409.0 ps
+   * - staging 2
+     - 369.0 to 400.9 ps
+     - 374.4 to 411.1 ps
+   * - partitions 0 to 3
+     - 367.9 to 415.3 ps (12 late)
+     - 369.5 to 412.0 ps
+   * - staging 2's register files
+     - 340.4 to 397.6 ps (6 late)
+     - 356.5 to 367.5 ps
+   * - ungated flip-flops
+     - 370.1 to 410.7 ps
+     - 369.5 to 409.9 ps
+
+The least room left is 3.0 ps at the partitions' latest flip-flops and
+3.9 ps at staging 2's. These are scratch builds; the design is signed off
+only by a ``make signoff`` of the change.

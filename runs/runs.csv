@@ -247,3 +247,6 @@ ch-final-19,tcx_ch,8_final,5.9,0.0,4.9,0,0,10223.2,24c6342,2026-12-27,179076,92.
 top-synth-4,tcx,1_synth,not run,not run,not run,not run,not run,2808.4,24c6342,2026-12-26,20764,52.9,not run
 top-place-23,tcx,5_place,10.1,0.0,12.0,not run,not run,3946.1,24c6342,2026-12-27,28870,53.9,not run
 top-clock-22,tcx,6_clock,11.8,0.0,6.6,not run,not run,4173.6,24c6342,2026-12-27,30401,54.1,not run
+top-eco-19,tcx,7_eco,9.1,0.0,1.5,0,0,45960.7,f9600b3,2026-12-27,1469557,91.7,not run
+top-eco2-19,tcx,7_eco2,9.4,0.0,5.0,0,0,45960.7,f9600b3,2026-12-27,1469571,91.7,not run
+top-final-20,tcx,8_final,9.4,0.0,5.0,0,0,45960.7,f9600b3,2026-12-27,1469571,91.7,not run
