@@ -90,8 +90,8 @@ and `--release` (29).
 | `core_clk` skew | 80 ps a level, 100 ps block-wide | 61.5 to 61.6 ps each partition, 70.3 ps top, 74.9 ps block-wide: met | `make clock-report`, release run |
 | `core_clk` insertion | at most 595 ps | 415.3 ps | `make clock-report`, release run |
 | Trunk T0 / T1 / T2 / T3 | 90, 45, 35, 80 ps +/- 10 | 91.5 / 44.7 and 46.8 / 35.5 to 42.1 / 71.8: met | `make clock-report`, release run |
-| Region segment R, flip-flops | 390 +/- 25 ps | **missed**: output region 361.2 to 385.0 ps (243 early), staging 0 363.6 to 395.0 ps (68 early), partitions 2 and 3 up to 415.2 and 415.3 ps (5 and 7 late); partitions 0 and 1, staging 1 to 3 and the 103 flip-flops without a planned gate met ; scratch build of f9600b3's ECO (not a `make signoff`): met, 369.5 to 412.0 ps | `make clock-report`, release run; top-final-20 (f9600b3, scratch) |
-| Region segment R, register files | 365 +/- 25 ps | **missed** at six of staging 2's pins (up to 397.6 ps); every other register file met ; scratch build of f9600b3's ECO: met, 344.7 to 374.4 ps | `make clock-report`, release run; top-final-20 (f9600b3, scratch) |
+| Region segment R, flip-flops | 390 +/- 25 ps | **missed**: output region 361.2 to 385.0 ps (243 early), staging 0 363.6 to 395.0 ps (68 early), partitions 2 and 3 up to 415.2 and 415.3 ps (5 and 7 late); partitions 0 and 1, staging 1 to 3 and the 103 flip-flops without a planned gate met (release 1.5); scratch build of f9600b3's ECO (not a `make signoff`): met, 369.5 to 412.0 ps | `make clock-report`, release run; top-final-20 (f9600b3, scratch) |
+| Region segment R, register files | 365 +/- 25 ps | **missed** at six of staging 2's pins (up to 397.6 ps); every other register file met (release 1.5); scratch build of f9600b3's ECO: met, 344.7 to 374.4 ps | `make clock-report`, release run; top-final-20 (f9600b3, scratch) |
 | axi_clk against the output region | 0 +/- 25 ps | -3.2 ps | `make clock-report`, release run |
 | Flat timing, both modes, SS and FF | 0 ps | function mode SS: setup +5.0 ps, hold +14.2 ps; FF: hold +4.2 ps; scan shift SS and FF: hold +14.2 and +4.2 ps: met | `make flat-timing`, release run |
 | Scan shift | every chain | 12 of 12 partition chains, 56 of 56 top chains | `make scan-shift`, release run |
