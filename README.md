@@ -20,17 +20,19 @@ of one `make signoff THREADS=8` in a clean clone of commit 70dbf99, runs
 ch-final-18 and top-final-17) gives SIGNOFF PASS at both levels with
 `--record`, and `tcx_ch` with `--release`, but one project check fails: the
 clock report misses region R in four regions and at six register-file clock
-pins (listed in `signoff/pending`). The top's `--release` run was stopped
-before it finished: its 25 checks that had reported passed, DRC and LVS among
-them; routing, IR drop, levels, goals, faults and record had not reported.
+pins (listed in `signoff/pending`). The top's `--release` run, run again to
+the end in a new clone of 70dbf99 on the release run's build folder, passed
+28 checks (routing, IR drop and goals among them) and failed `levels` (no
+partition run was found to have judged the partition's GDS in that clone)
+and `record` (the power figure then lacked the partitions); not traced.
 Release 1.5 holds the RTL change after release 1.4: every record carries its
 payload cut, and one enable rise gives one time slot.
 
 - `tcx_ch`: **SIGNOFF PASS**, 28 passed with `--record` (run ch-final-18),
   29 with `--release`: setup +7.5 ps at SS, hold +4.9 ps at FF.
 - `tcx`: **SIGNOFF PASS**, 29 passed with `--record` (run top-final-17),
-  `--release` stopped before it finished (above): setup +12.5 ps, hold
-  +4.4 ps.
+  `--release` failed on `levels` and `record` in a new clone (above): setup
+  +12.5 ps, hold +4.4 ps.
 - Project checks of the run: scan shift (12 and 56 chains), four-state and
   latency simulations, flat timing (four runs: function mode SS setup
   +5.0 ps, FF hold +4.2 ps), SLVT share, floorplan checks, IR sum, GDS
@@ -80,7 +82,7 @@ and `--release` (29).
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
 | `tcx_ch` sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`), 29 passed (`--release`) | ch-final-18 (70dbf99; `--release` in the same clone) |
-| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`); `--release` stopped after 25 passed, the rest not yet reported | top-final-17 (70dbf99) |
+| `tcx` sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (`--record`); `--release`, run again to the end in a new clone of 70dbf99 on the same build folder: SIGNOFF FAIL, 28 passed, `levels` found no partition run that had judged the partition's GDS and `record` then read the top's power alone (170.0 mW) | top-final-17 (70dbf99) |
 | Setup SS / hold FF, `tcx_ch` | 0 ps | +7.5 ps / +4.9 ps | ch-final-18 |
 | Setup SS / hold FF, `tcx` | 0 ps | +12.5 ps / +4.4 ps | top-final-17 |
 | IR drop, `tcx_ch` / `tcx` | at most 1.5% | 1.16% / 1.15% (worst rail) | ch-final-18, top-final-17 |
