@@ -163,3 +163,15 @@ Not done
 No fix was built or tried in this session. A top-only ECO round on the
 routed top, and a new partition layout for the partitions' window, were left
 for a later run; the figures above are those of the one release run.
+
+The top's ``--release`` run again
+---------------------------------
+
+The top's ``signoff run --release`` was run again to the end (03:57 to
+05:08 UTC, 27 December) in a new clone of 70dbf99 on the release run's build
+folder: SIGNOFF FAIL, 28 passed (routing, IR drop, DRC, LVS and goals among
+them), ``levels`` failed with "tcx_ch: no run of its own has judged this
+GDS", and ``record`` then failed on the power figure, which lacked the
+partitions (170.0 mW against the recorded 438.9 mW). The partition's
+``--record`` run of the release is in that build folder; why ``levels`` did
+not find it from the new clone was not traced.
