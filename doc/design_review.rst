@@ -8,21 +8,20 @@ corners, the clock and power plans, and the design's own hazards. Findings 1 to
 plan, whose fixes changed the resync request, gap slots and time slots. Every
 fix below is in the Design plan and the Interface specification. The runs
 named in the last column are those of the top-level testbench and the physical
-checks. As run at release 1.5 (the ``make signoff`` of commit 70dbf99, runs
-ch-final-18 and top-final-17): every testbench run named here passes on the RTL
+checks. As run at release 1.6 (the ``make signoff`` of commit 05ad3f9, runs
+ch-final-20 and top-final-21): every testbench run named here passes on the RTL
 in sign-off's bench check at both levels (the partition's bench drives the
 same tests through ``u_ch0``), and the gate-level runs pass at both levels
 from all three random starts. Findings 11 and 12 are covered by ``make
-clock-report`` of that run: trunk segments T0 to T3, insertion, skew (61.5 to
-61.6 ps in each partition, 70.3 ps in the top, 74.9 ps block-wide), the
-register files' lead and the axi_clk offset meet their plan, and region R is
-missed in the output region, staging 0, partitions 2 and 3 and at six of
-staging 2's register-file pins (Integration notes, Open items). Finding 13 is
+clock-report`` of that run: trunk segments T0 to T3, region R, insertion,
+skew (61.5 to 61.6 ps in each partition, 66.4 ps in the top, 67.3 ps
+block-wide), the register files' lead and the axi_clk offset meet their
+plan. Finding 13 is
 covered by ``make scan-shift`` of that run (12 of 12 partition chains, 56 of
 56 top chains). Findings 14 and 15 are covered by the workload figure of the
 bench check and by ``make check-floorplan``, both passing in that run. The
-same run's flat timing passes in both modes at SS and FF (worst setup +5.0 ps
-at SS in function mode, worst hold +4.2 ps at FF).
+same run's flat timing passes in both modes at SS and FF (worst setup +7.4 ps
+at SS in function mode, worst hold +4.3 ps at FF).
 
 .. list-table::
    :header-rows: 1

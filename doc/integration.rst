@@ -9,13 +9,12 @@ core and register clocks and resets, the register port and the time base enter
 on the north edge. What is seen at the ports is specified in the Interface
 specification, and the floorplan and clocking in the Design plan.
 
-This note describes release 1.5, whose layouts come from one ``make
-signoff`` in a clean clone of commit 70dbf99 (runs ch-final-18 and
-top-final-17). The design is not signed off: both levels give SIGNOFF PASS
-with ``--record`` and flat timing passes in both modes at SS and FF, but the
-trunk report, which meets every trunk segment, misses region R in four
-places. Figures are those of the release run. What is not yet met is listed
-under Open items.
+This note describes release 1.6, whose layouts come from one ``make
+signoff`` in a clean clone of commit 05ad3f9 (runs ch-final-20 and
+top-final-21). Both levels give SIGNOFF PASS with ``--record`` and
+``--release``, and every project check passes, the trunk report with every
+trunk segment and region R within plan among them. Figures are those of the
+release run. What rests on estimates is listed under Open items.
 
 Outline and floorplan
 ---------------------
@@ -170,14 +169,14 @@ Clocks
      - 30 ps, 8 ps
      - 390 ps to flip-flops and 365 ps to register-file clock pins, at most
        595 ps
-     - at most 415.3 ps
+     - at most 412.0 ps
    * - ``axi_clk``
      - chip clock generator, north, edge-aligned with ``core_clk``
      - 500 MHz
      - 100 MHz
      - 60 ps, 8 ps
      - balanced to the ``core_clk`` sinks of the output region
-     - at most 372.1 ps, on the mean 3.2 ps ahead of the output region
+     - at most 399.0 ps, on the mean 1.2 ps behind the output region
    * - ``rx_clk0`` to ``rx_clk3``
      - capture front end, west, forwarded with each stream
      - 1.0 GHz +300 ppm (999.7 ps)
@@ -187,8 +186,8 @@ Clocks
      - 171.6 to 171.8 ps with 29.1 ps of skew
 
 The measured insertion is that of the release run's trunk report (``make
-clock-report`` on sign-off's netlists and parasitics at SS, runs ch-final-18
-and top-final-17).
+clock-report`` on sign-off's netlists and parasitics at SS, runs ch-final-20
+and top-final-21).
 
 ``core_clk`` and ``axi_clk`` must reach their pins with their rising edges
 aligned, because the block times the paths between them as related clocks
@@ -213,7 +212,7 @@ trunk and gating). A segment T0 to T3 meets its plan when it lies within
 flip-flop lands at 390 ps and every register-file clock pin at 365 ps, each
 within 25 ps of the ``core_clk`` pin. The measured figures are at SS with 5%
 OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
-(``make clock-report`` in the release run, layouts of commit 70dbf99).
+(``make clock-report`` in the release run, layouts of commit 05ad3f9).
 
 .. list-table::
    :header-rows: 1
@@ -234,32 +233,30 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - spine centre
      - upper and lower branch points
      - 45
-     - 44.7 to 46.8
+     - 44.3 to 47.2
      - met
    * - T2
      - branch point
      - band tap n (partition ``core_clk`` pin and staging gate)
      - 35
-     - 35.5 to 42.1
+     - 35.3 to 39.1
      - met
    * - T3
      - spine centre
      - output region gate
      - 80
-     - 71.8
+     - 72.2
      - met
    * - R
      - region gate
      - flip-flops (390 ps from the pin) and register-file clock pins (365 ps)
      - 220
-     - partition gated flip-flops 367.9 to 415.3 from the pin; output
-       region 361.2 to 385.0; staging 363.6 to 405.3; the 103 flip-flops
+     - partition gated flip-flops 369.5 to 412.0 from the pin; output
+       region 383.0 to 407.3; staging 370.7 to 411.1; the 103 flip-flops
        without a planned gate (the partitions' eight ungated each and the
-       top's 71) 370.1 to 410.7; partition register files 348.1 to 361.0,
-       staging register files 340.4 to 397.6
-     - missed: 243 output-region and 68 staging 0 flip-flops early, 12
-       flip-flops of partitions 2 and 3 late, six of staging 2's
-       register-file pins late
+       top's 71) 369.5 to 409.9; partition register files 349.7 to 357.6,
+       staging register files 344.7 to 374.4
+     - met
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +267,7 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - Result
    * - ``core_clk`` insertion, every sink
      - at most 595 ps
-     - 415.3 ps
+     - 412.0 ps
      - met
    * - ``core_clk`` skew within a partition
      - at most 80 ps
@@ -278,15 +275,15 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - met
    * - ``core_clk`` skew within the top
      - at most 80 ps
-     - 70.3 ps
+     - 66.4 ps
      - met
    * - ``core_clk`` skew block-wide
      - at most 100 ps
-     - 74.9 ps
+     - 67.3 ps
      - met
    * - register files ahead of the flip-flops, mean
      - 25 ps, within 25 ps
-     - 29.1 ps
+     - 34.7 ps
      - met
    * - ``core_clk`` flip-flops behind a regional gate
      - at least 90%
@@ -298,7 +295,7 @@ OCV, timed flat across the hierarchy on sign-off's netlists and parasitics
      - met
    * - ``axi_clk`` against the output region's ``core_clk`` mean
      - 0 ps, within 25 ps
-     - -3.2 ps
+     - +1.2 ps
      - met
 
 For the chip's clock plan, the block's
@@ -445,7 +442,7 @@ the east output register with that TLP's record, and fails above 18. The
 testbench's latency run counts from the rx pin edge that samples the
 completing beat and allows 6 cycles more for the crossing. It measured at most
 20 cycles from the pin with staging empty in sign-off's bench run of the
-release (top-final-17).
+release (top-final-21).
 
 Supplies and IR drop
 --------------------
@@ -466,14 +463,14 @@ The block has one supply, ``VDD``, and one ground, ``VSS``.
        (0.288 um) every 5.4 um, register files joined to M5 from their M4
        supply pins
      - 1.5%
-     - 1.16% on ``VDD`` and 1.10% on ``VSS`` (ch-final-18)
+     - 1.16% on ``VDD`` and 1.10% on ``VSS`` (ch-final-20)
    * - ``tcx``
      - M7 straps
      - the same M1, M2, M5 and M6 grid over the top's own logic, and M7 straps
        (0.544 um) every 5.4 um joined to the top's M6 straps and to the
        partitions' M6 supply pins
      - 1.5%
-     - 1.00% on ``VDD`` and 1.15% on ``VSS`` (top-final-17)
+     - 1.00% on ``VDD`` and 1.15% on ``VSS`` (top-final-21)
 
 The drops of the two levels add, so the block's 3% per rail is split into
 1.5% for the partition and 1.5% for the top. Each level counts 4 mW for each
@@ -543,16 +540,15 @@ Hand-off views
 folder a level, with a manifest that gives the commit and each file's size
 and SHA-256. ``make signoff`` runs it last, after the sign-off runs of both
 levels and the project's own checks. The views are written from the same
-final databases and GDS that sign-off judges. The views of release 1.5 were
-written by the ``make signoff`` of commit 70dbf99 in its clean clone (runs
-ch-final-18 and top-final-17), from layouts that both give SIGNOFF PASS, as
-that run's last step. Its manifest reads "commit 70dbf99 with local
-changes": the run's own ``runs/signoff.csv``, which ``--record`` writes,
-and the two layout pictures of the routed levels, which were written into
-the clone just before the hand-off step. The partition's views came out as
-the abstract that the top read (derate losses on 1,183 values of 296
-inputs); the block's take 5,014 values of 1,254 inputs. The manifest
-names the commit of the clone's checkout when the views were written.
+final databases and GDS that sign-off judges. The views of release 1.6 were
+written by the ``make signoff`` of commit 05ad3f9 in its clean clone (runs
+ch-final-20 and top-final-21), from layouts that both give SIGNOFF PASS, as
+that run's last step. Its manifest reads "commit 05ad3f9 with local
+changes": the run's own ``runs/signoff.csv``, which ``--record`` writes.
+The partition's views came out as the abstract that the top read (derate
+losses on 1,183 values of 296 inputs); the block's take 5,014 values of
+1,254 inputs. The manifest names the commit of the clone's checkout when the
+views were written.
 
 .. list-table::
    :header-rows: 1
@@ -618,29 +614,24 @@ netlists of both levels.
 Open items
 ----------
 
-Release 1.5 is not signed off. Both levels give SIGNOFF PASS with
-``--record`` (runs ch-final-18 and top-final-17), and flat timing passes in both modes at
-SS and FF (worst setup +5.0 ps at SS in function mode, worst hold +4.2 ps at
-FF). The trunk report meets every trunk segment, skew and insertion, and
-misses region R: the output region's flip-flops reach 361.2 ps and staging
-0's 363.6 ps (early against 365 ps), twelve flip-flops of partitions 2 and 3
-reach 415.3 ps (late against 415 ps), and six of staging 2's register-file
-clock pins reach 397.6 ps (late against 390 ps). The block's own sign-off
-and flat timing use the arrivals as built, and pass. The item stands in the
-pending list.
+Release 1.6 is signed off: both levels give SIGNOFF PASS with ``--record``
+and ``--release`` (runs ch-final-20 and top-final-21), flat timing passes in
+both modes at SS and FF (worst setup +7.4 ps at SS in function mode, worst
+hold +4.3 ps at FF), and the trunk report meets every trunk segment, region
+R, skew and insertion. The pending list holds no row.
 
-The figures with the least room are T3 (71.8 ps against 80 +/- 10), the
-partitions' window (their 41.8 ps spread leaves 4 ps each side) and flat hold
-at FF (+4.2 ps).
+The figures with the least room are the partitions' latest flip-flops in
+region R (412.0 ps against 415 ps), staging 2's (411.1 ps), T3 (72.2 ps
+against 80 +/- 10) and flat hold at FF (+4.3 ps).
 
 The hand-off's Liberty views take the block's internal 5% derate on their
 input setup and hold arcs: up to 32.9 ps of setup and 27.6 ps of hold on
-the partition's inputs and up to 36.4 ps and 35.8 ps on the block's, at SS
+the partition's inputs and up to 37.7 ps and 31.0 ps on the block's, at SS
 (``flow/lib/view_derate.tcl``). Their delay arcs carry no derate, as the
 chip's own derate is expected to scale them.
 
-Skew meets its limits (61.5 to 61.6 ps in each partition, 70.3 ps in the
-top, 74.9 ps block-wide), and the top's setup, hold, port budgets,
-port-register spread (25.1 ps at SS) and IR drop pass sign-off. The trunk
+Skew meets its limits (61.5 to 61.6 ps in each partition, 66.4 ps in the
+top, 67.3 ps block-wide), and the top's setup, hold, port budgets,
+port-register spread (18.6 ps at SS) and IR drop pass sign-off. The trunk
 report of the release run is kept with the run records
 (``runs/tcx_clock_SS.rpt``).

@@ -272,3 +272,8 @@ everywhere:
 The least room left is 3.0 ps at the partitions' latest flip-flops and
 3.9 ps at staging 2's. These are scratch builds; the design is signed off
 only by a ``make signoff`` of the change.
+
+The ``make signoff`` of commit 05ad3f9, whose flow is f9600b3's, built both
+rounds again from an empty build folder to the same netlist as top-final-20
+and gave CLOCK REPORT PASS on sign-off's netlists and parasitics with the
+same figures (run record Release 1.6).

@@ -250,3 +250,17 @@ top-clock-22,tcx,6_clock,11.8,0.0,6.6,not run,not run,4173.6,24c6342,2026-12-27,
 top-eco-19,tcx,7_eco,9.1,0.0,1.5,0,0,45960.7,f9600b3,2026-12-27,1469557,91.7,not run
 top-eco2-19,tcx,7_eco2,9.4,0.0,5.0,0,0,45960.7,f9600b3,2026-12-27,1469571,91.7,not run
 top-final-20,tcx,8_final,9.4,0.0,5.0,0,0,45960.7,f9600b3,2026-12-27,1469571,91.7,not run
+ch-synth-6,tcx_ch,1_synth,not run,not run,not run,not run,not run,5350.7,05ad3f9,2026-12-27,41171,53.0,not run
+ch-place-19,tcx_ch,5_place,8.1,0.0,8.1,not run,not run,6178.5,05ad3f9,2026-12-27,44642,59.8,not run
+ch-clock-18,tcx_ch,6_clock,-1.2,-3.5,5.6,not run,not run,6604.4,05ad3f9,2026-12-27,48179,63.3,not run
+ch-route-22,tcx_ch,7_route,4.3,0.0,5.3,0,0,6623.0,05ad3f9,2026-12-27,48370,63.4,not run
+ch-eco-22,tcx_ch,7_eco,5.9,0.0,4.9,0,0,10223.2,05ad3f9,2026-12-27,179076,92.9,not run
+ch-eco2-22,tcx_ch,7_eco2,5.9,0.0,4.9,0,0,10223.2,05ad3f9,2026-12-27,179076,92.9,not run
+ch-final-20,tcx_ch,8_final,5.9,0.0,4.9,0,0,10223.2,05ad3f9,2026-12-27,179076,92.9,not run
+top-synth-5,tcx,1_synth,not run,not run,not run,not run,not run,2808.4,05ad3f9,2026-12-27,20764,52.9,not run
+top-place-24,tcx,5_place,10.1,0.0,12.0,not run,not run,3946.1,05ad3f9,2026-12-27,28870,53.9,not run
+top-clock-23,tcx,6_clock,11.8,0.0,6.6,not run,not run,4173.6,05ad3f9,2026-12-27,30401,54.1,not run
+top-route-21,tcx,7_route,5.7,0.0,5.2,0,0,4174.5,05ad3f9,2026-12-27,30412,54.1,not run
+top-eco-20,tcx,7_eco,9.1,0.0,1.5,0,0,45960.7,05ad3f9,2026-12-27,1469557,91.7,not run
+top-eco2-20,tcx,7_eco2,9.4,0.0,5.0,0,0,45960.7,05ad3f9,2026-12-27,1469571,91.7,not run
+top-final-21,tcx,8_final,9.4,0.0,5.0,0,0,45960.7,05ad3f9,2026-12-27,1469571,91.7,not run

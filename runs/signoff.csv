@@ -3,19 +3,19 @@ tcx,bench_beats_per_kcycle,999
 tcx,bench_cycles,4390
 tcx,bench_latency_cycles,22
 tcx,bench_latency_empty_cycles,20
-tcx,cell_area_um2,4190.61
+tcx,cell_area_um2,4192.73
 tcx,core_area_um2,111118
 tcx,die_area_um2,112651
 tcx,excepted_endpoints,32
 tcx,exceptions,7
-tcx,hold_slack_ns,0.004401
+tcx,hold_slack_ns,0.005036
 tcx,max_delays_ns,1
 tcx,period_ns,1
-tcx,power_mw,438.723
-tcx,setup_slack_ns,0.012544
+tcx,power_mw,438.719
+tcx,setup_slack_ns,0.016842
 tcx,synth_cells,22649
 tcx,timed_endpoints,27695
-tcx,wire_length_um,422376
+tcx,wire_length_um,422335
 tcx_ch,bench_beats_per_kcycle,999
 tcx_ch,bench_cycles,4390
 tcx_ch,bench_latency_cycles,22
