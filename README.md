@@ -15,7 +15,7 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 
 ## Status
 
-**Both levels are signed off.** Release 1.6 (the layouts of one
+**Both levels are signed off.** Release 1.6 (commit 78de549, the layouts of one
 `make signoff THREADS=8` in a clean clone of commit 05ad3f9, runs ch-final-20
 and top-final-21) gives SIGNOFF PASS at both levels with `--record` and with
 `--release` in the same clone, and every project check passes, the clock
