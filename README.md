@@ -20,7 +20,7 @@ them), `doc/verification.rst` (testbench runs) and `doc/integration.rst`.
 and top-final-21) gives SIGNOFF PASS at both levels with `--record` and with
 `--release` in the same clone, and every project check passes, the clock
 report with every trunk segment T0 to T3 and region R within plan among
-them. `signoff/pending` is empty.
+them.
 
 - `tcx_ch`: **SIGNOFF PASS**, 28 passed with `--record` (run ch-final-20),
   29 with `--release`: setup +7.5 ps at SS, hold +4.9 ps at FF.
